@@ -10,6 +10,7 @@ BUILD := $(ROOT)/build
 -include tools/tools.mk
 -include flow/vce_partition/block.mk
 -include flow/housefly_vce/block.mk
+-include model/model.mk
 -include tb/bench.mk
 -include checks/checks.mk
 
