@@ -1,0 +1,169 @@
+==========================
+Housefly-VCE design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it. They worked concrete cases through it and reported only faults they could
+show. A second review of the plan and the requirements added S1 to S5. Each
+row below changed the design as its fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The index advanced only on processed tones. Enabling the engine while
+       the framer is at tone 1,000, or one tone arriving 7 cycles after the
+       last, moves all later tones onto other tones' coefficients for
+       good.
+     - high
+     - The index advances on every tone taken, processed or dropped, from 0
+       after core reset, and wraps after N_work - 1. RESTART realigns it. No
+       tone number is added to the port.
+     - ``drops_and_realign``, ``bist`` (BIST under traffic)
+   * - R2
+     - From the top's input register (edge 0) to its output register (edge
+       19) looks like 19 cycles with one to spare, but ``tone_out_valid`` is
+       high 20 cycles after ``tone_in_valid``. Spending the spare cycle gives
+       21.
+     - medium
+     - Latency is counted port to port and is exactly 20 cycles. The schedule
+       has no spare cycle.
+     - all bench runs measure each tone's latency and print
+       ``FIGURE latency_cycles``
+   * - R3
+     - With ``LANES`` = 1 and tones 8.6 cycles apart, every second tone is
+       dropped and tone 2j is precoded with tone j's coefficients. The latency
+       goal, written for two lanes, would also fail the fallback's 28 cycles.
+     - medium
+     - With one lane, tones are at least 16 cycles apart, N is at most 1,536
+       and the latency is 28 cycles. The latency goal is 12 cycles plus the
+       measured interval. The 8-cycle interval stays the target, and a
+       one-lane build would miss it as a listed miss.
+     - ``make bench-one-lane``
+   * - R4
+     - A tone taken one cycle before BIST starts has its delta and base reads
+       at the next edges, in the cycle next to an ``A_BIST_EN`` change, where
+       the macro forbids any access. A wrong output leaves marked valid. An
+       update write or a staging push next to either change fails the same
+       way.
+     - high
+     - BIST entry stops tones and updates, drains the pipeline and the write
+       slots, holds both memory enables low for one cycle, and only then
+       raises ``A_BIST_EN``. Exit is the mirror image, and BIST_DONE comes
+       after it.
+     - ``bist``
+   * - R5
+     - The register file cleared asynchronously on ``axi_aresetn``. A
+       ``clk`` edge between the clearing of N[11] and N[10] (3,072 becoming
+       1,024) wraps the index early, so an AXI reset alone disturbs the core.
+     - medium
+     - Every register whose output crosses to the other domain is reset from
+       its own domain's synchronizer, so it changes only on its own clock
+       edge and the crossing stays timed.
+     - ``axi_reset``, ``core_reset``
+   * - R6
+     - The macro's Liberty gives ``A_BIST_EN`` no arc or check at any corner.
+       Case analysis there changes no path, the ``bist`` mode times exactly
+       what ``func`` does, and the sign-off check of exceptions fails on it.
+     - medium
+     - Case analysis goes on the wrapper's BIST select register, which forces
+       ``A_MEN`` low in ``bist`` and ``A_BIST_MEN`` low in ``func``.
+     - the early sign-off check of both levels in CI, and the flat timing run
+       in ``bist``
+   * - R7
+     - With N = 1 every tone is a group's first tone, the base table is read
+       in all eight cycles, a base-table update never gets a slot, and the
+       in-order queue blocks every partition. N = 0 or above 3,072 lets the
+       index reach codes that select the base table as a delta bank.
+     - medium
+     - N takes 32 to 3,072 (1,536 with one lane). Other writes get SLVERR and
+       leave N unchanged. The index wraps at N_work - 1 or above.
+     - ``registers`` (N = 0, 31 and 3,073), ``extremes``
+   * - R8
+     - In a 0.3 mm strip the staging macros, their halos and their register
+       band leave 80 to 100 um of height where the buses pass. That is about
+       400 Metal3 and Metal5 tracks for 400 to 600 bus wires, before local
+       routing and the router's layer adjustments.
+     - high
+     - The strip is 0.40 mm (die 5.14 x 2.57 mm, partitions 1.25 x 2.16 mm,
+       still 54%). The staging macros stand in the western half, where the
+       fewest wires pass, and buses may cross them on Metal5 and TopMetal2.
+       The broadcast and the gather are one trunk per bit.
+     - the top's first global route run (congestion and overflow)
+   * - R9
+     - The top's trunk and padded branches leave about 3.7 ns of clock
+       unshared between a top register and a partition register. At 5% OCV
+       that costs 0.37 ns of hold on every boundary path in all four
+       placements, and the budgets left it out. With 0.2 ns of skew a 0.3 mm
+       broadcast wire to the nearest partition misses hold, and only the flat
+       run shows it.
+     - medium
+     - Min-delay budgets include 2 x 5% of the unshared latency and the skew
+       allowance, so the top owes 0.72 ns on every boundary path. Boundary
+       hold is fixed on the top side, and top port registers hang from their
+       partition's trunk tap where possible.
+     - the flat timing run, hold at the slow and fast corners
+   * - R10
+     - March C- on all 18 macros at once draws about 215 mW of macro power at
+       the typical corner, about 28 times what the workload puts into the
+       macro rows, and the drop was analyzed only with the workload.
+     - medium
+     - Each collar tests its macros one after another (12.5 mW per
+       partition), and the static IR analysis is repeated with BIST
+       activity.
+     - the project's own IR run with BIST activity
+   * - S1
+     - Tone 40 arrives 7 cycles after tone 39 and is dropped. Its deltas are
+       never added, so tones 41 to 63 run on coefficients that miss them, and
+       their outputs are wrong though marked valid.
+     - high
+     - After any dropped tone, tones are dropped until one whose index is a
+       multiple of 32, which reloads all coefficients from their bases
+       (RESYNC).
+     - ``drops_and_realign``
+   * - S2
+     - ``rst_n`` falls 0.3 ns after a ``clk`` edge at which ``u_delta1`` is
+       written. With asynchronous assertion the flops driving its address and
+       data clear inside the macro's 1 ns input hold, and the write lands on
+       the wrong word or with the wrong data. Registers read by the other
+       domain also clear at moments that no timing check covers.
+     - medium
+     - The reset synchronizers sample the reset as data, so assertion and
+       release both happen on a clock edge and are timed. The reset needs a
+       running clock and a pulse of at least 3 cycles.
+     - ``core_reset`` (reset with writes in flight), and the flat timing run
+       (reset paths)
+   * - S3
+     - Software changes group 5's bases and deltas while tones run. Tone 165
+       adds its new delta to a running value built from the old base and the
+       old deltas of tones 160 to 164, so the rest of the group follows
+       neither the old nor the new coefficients.
+     - high
+     - The UPD_RELEASE register holds a batch until a chosen tone index
+       enters, so a group's change lands between two passes of that group.
+     - ``queue``
+   * - S4
+     - Software lowers N from 3,072 to 2,048 while the index is 2,500. The
+       index wraps at once, the framer's tone 2,501 gets index 0, and every
+       later tone is misaligned until RESTART or a reset.
+     - medium
+     - N_work, the working copy of TONE_COUNT, loads only when the index
+       returns to 0.
+     - ``extremes``, ``registers``
+   * - S5
+     - The framer sends tone 0 in the cycle after the core reset is released
+       at the port, while the synchronizer still holds the input register in
+       reset. Tone 0 is lost without being counted, tone 1 gets index 0, and
+       every later tone is off by one.
+     - medium
+     - The new output ``tone_in_ready`` is high when the core domain is out of
+       reset, and a tone counts only when valid and ready are both high.
+       Framers send tone 0 only once it is high.
+     - ``core_reset`` (a tone in the first cycle that ``tone_in_ready`` is
+       high)

@@ -1,0 +1,485 @@
+==================================
+Housefly-VCE ports and registers
+==================================
+
+Housefly-VCE has two clock domains. The core domain on ``clk`` carries the
+tone port, the precoded output and the update stream. The AXI domain on
+``axi_aclk`` carries the register port and the register file. The two clocks
+are synchronous, and ``axi_aclk`` rises on every second rising edge of ``clk``.
+The arithmetic, the tone acceptance rules and the latency schedule are given
+in *Housefly-VCE specification*. This document gives what is seen at the
+ports and in the registers, and the outcome wherever two requests meet.
+
+
+Top-level ports
+===============
+
+.. table:: Clocks, resets and test
+
+   ===============  ===  =====  ============================================
+   Port             Dir  Width  Description
+   ===============  ===  =====  ============================================
+   ``clk``          in   1      core clock, 9.435 ns
+   ``rst_n``        in   1      core reset, active low, asynchronous at the
+                                port
+   ``axi_aclk``     in   1      AXI clock, 18.87 ns
+   ``axi_aresetn``  in   1      AXI reset, active low, asynchronous at the
+                                port
+   ``scan_en``      in   1      scan shift enable, also the clock gates' test
+                                enable
+   ``test_mode``    in   1      bypasses both reset synchronizers
+   ``scan_in``      in   36     bit 8p+c is chain c of partition p, bits 34
+                                to 32 the top's core-clock chains, bit 35 the
+                                top's AXI-clock chain
+   ``scan_out``     out  36     same numbering. In the RTL bits 31 to 0 come
+                                from the partitions and bits 35 to 32 are
+                                tied low until scan is inserted.
+   ===============  ===  =====  ============================================
+
+.. table:: Core domain, on ``clk``
+
+   ==================  ===  =====  =============================================
+   Port                Dir  Width  Description
+   ==================  ===  =====  =============================================
+   ``tone_in_valid``   in   1      a tone is offered
+   ``tone_in_data``    in   224    x(k): real [28k+13:28k], imaginary
+                                   [28k+27:28k+14]
+   ``tone_in_ready``   out  1      high while the core domain is out of reset.
+                                   Driven by a register.
+   ``tone_out_valid``  out  1      a precoded tone is present
+   ``tone_out_data``   out  256    y(i): real [32i+15:32i], imaginary
+                                   [32i+31:32i+16], i = line 0 to 7
+   ``upd_valid``       in   1      an update word is offered
+   ``upd_ready``       out  1      the update port can take a word. Driven by
+                                   a register.
+   ``upd_addr``        in   14     [13:12] partition, [11:10] table (0 to 2
+                                   delta bank, 3 base table), [9:0] word
+   ``upd_data``        in   64     delta word or base word
+   ==================  ===  =====  =============================================
+
+.. table:: AXI domain, on ``axi_aclk``
+
+   ==================  ===  =====  ===========================================
+   Port                Dir  Width  Description
+   ==================  ===  =====  ===========================================
+   ``s_axi_awvalid``   in   1      write address channel (no AWPROT)
+   ``s_axi_awready``   out  1
+   ``s_axi_awaddr``    in   12     byte address, bits [1:0] ignored
+   ``s_axi_wvalid``    in   1      write data channel
+   ``s_axi_wready``    out  1
+   ``s_axi_wdata``     in   32
+   ``s_axi_wstrb``     in   4      byte strobes
+   ``s_axi_bvalid``    out  1      write response channel
+   ``s_axi_bready``    in   1
+   ``s_axi_bresp``     out  2      OKAY (``00``) or SLVERR (``10``)
+   ``s_axi_arvalid``   in   1      read address channel (no ARPROT)
+   ``s_axi_arready``   out  1
+   ``s_axi_araddr``    in   12     byte address, bits [1:0] ignored
+   ``s_axi_rvalid``    out  1      read data channel
+   ``s_axi_rready``    in   1
+   ``s_axi_rdata``     out  32
+   ``s_axi_rresp``     out  2      OKAY (``00``) or SLVERR (``10``)
+   ==================  ===  =====  ===========================================
+
+
+Partition ports
+===============
+
+Each partition input and output is a register at the pin, except ``clk``,
+``rst_n`` and the test ports.
+
+==================  ===  =====  ===============================================
+Port                Dir  Width  Description
+==================  ===  =====  ===============================================
+``clk``             in   1      core clock
+``rst_n``           in   1      core reset from the top's synchronizer, asserted
+                                and released on a clock edge
+``tone_in_valid``   in   1      a processed tone (the top drops the others)
+``tone_in_index``   in   12     tone index t
+``tone_in_data``    in   224    x, as at the top
+``tone_out_valid``  out  1      results present
+``tone_out_data``   out  64     [31:0] line 2p, [63:32] line 2p+1, each
+                                {im[15:0], re[15:0]}
+``coef_wr_valid``   in   1      a word is offered
+``coef_wr_ready``   out  1      the partition can take a word
+``coef_wr_addr``    in   12     [11:10] table, [9:0] word
+``coef_wr_data``    in   64
+``mbist_start``     in   1      one-cycle pulse that starts the collar
+``mbist_done``      out  1      low after reset and from a start until every
+                                macro is back in functional mode, then high
+                                until the next start
+``mbist_fail``      out  4      bits 0 to 2 for ``u_delta0`` to ``u_delta2``,
+                                bit 3 for ``u_base``. Cleared at a start, valid
+                                while ``mbist_done`` is high.
+``scan_en``         in   1
+``test_mode``       in   1
+``scan_in``         in   8      chains 0 to 7
+``scan_out``        out  8      chains 0 to 7, tied low in the RTL
+==================  ===  =====  ===============================================
+
+The top sends the partition only processed tones, at least 8 cycles apart (16
+with one lane). The partition's results appear 18 cycles after the tone was at
+its pins (26 with one lane). A write word is taken in a cycle with
+``coef_wr_valid`` and ``coef_wr_ready`` both high. Words are written in the
+order taken, and a tone whose read of that macro word comes after the write
+uses the new word. The top pulses ``mbist_start`` only when no tone and no
+write is in flight in the partition.
+
+
+Tone port
+=========
+
+A tone is taken in each cycle in which ``tone_in_valid`` and
+``tone_in_ready`` are both high. The port has no back-pressure.
+``tone_in_ready`` is a level that shows the core domain is out of reset, and it
+stays high while the engine is disabled or running BIST. Each tone taken gets
+the next tone index. Whether it is processed or dropped follows the rules in
+*Housefly-VCE specification*, section Tone acceptance.
+
+For each processed tone, ``tone_out_valid`` is high for one cycle, exactly 20
+cycles after the tone was at the port (28 with one lane). A dropped tone
+produces no output. Only cycles with ``tone_out_valid`` high carry data.
+
+
+Framer rules
+------------
+
+The framers that drive the tone port must keep these rules, because the port
+carries no tone number.
+
+* After a core reset, the first tone sent is tone 0 of a symbol, and it is
+  sent only once ``tone_in_ready`` is high. A tone sent while
+  ``tone_in_ready`` is low is ignored and not counted.
+* All tones from 0 to N-1 of each symbol are sent in order, where N is the
+  programmed tone count, including tones the engine drops.
+* Tones are at least 8 cycles apart (16 with one lane). A closer tone is
+  dropped, and processing resumes at the next tone whose index is a multiple
+  of 32.
+* If a framer has to start a symbol over, it pauses first, software writes
+  COMMAND.RESTART, and the framer then starts with tone 0.
+
+
+Update port
+===========
+
+An update word is taken in a cycle with ``upd_valid`` and ``upd_ready`` both
+high. ``upd_ready`` is low while the core domain is in reset, while the queue
+holds 256 words, and from a BIST start until BIST_DONE is set. It can also be
+low in single cycles while the queue drains, because pushes and pops share the
+single-port staging macros. While ``upd_valid`` is high and none of the three
+conditions holds, at least one word is taken in every two cycles. Words are
+written to the partitions in the order in which they were taken.
+
+
+Register port
+=============
+
+The slave takes the write address and write data independently, in either
+order or together, and holds the first until it has both. The write is then
+performed and ``s_axi_bvalid`` rises at the same ``axi_aclk`` edge. The slave
+takes no further write until that response has been accepted. One read can be
+outstanding at the same time, and ``s_axi_arready`` stays low until its data
+has been accepted.
+
+Addresses are word aligned, and bits [1:0] are ignored. A read of an unmapped
+address returns 0 with SLVERR. A write to an unmapped address does nothing and
+returns SLVERR. A write to a read-only register does nothing and returns OKAY.
+A byte lane is written only when its strobe bit is set, and a write with no
+strobe bit set changes nothing. Reserved bits read as 0 and ignore writes.
+
+A write applies from cycle R, which is the ``clk`` cycle that begins at the
+``axi_aclk`` edge at which its ``s_axi_bvalid`` rises. A tone that enters in
+cycle R or later sees the new value or command, and an earlier tone sees the
+old one. This holds for the registers on ``axi_aclk`` and for the core-domain
+registers and commands alike. Commands (RESTART, BIST_START, the FLAGS and
+DROP_COUNT clears and the UPD_RELEASE write) are held in the AXI domain for
+one ``axi_aclk`` cycle and acted on once by the core.
+
+
+Register map
+============
+
+===========  ===============  =============  ============  ======
+Offset       Name             Access         Reset         Domain
+===========  ===============  =============  ============  ======
+``0x000``    ID               RO             0x5643_4501   AXI
+``0x004``    CONFIG           RO             see fields    AXI
+``0x008``    CTRL             RW             0x0000_0000   AXI
+``0x00C``    COMMAND          WO, reads 0    0x0000_0000   AXI
+``0x010``    TONE_COUNT       RW             see fields    AXI
+``0x014``    UPD_RELEASE      RW             0x0000_0000   core
+``0x018``    STATUS           RO             see fields    core
+``0x01C``    FLAGS            RW1C           0x0000_0000   core
+``0x020``    DROP_COUNT       RO, W clears   0x0000_0000   core
+``0x024``    TONE_INDEX       RO             0x0000_0000   core
+``0x028``    BIST_FAIL        RO             0x0000_0000   core
+===========  ===============  =============  ============  ======
+
+AXI-domain registers are reset by ``axi_aresetn`` and core-domain registers by
+``rst_n``. The AXI port reads core-domain registers directly, because the
+clocks are synchronous.
+
+===========  =======  ==========  =====  ======================================
+Register     Bits     Field       Reset  Description
+===========  =======  ==========  =====  ======================================
+CONFIG       [3:0]    LANES       2      number of lanes in the build (1 or 2)
+CONFIG       [27:16]  MAX_N       3072   largest tone count (1536 with one
+                                         lane)
+CTRL         [0]      ENABLE      0      process tones
+CTRL         [1]      UPD_HOLD    0      hold the update queue
+COMMAND      [0]      RESTART     0      write 1: the next tone gets index 0,
+                                         and N_work loads TONE_COUNT
+COMMAND      [1]      BIST_START  0      write 1: start BIST (ignored while
+                                         BIST runs)
+TONE_COUNT   [11:0]   N           MAX_N  tone count, 32 to MAX_N. A write whose
+                                         merged value is outside that range
+                                         gets SLVERR and leaves N as it was.
+UPD_RELEASE  [11:0]   INDEX       0      tone index that releases the queue
+UPD_RELEASE  [31]     ARMED       0      while 1 the queue does not drain. The
+                                         core clears it when a tone (processed
+                                         or dropped) with index INDEX enters.
+===========  =======  ==========  =====  ======================================
+
+=============  =======  ================  =====  ==============================
+Register       Bits     Field             Reset  Description
+=============  =======  ================  =====  ==============================
+STATUS         [0]      CORE_READY        0      core domain out of reset
+                                                 (same as ``tone_in_ready``)
+STATUS         [1]      BIST_BUSY         0      from BIST_START until BIST
+                                                 done
+STATUS         [2]      BIST_DONE         0      BIST finished, results valid
+STATUS         [3]      BIST_FAIL         0      any macro failed
+STATUS         [4]      QUEUE_EMPTY       1      the update queue is empty
+STATUS         [5]      QUEUE_FULL        0      the update queue holds 256
+                                                 words
+STATUS         [6]      RELEASE_WAIT      0      equal to UPD_RELEASE.ARMED
+STATUS         [7]      RESYNC            0      tones are dropped until an
+                                                 index that is a multiple of 32
+STATUS         [8]      WRITES_IDLE       1      queue empty and no write in
+                                                 flight to any partition
+STATUS         [24:16]  QUEUE_LEVEL       0      words in the queue, 0 to 256
+FLAGS          [0]      SPACING_DROP      0      a tone came too early
+FLAGS          [1]      IDLE_DROP         0      a tone came while disabled or
+                                                 during BIST
+FLAGS          [2]      RESYNC_DROP       0      a tone was dropped by RESYNC
+FLAGS          [3]      GATHER_MISMATCH   0      partition valids disagreed
+DROP_COUNT     [31:0]   COUNT             0      dropped tones, saturating. Any
+                                                 write with a strobe set clears
+                                                 it.
+TONE_INDEX     [11:0]   INDEX             0      index the next tone will get
+BIST_FAIL      [15:0]   PARTITION         0      bit 4p+m: partition p, macro m
+                                                 (0 to 2 delta banks, 3 base)
+BIST_FAIL      [16]     STAGE_DATA        0      ``u_stage_data`` failed
+BIST_FAIL      [17]     STAGE_ADDR        0      ``u_stage_addr`` failed
+=============  =======  ================  =====  ==============================
+
+Out of reset STATUS reads ``0x0000_0111``. CONFIG reads ``0x0C00_0002`` with
+two lanes and ``0x0600_0001`` with one. BIST_FAIL is valid while BIST_DONE is
+set. The FLAGS bits are cleared by writing 1 to them.
+
+
+When requests meet
+==================
+
+
+Update against tone
+-------------------
+
+Take an update word for one delta word, and the tone that reads that word. A
+tone that enters the tone port at least 40 cycles after the update word was
+accepted at the update port, with the queue empty and not held, uses the new
+word. One that enters at most 0 cycles after uses the old word. In between,
+either, old or new, and the choice can differ between tones and partitions.
+For a base word the same rule applies to the first tone of its group, and the
+rest of the group follows that tone. Dropped tones read nothing.
+
+When the queue is held by CTRL.UPD_HOLD or UPD_RELEASE, count from the
+release instead. The release is the cycle in which the tone with index INDEX
+enters, or cycle R of the write that clears UPD_HOLD or ARMED. For a batch of M
+words pushed before the release and with nothing pushed after it, word j
+(j = 1 to M) is in its memory no later than j·40 cycles after the release. A
+tone that enters at most 0 cycles after the release uses the old words.
+
+
+Base-table write at a group's first tone
+----------------------------------------
+
+The first tone of a group reads its eight base words in eight consecutive
+cycles, and no base-table write falls between them. Each base word is then
+either old or new as the rule above says. A base word written after the
+group's first tone has read it takes effect at the group's next pass, because
+the later tones of the group do not read the base table. To change a group's
+bases and deltas together, use the live update sequence below.
+
+
+Queue push against pop
+----------------------
+
+The staging macros take either a push or a pop in a cycle, and the two
+alternate when both are waiting. A word is never popped in the cycle in which
+it is pushed. The order of words is kept across all partitions. QUEUE_LEVEL
+counts the words taken and not yet popped.
+
+
+Write and read of one register
+------------------------------
+
+A read whose AR handshake completes at the same ``axi_aclk`` edge as a write's
+``s_axi_bvalid`` rises returns the value before the write. A read whose AR
+handshake completes at a later edge returns the written value. This holds for
+core-domain registers too, because the core applies the write one ``clk``
+cycle after that edge.
+
+
+Commands and register writes against tones
+------------------------------------------
+
+These follow from cycle R.
+
+* RESTART: a tone in cycle R gets index 0. TONE_INDEX reads 0 from then until
+  the next tone.
+* ENABLE: a tone in cycle R is judged with the new value. Tones processed
+  earlier complete and produce their output.
+* BIST_START: a tone in cycle R is dropped with IDLE_DROP. RESTART and
+  BIST_START can be written together, and both act in cycle R.
+* TONE_COUNT: N_work loads the value TONE_COUNT holds in the cycle in which a
+  tone wraps the index, in cycle R of a RESTART, and in the first cycle out of
+  core reset. A write whose cycle R is the wrap tone's cycle counts.
+* FLAGS and DROP_COUNT clears: an event in cycle R is recorded after the clear,
+  so a flag set in that cycle stays set and a drop in that cycle leaves
+  DROP_COUNT at 1.
+
+
+UPD_RELEASE against the tone with that index
+--------------------------------------------
+
+The tone with index INDEX and all tones before it use the old words, as the
+update rule above gives with the release in that tone's cycle. A write of
+UPD_RELEASE applies from cycle R, so a tone in cycle R that carries the new
+INDEX releases the queue at once. Writing ARMED as 0 releases the queue in
+cycle R. An INDEX at or above N_work never matches, and the queue then stays
+held until software clears ARMED. A core reset clears UPD_RELEASE, and an AXI
+reset does not.
+
+
+BIST start and end against traffic
+----------------------------------
+
+Tones that entered before cycle R of BIST_START are processed normally and
+produce their outputs, because their memory reads finish before any collar
+starts. From cycle R until BIST_DONE is set, all tones are dropped with
+IDLE_DROP and ``upd_ready`` is low from cycle R+1 at the latest. Every update
+word taken before the start is lost, either discarded from the queue or
+written and then overwritten by the march. BIST_START while BIST runs is
+ignored.
+
+BIST_DONE is set at a ``clk`` edge. Tones from the cycle that begins at that
+edge are judged normally. Because the tones during BIST were dropped, RESYNC
+is set and processing resumes at the next index that is a multiple of 32.
+``upd_ready`` rises at the same edge. All coefficients are zero, and processed
+tones give zero outputs until the coefficients are loaded again. UPD_RELEASE
+is left as it was.
+
+
+Resets
+------
+
+Each reset needs its clock running and a low pulse of at least 3 cycles of
+that clock. With ``test_mode`` low it takes effect at the second rising edge
+of its clock after the port falls, and ends at the second rising edge after the
+port rises. No port accepts a transfer while the logic behind it is in reset,
+and a request offered then simply waits.
+
+========================  =====================================================
+Reset                     What is seen at the ports
+========================  =====================================================
+``rst_n`` alone           ``tone_in_ready``, ``upd_ready`` and
+                          ``tone_out_valid`` are low while the core is in
+                          reset. Tones and words in flight are lost without
+                          output, and a word being written to a macro is
+                          written whole or not at all. ``tone_in_ready`` and
+                          ``upd_ready`` rise at the third rising ``clk`` edge
+                          after ``rst_n`` rises, and the first tone then taken
+                          gets index 0. The AXI port keeps working. STATUS
+                          shows CORE_READY 0, core-domain registers read their
+                          reset values, and writes to them and commands are
+                          answered OKAY and lost. CTRL and TONE_COUNT keep
+                          their values, and so do the macro contents unless
+                          BIST was running.
+``axi_aresetn`` alone     AWREADY, WREADY, ARREADY, BVALID and RVALID are low
+                          from the reset until at least the third rising
+                          ``axi_aclk`` edge after ``axi_aresetn`` rises. A
+                          transaction in progress gets no response and must be
+                          started again. CTRL and TONE_COUNT return to their
+                          reset values at the edge where the reset takes
+                          effect, so tones from that cycle on are dropped with
+                          IDLE_DROP while the index keeps counting. The queue
+                          drains unless UPD_RELEASE is armed. N_work keeps its
+                          value until the index next returns to 0, and then
+                          takes MAX_N, so software writes TONE_COUNT again
+                          before the symbol ends.
+========================  =====================================================
+
+A request offered in the first cycle after either reset ends waits for its
+ready and is then handled normally.
+
+
+Software sequences
+==================
+
+
+Loading coefficients
+--------------------
+
+#. Release both resets and wait for STATUS.CORE_READY.
+#. Run BIST (below) if the macros have not been written since power-up, so
+   that unused words hold zeros.
+#. Write TONE_COUNT with N.
+#. For each partition, push the delta words of tones 0 to N-1 and the base
+   words of groups 0 to (N-1)/32, which is N + 8·(N/32 rounded up) words.
+#. Wait for STATUS.WRITES_IDLE.
+#. Set CTRL.ENABLE. Processing starts at the next tone whose index is a
+   multiple of 32, because the tones sent while disabled set RESYNC.
+
+Loading all four partitions for N = 3,072 takes 15,360 words.
+
+
+Live update
+-----------
+
+This changes the bases and deltas of group g while tones run.
+
+#. Choose INDEX as the first tone after the group, 32(g+1), or 0 if that is
+   not below N.
+#. Write UPD_RELEASE with ARMED set and INDEX, and check that
+   STATUS.RELEASE_WAIT reads 1.
+#. Push the batch, up to 256 words (for example 8 base words and 32 delta
+   words per partition), before the tone with index INDEX comes.
+#. The batch drains from the tone with index INDEX. It must be in the memories
+   before tone 32g comes again, which is N - 32 tones later. With M words and
+   tones 8 cycles apart that needs M·40 ≤ 8·(N - 32). For larger batches or
+   small N, split the batch by partition.
+#. Wait for STATUS.WRITES_IDLE before the next batch.
+
+
+Changing N
+----------
+
+If the framers change their tone count at a symbol boundary, write TONE_COUNT
+during the last symbol with the old count, before its last tone. The new count
+applies from the wrap. If the framers start over instead, pause them, write
+TONE_COUNT, write COMMAND.RESTART, and then let them send tone 0. In both cases
+the coefficients of any new tones are loaded first. A value outside 32 to
+MAX_N gets SLVERR and leaves N unchanged.
+
+
+Running BIST
+------------
+
+#. Stop pushing updates. Words not yet written are lost.
+#. Write COMMAND.BIST_START. Clearing CTRL.ENABLE first is optional, because
+   BIST drops tones anyway.
+#. Poll STATUS.BIST_DONE. BIST takes about 41,000 ``clk`` cycles (0.39 ms).
+#. Read BIST_FAIL. STATUS.BIST_FAIL is set if any bit is.
+#. Clear UPD_RELEASE if it is armed, and load the coefficients again, since
+   all macros now hold zeros.
