@@ -23,6 +23,18 @@ PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 
 # Simulation
 SIM := poppy
+SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
+
+# Four states (the simulator's default), the kit's cell models untimed, one
+# fixed seed, so that a run repeats exactly.
+SIM_SEED ?= 1
+
+# $(call sim_run,TOP,FILE_LIST,DEFINES,PARAMETERS) compiles and runs at once,
+# and exits non-zero on $$error, $$fatal or a failed assertion. Plusargs of the
+# testbench follow the call.
+sim_run = $(SIM) sim --top $(1) -f $(2) $(foreach define,$(3),-D$(define)) \
+  $(foreach parameter,$(4),-G $(parameter)) -nospecify --seed $(SIM_SEED) \
+  --threads $(THREADS) --build-threads $(THREADS)
 
 # Equivalence
 EQUIV := eqcheck
