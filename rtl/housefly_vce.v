@@ -249,12 +249,12 @@ module housefly_vce #(
   );
 
   // partitions, west to east
+  // The partition is hardened once, with its own LANES, and placed four times,
+  // so it is instantiated without an override. Its LANES must equal this level's.
   wire [3:0]   part_valid;
   wire [255:0] part_data;
 
-  vce_partition #(
-    .LANES (LANES)
-  ) u_part0 (
+  vce_partition u_part0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tone_in_valid  (broadcast_valid),
@@ -275,9 +275,7 @@ module housefly_vce #(
     .scan_out       (scan_out[7:0])
   );
 
-  vce_partition #(
-    .LANES (LANES)
-  ) u_part1 (
+  vce_partition u_part1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tone_in_valid  (broadcast_valid),
@@ -298,9 +296,7 @@ module housefly_vce #(
     .scan_out       (scan_out[15:8])
   );
 
-  vce_partition #(
-    .LANES (LANES)
-  ) u_part2 (
+  vce_partition u_part2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tone_in_valid  (broadcast_valid),
@@ -321,9 +317,7 @@ module housefly_vce #(
     .scan_out       (scan_out[23:16])
   );
 
-  vce_partition #(
-    .LANES (LANES)
-  ) u_part3 (
+  vce_partition u_part3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tone_in_valid  (broadcast_valid),

@@ -108,9 +108,9 @@ module vce_tone_in #(
         tone_index <= 12'd0;
       end
 
-      // The working count loads whenever the index returns to 0. The first
-      // cycle out of reset is the one in which ready is still low.
-      if (~tone_in_ready | restart | (tone & index_wrap)) begin
+      // The working count follows the register while the index is 0, so the
+      // count in force at a symbol's first tone holds until the next wrap.
+      if (index_used == 12'd0) begin
         tone_count_work <= tone_count;
       end
 
