@@ -1,0 +1,73 @@
+# Testbench runs on the RTL. The simulator commands come from tools/tools.mk.
+
+BENCH_DIR := $(BUILD)/tb
+BENCH_TOP := housefly_vce_tb
+BENCH_PERIOD_NS := 9.435
+BENCH_SOURCES := tb/housefly_vce_tb.sv tb/housefly_vce_runs.svh
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# Kit models of the macros and of the clock gate cell
+KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_MODELS := $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_LIBRARIES := $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
+
+# Same flags as the sign-off build of the bench
+VERILATOR ?= verilator
+BENCH_VERILATOR_FLAGS := --binary --timing --x-initial unique --x-assign unique -Wno-fatal --timescale 1ns/1ps -j 4 --build-jobs 4
+
+# Prints each run's figures and verdict, then a closing count; fails unless every run ends in BENCH PASS
+define bench_verdict
+	@passed=0; failed=0; \
+	for log in $(1); do \
+	  grep -E '^(FIGURE|BENCH)' $$log | sed "s|^|$$(basename $$log .log): |"; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+$(BENCH_DIR)/files.f: design.json tb/bench.mk
+	mkdir -p $(BENCH_DIR)
+	{ printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS); \
+	  printf -- '-v %s\n' $(BENCH_LIBRARIES); \
+	  echo '+incdir+tb'; \
+	  echo 'tb/housefly_vce_tb.sv'; } > $@
+
+$(BENCH_DIR)/files_one_lane.f: $(BENCH_DIR)/files.f
+	{ echo '+define+ONE_LANE'; cat $<; } > $@
+
+# Every run of design.json on the RTL with the simulator
+bench: $(BENCH_DIR)/files.f
+	@for run in $(BENCH_RUNS); do \
+	  echo "run $$run"; \
+	  $(call SIM_RUN,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_DIR)/sim_cache,+test=$$run +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/$$run.log 2>&1; \
+	done
+	$(call bench_verdict,$(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS))))
+
+# The same runs built as the sign-off check builds them
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_SOURCES) $(BENCH_RTL)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -f $< -Mdir $(BENCH_DIR)/verilator > $(BENCH_DIR)/verilator_build.log 2>&1
+
+bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+	@for run in $(BENCH_RUNS); do \
+	  echo "run $$run"; \
+	  $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator_$$run.log 2>&1; \
+	done
+	$(call bench_verdict,$(addprefix $(BENCH_DIR)/verilator_,$(addsuffix .log,$(BENCH_RUNS))))
+
+# The design built with one lane, outside the sign-off runs
+bench-one-lane: $(BENCH_DIR)/files_one_lane.f
+	$(call SIM_RUN,$<,$(BENCH_TOP),$(BENCH_DIR)/sim_cache_one_lane,+test=one_lane +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/one_lane.log 2>&1 || true
+	$(call bench_verdict,$(BENCH_DIR)/one_lane.log)
+
+# Lint of the bench with every warning on; findings in the RTL are shown but only the bench's fail here
+bench-lint: $(BENCH_DIR)/files.f
+	$(VERILATOR) --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps --top-module $(BENCH_TOP) tb/bench_lint.vlt -f $< > $(BENCH_DIR)/lint.log 2>&1
+	@grep -E '^%(Warning|Error)' $(BENCH_DIR)/lint.log || true
+	@! grep -qE '^%Error|^%Warning-[A-Z]+: tb/' $(BENCH_DIR)/lint.log
+
+.PHONY: bench bench-verilator bench-one-lane bench-lint
