@@ -74,6 +74,7 @@ module vce_sram_256x64 (
   reg previous_bist_en;
   reg previous_access;
   reg previous_change;
+  reg checking;
   wire access;
   wire change;
   wire violation;
@@ -82,18 +83,23 @@ module vce_sram_256x64 (
   assign change = bist_en != previous_bist_en;
   assign violation = (change && (access || previous_access)) || (previous_change && access);
 
+  // Checking starts at the first reset. A simulation that starts from random
+  // register contents is otherwise judged before the reset has acted.
+  initial checking = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_bist_en <= 1'b0;
       previous_access <= 1'b0;
       previous_change <= 1'b0;
+      checking <= 1'b1;
     end else begin
       previous_bist_en <= bist_en;
       previous_access <= access;
       previous_change <= change;
       // Only a known violation fails, because the reset itself is unknown for its first
       // two edges in a four-state simulation.
-      assert (violation !== 1'b1)
+      assert (!checking || violation !== 1'b1)
         else $error("vce_sram_256x64: access next to an A_BIST_EN change");
     end
   end
