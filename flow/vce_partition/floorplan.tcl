@@ -25,11 +25,13 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 set macro_area [expr {[dict size $macros] * $macro_width * $macro_height}]
 
 # Outline
-# The height is the top's row of partitions. The width makes cells and macros
-# fill 54% of the core, with the cell area of the routed partition (scan, clock
-# tree and repair included) frozen here at RTL freeze.
-set die_height 2160.0
-set cell_area 400000.0
+# Frozen at RTL freeze. The width makes cells and macros fill 54% of the core,
+# with the standard-cell area of the routed partition (scan, clock tree and
+# repair included). The height is the one at which four partitions side by
+# side over the top's strip make a 2:1 die (derived in the specification,
+# section Floorplan).
+set die_height 2090.34
+set cell_area 313479.0
 set utilization 0.54
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {3 * $row_height}]
