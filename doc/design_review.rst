@@ -25,7 +25,8 @@ row below changed the design as its fix says.
      - The index advances on every tone taken, processed or dropped, from 0
        after core reset, and wraps after N_work - 1. RESTART realigns it. No
        tone number is added to the port.
-     - ``drops_and_realign``, ``bist`` (BIST under traffic)
+     - ``drops_and_realign`` (enable in mid-symbol, an early tone,
+       RESTART), ``bist`` (BIST under traffic)
    * - R2
      - From the top's input register (edge 0) to its output register (edge
        19) looks like 19 cycles with one to spare, but ``tone_out_valid`` is
@@ -34,8 +35,8 @@ row below changed the design as its fix says.
      - medium
      - Latency is counted port to port and is exactly 20 cycles. The schedule
        has no spare cycle.
-     - all bench runs measure each tone's latency and print
-       ``FIGURE latency_cycles``
+     - every bench run measures each tone's latency and prints
+       ``FIGURE latency_cycles`` (20 in every run of ``make bench``)
    * - R3
      - With ``LANES`` = 1 and tones 8.6 cycles apart, every second tone is
        dropped and tone 2j is precoded with tone j's coefficients. The latency
@@ -45,7 +46,7 @@ row below changed the design as its fix says.
        and the latency is 28 cycles. The latency goal is 12 cycles plus the
        measured interval. The 8-cycle interval stays the target, and a
        one-lane build would miss it as a listed miss.
-     - ``make bench-one-lane``
+     - ``make bench-one-lane`` (latency 28)
    * - R4
      - A tone taken one cycle before BIST starts has its delta and base reads
        at the next edges, in the cycle next to an ``A_BIST_EN`` change, where
@@ -57,7 +58,8 @@ row below changed the design as its fix says.
        slots, holds both memory enables low for one cycle, and only then
        raises ``A_BIST_EN``. Exit is the mirror image, and BIST_DONE comes
        after it.
-     - ``bist``
+     - ``bist``, and the wrappers' assertion against an access next to an
+       ``A_BIST_EN`` change, which every bench run carries
    * - R5
      - The register file cleared asynchronously on ``axi_aresetn``. A
        ``clk`` edge between the clearing of N[11] and N[10] (3,072 becoming
@@ -74,8 +76,9 @@ row below changed the design as its fix says.
      - medium
      - Case analysis goes on the wrapper's BIST select register, which forces
        ``A_MEN`` low in ``bist`` and ``A_BIST_MEN`` low in ``func``.
-     - the early sign-off check of both levels in CI, and the flat timing run
-       in ``bist``
+     - the early sign-off of both levels in CI (``make part-early``,
+       ``make top-early``), and the partition's timing in ``bist``, where the
+       BIST ports' hold checks appear (runs/r05)
    * - R7
      - With N = 1 every tone is a group's first tone, the base table is read
        in all eight cycles, a base-table update never gets a slot, and the
@@ -84,18 +87,21 @@ row below changed the design as its fix says.
      - medium
      - N takes 32 to 3,072 (1,536 with one lane). Other writes get SLVERR and
        leave N unchanged. The index wraps at N_work - 1 or above.
-     - ``registers`` (N = 0, 31 and 3,073), ``extremes``
+     - ``registers`` (N = 0, 31 and 3,073 refused, 32 and 3,072
+       taken), ``queue`` (tones at N = 32 and at N = 3,072)
    * - R8
      - In a 0.3 mm strip the staging macros, their halos and their register
        band leave 80 to 100 um of height where the buses pass. That is about
        400 Metal3 and Metal5 tracks for 400 to 600 bus wires, before local
        routing and the router's layer adjustments.
      - high
-     - The strip is 0.40 mm (die 5.14 x 2.57 mm, partitions 1.25 x 2.16 mm,
-       still 54%). The staging macros stand in the western half, where the
-       fewest wires pass, and buses may cross them on Metal5 and TopMetal2.
-       The broadcast and the gather are one trunk per bit.
-     - the top's first global route run (congestion and overflow)
+     - The strip is at least 0.40 mm. The 2:1 die makes it 448.98 um at the
+       first placement and 446.46 um with the frozen partition outline. The
+       staging macros stand in the western part, away from the middle, and
+       buses may cross them on Metal5 and TopMetal2. The broadcast and the
+       gather are one trunk per bit.
+     - runs/r03, the top's first global route, with about 450 wires past
+       the middle, a third of the usable tracks there
    * - R9
      - The top's trunk and padded branches leave about 3.7 ns of clock
        unshared between a top register and a partition register. At 5% OCV
@@ -106,9 +112,11 @@ row below changed the design as its fix says.
      - medium
      - Min-delay budgets include 2 x 5% of the unshared latency and the skew
        allowance, so the top owes 0.72 ns on every boundary path. Boundary
-       hold is fixed on the top side, and top port registers hang from their
-       partition's trunk tap where possible.
-     - the flat timing run, hold at the slow and fast corners
+       hold is fixed on the top side, and the top's registers hang from the
+       trunk leaf of their nearest partition.
+     - runs/r05 for the partition's side (hold in every mode at both corners,
+       and its entry latency), and the flat timing run across both levels,
+       hold at the slow and fast corners (planned)
    * - R10
      - March C- on all 18 macros at once draws about 215 mW of macro power at
        the typical corner, about 28 times what the workload puts into the
@@ -117,7 +125,7 @@ row below changed the design as its fix says.
      - Each collar tests its macros one after another (12.5 mW per
        partition), and the static IR analysis is repeated with BIST
        activity.
-     - the project's own IR run with BIST activity
+     - the project's own IR run with BIST activity (planned)
    * - S1
      - Tone 40 arrives 7 cycles after tone 39 and is dropped. Its deltas are
        never added, so tones 41 to 63 run on coefficients that miss them, and
@@ -137,8 +145,9 @@ row below changed the design as its fix says.
      - The reset synchronizers sample the reset as data, so assertion and
        release both happen on a clock edge and are timed. The reset needs a
        running clock and a pulse of at least 3 cycles.
-     - ``core_reset`` (reset with writes in flight), and the flat timing run
-       (reset paths)
+     - ``core_reset`` (a reset while words are written), the partition's
+       sign-off, which times ``rst_n`` with the write budget (runs/r08), and
+       the flat timing run for the reset paths (planned)
    * - S3
      - Software changes group 5's bases and deltas while tones run. Tone 165
        adds its new delta to a running value built from the old base and the
@@ -147,15 +156,15 @@ row below changed the design as its fix says.
      - high
      - The UPD_RELEASE register holds a batch until a chosen tone index
        enters, so a group's change lands between two passes of that group.
-     - ``queue``
+     - ``queue`` (a batch held until tone 32)
    * - S4
      - Software lowers N from 3,072 to 2,048 while the index is 2,500. The
        index wraps at once, the framer's tone 2,501 gets index 0, and every
        later tone is misaligned until RESTART or a reset.
      - medium
-     - N_work, the working copy of TONE_COUNT, loads only when the index
-       returns to 0.
-     - ``extremes``, ``registers``
+     - N_work, the working copy of TONE_COUNT, follows it only while the
+       index is 0 and is held from the index-0 tone until the next wrap.
+     - ``registers`` (N lowered from 96 to 64 while tones run)
    * - S5
      - The framer sends tone 0 in the cycle after the core reset is released
        at the port, while the synchronizer still holds the input register in

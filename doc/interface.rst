@@ -10,6 +10,10 @@ The arithmetic, the tone acceptance rules and the latency schedule are given
 in *Housefly-VCE specification*. This document gives what is seen at the
 ports and in the registers, and the outcome wherever two requests meet.
 
+Cycles are ``clk`` cycles unless a sentence names ``axi_aclk``. A request or a
+tone "in cycle c" is one whose valid and ready are high in that cycle, and it
+is taken at the edge that ends the cycle.
+
 
 Top-level ports
 ===============
@@ -46,7 +50,9 @@ Top-level ports
                                    [28k+27:28k+14]
    ``tone_in_ready``   out  1      high while the core domain is out of reset.
                                    Driven by a register.
-   ``tone_out_valid``  out  1      a precoded tone is present
+   ``tone_out_valid``  out  1      high for one cycle with each precoded tone,
+                                   when all four partitions' results are
+                                   present. Driven by a register.
    ``tone_out_data``   out  256    y(i): real [32i+15:32i], imaginary
                                    [32i+31:32i+16], i = line 0 to 7
    ``upd_valid``       in   1      an update word is offered
@@ -112,18 +118,24 @@ Port                Dir  Width  Description
                                 bit 3 for ``u_base``. Cleared at a start, valid
                                 while ``mbist_done`` is high.
 ``scan_en``         in   1
-``test_mode``       in   1
+``test_mode``       in   1      not read inside the partition
 ``scan_in``         in   8      chains 0 to 7
 ``scan_out``        out  8      chains 0 to 7, tied low in the RTL
 ==================  ===  =====  ===============================================
 
 The top sends the partition only processed tones, at least 8 cycles apart (16
-with one lane). The partition's results appear 18 cycles after the tone was at
-its pins (26 with one lane). A write word is taken in a cycle with
-``coef_wr_valid`` and ``coef_wr_ready`` both high. Words are written in the
-order taken, and a tone whose read of that macro word comes after the write
-uses the new word. The top pulses ``mbist_start`` only when no tone and no
-write is in flight in the partition.
+with one lane). ``tone_out_valid`` is high exactly 18 cycles after
+``tone_in_valid`` was (26 with one lane).
+
+A write word is taken in a cycle with ``coef_wr_valid`` and ``coef_wr_ready``
+both high. The partition holds one word at a time. While it is idle,
+``coef_wr_ready`` is high in every second cycle. After it takes a word,
+``coef_wr_ready`` stays low until the cycle after the word is written into its
+macro, so it takes at most one word every second cycle, and words are written
+in the order taken. The top may withdraw ``coef_wr_valid`` before the word is
+taken, which it does when the queue is held. The top pulses ``mbist_start``
+only when no tone and no write is in flight in the partition, and
+``coef_wr_ready`` stays low while the collar runs.
 
 
 Tone port
@@ -138,7 +150,10 @@ the next tone index. Whether it is processed or dropped follows the rules in
 
 For each processed tone, ``tone_out_valid`` is high for one cycle, exactly 20
 cycles after the tone was at the port (28 with one lane). A dropped tone
-produces no output. Only cycles with ``tone_out_valid`` high carry data.
+produces no output. ``tone_out_data`` holds the last result between outputs,
+and only cycles with ``tone_out_valid`` high carry a new one. If the four
+partitions' valids ever differ, no output is given for that cycle and
+FLAGS.GATHER_MISMATCH is set.
 
 
 Framer rules
@@ -164,22 +179,25 @@ Update port
 
 An update word is taken in a cycle with ``upd_valid`` and ``upd_ready`` both
 high. ``upd_ready`` is low while the core domain is in reset, while the queue
-holds 256 words, and from a BIST start until BIST_DONE is set. It can also be
-low in single cycles while the queue drains, because pushes and pops share the
-single-port staging macros. While ``upd_valid`` is high and none of the three
-conditions holds, at least one word is taken in every two cycles. Words are
-written to the partitions in the order in which they were taken.
+holds 256 words, and from the cycle after a BIST start until the cycle after
+BIST_DONE is set. The staging macros are single-port, so ``upd_ready`` is
+also low in the cycle after most words are taken. While ``upd_valid`` is high
+and none of the three conditions holds, at least one word is taken in every
+two cycles. Words are written to the partitions in the order in which they
+were taken.
 
 
 Register port
 =============
 
-The slave takes the write address and write data independently, in either
-order or together, and holds the first until it has both. The write is then
-performed and ``s_axi_bvalid`` rises at the same ``axi_aclk`` edge. The slave
-takes no further write until that response has been accepted. One read can be
-outstanding at the same time, and ``s_axi_arready`` stays low until its data
-has been accepted.
+The slave takes the write address and the write data independently, in either
+order or together, and holds each in its own register until it has both. The
+write is then performed and ``s_axi_bvalid`` rises at the same ``axi_aclk``
+edge. While that response waits for ``s_axi_bready``, the slave takes the next
+address and data into its registers, but it performs that write only in the
+``axi_aclk`` cycle after the response has been accepted. One read can be
+outstanding at the same time. ``s_axi_arready`` is low from the edge that takes
+a read address until the edge at which its data is accepted.
 
 Addresses are word aligned, and bits [1:0] are ignored. A read of an unmapped
 address returns 0 with SLVERR. A write to an unmapped address does nothing and
@@ -191,9 +209,16 @@ A write applies from cycle R, which is the ``clk`` cycle that begins at the
 ``axi_aclk`` edge at which its ``s_axi_bvalid`` rises. A tone that enters in
 cycle R or later sees the new value or command, and an earlier tone sees the
 old one. This holds for the registers on ``axi_aclk`` and for the core-domain
-registers and commands alike. Commands (RESTART, BIST_START, the FLAGS and
-DROP_COUNT clears and the UPD_RELEASE write) are held in the AXI domain for
-one ``axi_aclk`` cycle and acted on once by the core.
+registers and commands alike.
+
+Commands (RESTART, BIST_START, the FLAGS and DROP_COUNT clears and the
+UPD_RELEASE write) leave the AXI domain as levels that are high for exactly
+one ``axi_aclk`` cycle, from the edge at which ``s_axi_bvalid`` rises. The
+core sees each level for two ``clk`` cycles and acts once, in cycle R, when the
+level is high, was low in the cycle before and ``tone_in_ready`` is high. A
+command whose cycle R falls while the core is in reset, or in the last cycle
+before ``tone_in_ready`` rises, is lost, and its write is still answered OKAY.
+Software checks STATUS.CORE_READY before it writes a command.
 
 
 Register map
@@ -217,7 +242,8 @@ Offset       Name             Access         Reset         Domain
 
 AXI-domain registers are reset by ``axi_aresetn`` and core-domain registers by
 ``rst_n``. The AXI port reads core-domain registers directly, because the
-clocks are synchronous.
+clocks are synchronous. A read returns the value that the register holds in
+the ``clk`` cycle that ends at the ``axi_aclk`` edge of its AR handshake.
 
 ===========  =======  ==========  =====  ======================================
 Register     Bits     Field       Reset  Description
@@ -227,26 +253,32 @@ CONFIG       [27:16]  MAX_N       3072   largest tone count (1536 with one
                                          lane)
 CTRL         [0]      ENABLE      0      process tones
 CTRL         [1]      UPD_HOLD    0      hold the update queue
-COMMAND      [0]      RESTART     0      write 1: the next tone gets index 0,
-                                         and N_work loads TONE_COUNT
+COMMAND      [0]      RESTART     0      write 1: the next tone gets index 0
 COMMAND      [1]      BIST_START  0      write 1: start BIST (ignored while
                                          BIST runs)
 TONE_COUNT   [11:0]   N           MAX_N  tone count, 32 to MAX_N. A write whose
                                          merged value is outside that range
                                          gets SLVERR and leaves N as it was.
-UPD_RELEASE  [11:0]   INDEX       0      tone index that releases the queue
+UPD_RELEASE  [11:0]   INDEX       0      tone index that releases the queue.
+                                         Byte 0 writes bits [7:0] and byte 1
+                                         bits [11:8].
 UPD_RELEASE  [31]     ARMED       0      while 1 the queue does not drain. The
                                          core clears it when a tone (processed
                                          or dropped) with index INDEX enters.
+                                         Written with byte 3.
 ===========  =======  ==========  =====  ======================================
+
+CTRL, COMMAND and FLAGS are written with byte 0. TONE_COUNT merges bytes 0
+and 1 with its current value before the range check. Any write to DROP_COUNT
+with a strobe bit set clears it.
 
 =============  =======  ================  =====  ==============================
 Register       Bits     Field             Reset  Description
 =============  =======  ================  =====  ==============================
 STATUS         [0]      CORE_READY        0      core domain out of reset
                                                  (same as ``tone_in_ready``)
-STATUS         [1]      BIST_BUSY         0      from BIST_START until BIST
-                                                 done
+STATUS         [1]      BIST_BUSY         0      from the cycle after
+                                                 BIST_START until BIST_DONE
 STATUS         [2]      BIST_DONE         0      BIST finished, results valid
 STATUS         [3]      BIST_FAIL         0      any macro failed
 STATUS         [4]      QUEUE_EMPTY       1      the update queue is empty
@@ -255,17 +287,17 @@ STATUS         [5]      QUEUE_FULL        0      the update queue holds 256
 STATUS         [6]      RELEASE_WAIT      0      equal to UPD_RELEASE.ARMED
 STATUS         [7]      RESYNC            0      tones are dropped until an
                                                  index that is a multiple of 32
-STATUS         [8]      WRITES_IDLE       1      queue empty and no write in
-                                                 flight to any partition
-STATUS         [24:16]  QUEUE_LEVEL       0      words in the queue, 0 to 256
+STATUS         [8]      WRITES_IDLE       1      queue empty and no word on
+                                                 its way to a partition
+STATUS         [24:16]  QUEUE_LEVEL       0      words taken and not yet
+                                                 popped, 0 to 256
 FLAGS          [0]      SPACING_DROP      0      a tone came too early
 FLAGS          [1]      IDLE_DROP         0      a tone came while disabled or
                                                  during BIST
 FLAGS          [2]      RESYNC_DROP       0      a tone was dropped by RESYNC
-FLAGS          [3]      GATHER_MISMATCH   0      partition valids disagreed
-DROP_COUNT     [31:0]   COUNT             0      dropped tones, saturating. Any
-                                                 write with a strobe set clears
-                                                 it.
+FLAGS          [3]      GATHER_MISMATCH   0      in some cycle some but not all
+                                                 partitions' valids were high
+DROP_COUNT     [31:0]   COUNT             0      dropped tones, saturating
 TONE_INDEX     [11:0]   INDEX             0      index the next tone will get
 BIST_FAIL      [15:0]   PARTITION         0      bit 4p+m: partition p, macro m
                                                  (0 to 2 delta banks, 3 base)
@@ -277,6 +309,10 @@ Out of reset STATUS reads ``0x0000_0111``. CONFIG reads ``0x0C00_0002`` with
 two lanes and ``0x0600_0001`` with one. BIST_FAIL is valid while BIST_DONE is
 set. The FLAGS bits are cleared by writing 1 to them.
 
+A tone changes TONE_INDEX and STATUS.RESYNC at the edge that takes it. A
+dropped tone shows in FLAGS and DROP_COUNT one edge later, because the drop
+is registered before it reaches the 32-bit counter.
+
 
 When requests meet
 ==================
@@ -285,31 +321,103 @@ When requests meet
 Update against tone
 -------------------
 
-Take an update word for one delta word, and the tone that reads that word. A
-tone that enters the tone port at least 40 cycles after the update word was
-accepted at the update port, with the queue empty and not held, uses the new
-word. One that enters at most 0 cycles after uses the old word. In between,
-either, old or new, and the choice can differ between tones and partitions.
-For a base word the same rule applies to the first tone of its group, and the
-rest of the group follows that tone. Dropped tones read nothing.
+The exact rule is given at the partition pins. Let P be the cycle in which the
+partition takes a word (``coef_wr_valid`` and ``coef_wr_ready`` both high) and
+T the cycle in which a tone that reads the same word has ``tone_in_valid``
+high at the partition.
 
-When the queue is held by CTRL.UPD_HOLD or UPD_RELEASE, count from the
-release instead. The release is the cycle in which the tone with index INDEX
-enters, or cycle R of the write that clears UPD_HOLD or ARMED. For a batch of M
-words pushed before the release and with nothing pushed after it, word j
-(j = 1 to M) is in its memory no later than j·40 cycles after the release. A
-tone that enters at most 0 cycles after the release uses the old words.
+=================================  ===================  ===================
+Word                               Tone uses old word   Tone uses new word
+=================================  ===================  ===================
+delta word, base word of column 0  T ≤ P                T ≥ P + 1
+base word of columns 1 to 7        T ≤ P - 2            T ≥ P - 1
+=================================  ===================  ===================
+
+The base words of columns 1 to 7 are read three to nine cycles after cycle T,
+so a word taken up to a cycle after the tone still reaches them. A base word is read only by a tone whose index is a multiple of
+32, and the rest of the group follows that tone. Dropped tones read nothing.
+
+The rule holds while tones whose index is a multiple of 32 reach the partition
+at least 10 cycles apart. Two such tones come closer only after a RESTART
+just after a group's first tone, or when N is one more than a multiple of 32,
+so that the last group has a single tone and index 0 follows it. When they
+are 8 or 9 cycles apart, the base reads of both run nearly back to back, and
+for the base words of the later tone's group the rule becomes:
+
+=================================  ==========  ===================  ==========
+Word of the later tone's group     Old word    Either               New word
+=================================  ==========  ===================  ==========
+base word of column 0              P ≥ T - 6   P = T - 7            P ≤ T - 8
+base word of columns 1 to 7        P ≥ T + 2   T - 6 ≤ P ≤ T + 1    P ≤ T - 7
+=================================  ==========  ===================  ==========
+
+At the top's ports, take a word taken at the update port in cycle A while the
+queue is empty and not held, no other word is on its way to a partition and
+BIST is not running. It is offered at its partition's write port from cycle
+A + 5 and taken there in cycle A + 5 or A + 6, depending on which of the
+alternating cycles of ``coef_wr_ready`` it meets. A tone at the tone port in
+cycle t is at the partitions in cycle t + 1. So:
+
+=================================  ==========  ===========  ==========
+Word                               Old word    Either       New word
+=================================  ==========  ===========  ==========
+delta word, base word of column 0  t ≤ A + 4   t = A + 5    t ≥ A + 6
+base word of columns 1 to 7        t ≤ A + 2   t = A + 3    t ≥ A + 4
+=================================  ==========  ===========  ==========
+
+For base words this table assumes that tones whose index is a multiple of 32
+come at least 10 cycles apart, as above. In any other state the word cannot
+arrive sooner, so the old-word column holds as it is, and the new word is
+bounded instead. A word is in its memory, and every later tone uses it, no
+later than 40 cycles after the later of two cycles: the cycle in which it was
+taken (or released, see below) and the cycle by which the word ahead of it in
+the queue was in its memory. In between, a tone may use either word, and the
+choice can differ between tones and partitions.
+
+
+Held queue and release
+----------------------
+
+While CTRL.UPD_HOLD or UPD_RELEASE.ARMED is set, the queue takes words but
+pops none. A word that was already offered to a partition when the hold began
+may still be taken there up to cycle R of the write that set UPD_HOLD, or
+cycle R + 1 of the write that armed UPD_RELEASE. A word that was popped but
+not yet taken waits, read ahead, in the top's write register. The release
+happens in one of three ways.
+
+=====================================  =========  =============  ==============
+Release                                First pop  Read-ahead     First popped
+                                                  word offered   word offered
+                                                  from           from
+=====================================  =========  =============  ==============
+tone with index INDEX in cycle c       c + 1      c + 2          c + 4
+write clearing UPD_HOLD, cycle R       R          R + 1          R + 3
+write of ARMED as 0, cycle R           R + 1      R + 2          R + 4
+=====================================  =========  =============  ==============
+
+The first word is taken at its partition in the cycle it is offered or the
+next, and the rule of the partition pins above then applies to every word. If UPD_RELEASE was
+armed while the queue was empty, as in the live update sequence below, the
+tone with index INDEX and every tone before it use the old words. A word
+already read ahead before the hold can be taken in cycle c + 2, and if it is a
+base word of columns 1 to 7 of the group that the tone with index INDEX
+starts, that tone uses the new word.
+
+For a batch of M words released at once, word j (j = 1 to M, in queue order)
+is in its memory no later than 40·j cycles after the release.
 
 
 Base-table write at a group's first tone
 ----------------------------------------
 
-The first tone of a group reads its eight base words in eight consecutive
-cycles, and no base-table write falls between them. Each base word is then
-either old or new as the rule above says. A base word written after the
-group's first tone has read it takes effect at the group's next pass, because
-the later tones of the group do not read the base table. To change a group's
-bases and deltas together, use the live update sequence below.
+The first tone of a group reads base word 0 of its group in its first cycle in
+the partition and words 1 to 7 in its third to ninth cycles. The second cycle
+is free, and a base-table write can land there, between the reads of column 0
+and column 1. The group then runs on old and new words mixed, as the rule
+above gives for each word. A base word written after the group's first tone
+has read it takes effect at the group's next pass, because the later tones of
+the group do not read the base table. To change a group's bases and deltas
+together, use the live update sequence below.
 
 
 Queue push against pop
@@ -318,7 +426,8 @@ Queue push against pop
 The staging macros take either a push or a pop in a cycle, and the two
 alternate when both are waiting. A word is never popped in the cycle in which
 it is pushed. The order of words is kept across all partitions. QUEUE_LEVEL
-counts the words taken and not yet popped.
+counts the words taken and not yet popped, the one in the input register
+included, and the queue holds 256 words in all.
 
 
 Write and read of one register
@@ -328,7 +437,7 @@ A read whose AR handshake completes at the same ``axi_aclk`` edge as a write's
 ``s_axi_bvalid`` rises returns the value before the write. A read whose AR
 handshake completes at a later edge returns the written value. This holds for
 core-domain registers too, because the core applies the write one ``clk``
-cycle after that edge.
+cycle after that edge, in cycle R.
 
 
 Commands and register writes against tones
@@ -337,29 +446,31 @@ Commands and register writes against tones
 These follow from cycle R.
 
 * RESTART: a tone in cycle R gets index 0. TONE_INDEX reads 0 from then until
-  the next tone.
+  the next tone. RESYNC and the spacing count are not changed.
 * ENABLE: a tone in cycle R is judged with the new value. Tones processed
   earlier complete and produce their output.
 * BIST_START: a tone in cycle R is dropped with IDLE_DROP. RESTART and
   BIST_START can be written together, and both act in cycle R.
-* TONE_COUNT: N_work loads the value TONE_COUNT holds in the cycle in which a
-  tone wraps the index, in cycle R of a RESTART, and in the first cycle out of
-  core reset. A write whose cycle R is the wrap tone's cycle counts.
-* FLAGS and DROP_COUNT clears: an event in cycle R is recorded after the clear,
-  so a flag set in that cycle stays set and a drop in that cycle leaves
-  DROP_COUNT at 1.
+* TONE_COUNT: N_work follows TONE_COUNT in every cycle while the index is 0,
+  up to and including the cycle of the index-0 tone, and is then held until
+  the next wrap. The value that TONE_COUNT holds in the cycle of a symbol's
+  first tone therefore governs that symbol. A write whose cycle R is that
+  tone's cycle or earlier counts for it, and a later write counts from the
+  next symbol.
+* FLAGS and DROP_COUNT clears: the clear removes the drops of tones taken
+  before cycle R, and a drop of a tone in cycle R or later is recorded after
+  the clear. So a drop in cycle R leaves its flag set and DROP_COUNT at 1. A
+  gather mismatch in cycle R likewise stays flagged.
 
 
 UPD_RELEASE against the tone with that index
 --------------------------------------------
 
-The tone with index INDEX and all tones before it use the old words, as the
-update rule above gives with the release in that tone's cycle. A write of
-UPD_RELEASE applies from cycle R, so a tone in cycle R that carries the new
-INDEX releases the queue at once. Writing ARMED as 0 releases the queue in
-cycle R. An INDEX at or above N_work never matches, and the queue then stays
-held until software clears ARMED. A core reset clears UPD_RELEASE, and an AXI
-reset does not.
+A write of UPD_RELEASE applies from cycle R, so a tone in cycle R that carries
+the new INDEX releases the queue at once, and ARMED reads 0 afterwards. An
+INDEX at or above N_work never matches, and the queue then stays held until
+software clears ARMED. A core reset clears UPD_RELEASE, and an AXI reset does
+not.
 
 
 BIST start and end against traffic
@@ -368,15 +479,14 @@ BIST start and end against traffic
 Tones that entered before cycle R of BIST_START are processed normally and
 produce their outputs, because their memory reads finish before any collar
 starts. From cycle R until BIST_DONE is set, all tones are dropped with
-IDLE_DROP and ``upd_ready`` is low from cycle R+1 at the latest. Every update
-word taken before the start is lost, either discarded from the queue or
-written and then overwritten by the march. BIST_START while BIST runs is
-ignored.
+IDLE_DROP, and ``upd_ready`` is low from cycle R + 1. Every update word taken
+in cycle R or earlier is lost, either discarded from the queue or written and
+then overwritten by the march. BIST_START while BIST runs is ignored.
 
 BIST_DONE is set at a ``clk`` edge. Tones from the cycle that begins at that
 edge are judged normally. Because the tones during BIST were dropped, RESYNC
 is set and processing resumes at the next index that is a multiple of 32.
-``upd_ready`` rises at the same edge. All coefficients are zero, and processed
+``upd_ready`` rises one edge later. All coefficients are zero, and processed
 tones give zero outputs until the coefficients are loaded again. UPD_RELEASE
 is left as it was.
 
@@ -407,17 +517,19 @@ Reset                     What is seen at the ports
                           their values, and so do the macro contents unless
                           BIST was running.
 ``axi_aresetn`` alone     AWREADY, WREADY, ARREADY, BVALID and RVALID are low
-                          from the reset until at least the third rising
-                          ``axi_aclk`` edge after ``axi_aresetn`` rises. A
-                          transaction in progress gets no response and must be
-                          started again. CTRL and TONE_COUNT return to their
-                          reset values at the edge where the reset takes
-                          effect, so tones from that cycle on are dropped with
-                          IDLE_DROP while the index keeps counting. The queue
-                          drains unless UPD_RELEASE is armed. N_work keeps its
-                          value until the index next returns to 0, and then
-                          takes MAX_N, so software writes TONE_COUNT again
-                          before the symbol ends.
+                          while the AXI domain is in reset, and AWREADY, WREADY
+                          and ARREADY rise at the third rising ``axi_aclk``
+                          edge after ``axi_aresetn`` rises. A transaction in
+                          progress gets no response and must be started again.
+                          CTRL and TONE_COUNT return to their reset values at
+                          the edge where the reset takes effect, so tones from
+                          that cycle on are dropped with IDLE_DROP while the
+                          index keeps counting. The queue drains unless
+                          UPD_RELEASE is armed. N_work keeps its value until
+                          the index next returns to 0, and the symbol that
+                          then starts takes TONE_COUNT as it is at its first
+                          tone, which is MAX_N unless software has written it
+                          again.
 ========================  =====================================================
 
 A request offered in the first cycle after either reset ends waits for its
@@ -449,6 +561,7 @@ Live update
 
 This changes the bases and deltas of group g while tones run.
 
+#. Wait for STATUS.WRITES_IDLE, so that no word is read ahead.
 #. Choose INDEX as the first tone after the group, 32(g+1), or 0 if that is
    not below N.
 #. Write UPD_RELEASE with ARMED set and INDEX, and check that
@@ -466,11 +579,11 @@ Changing N
 ----------
 
 If the framers change their tone count at a symbol boundary, write TONE_COUNT
-during the last symbol with the old count, before its last tone. The new count
-applies from the wrap. If the framers start over instead, pause them, write
-TONE_COUNT, write COMMAND.RESTART, and then let them send tone 0. In both cases
-the coefficients of any new tones are loaded first. A value outside 32 to
-MAX_N gets SLVERR and leaves N unchanged.
+during the last symbol with the old count, before the new symbol's first tone.
+The new count applies from that tone. If the framers start over instead, pause
+them, write TONE_COUNT, write COMMAND.RESTART, and then let them send tone 0.
+In both cases the coefficients of any new tones are loaded first. A value
+outside 32 to MAX_N gets SLVERR and leaves N unchanged.
 
 
 Running BIST
@@ -479,7 +592,8 @@ Running BIST
 #. Stop pushing updates. Words not yet written are lost.
 #. Write COMMAND.BIST_START. Clearing CTRL.ENABLE first is optional, because
    BIST drops tones anyway.
-#. Poll STATUS.BIST_DONE. BIST takes about 41,000 ``clk`` cycles (0.39 ms).
+#. Poll STATUS.BIST_DONE. BIST takes about 41,020 ``clk`` cycles (0.387 ms)
+   from cycle R.
 #. Read BIST_FAIL. STATUS.BIST_FAIL is set if any bit is.
 #. Clear UPD_RELEASE if it is armed, and load the coefficients again, since
    all macros now hold zeros.

@@ -18,7 +18,8 @@ their results, feeds coefficient updates into their memories, and holds the
 AXI4-Lite register port and the memory BIST controller.
 
 What is seen at the ports and registers, including the outcome wherever two
-requests meet, is given in *Housefly-VCE ports and registers*.
+requests meet, is given in *Housefly-VCE ports and registers*. The partition
+outline was fixed at RTL freeze, commit e1d8bc7.
 
 
 Coefficients
@@ -38,14 +39,20 @@ part separately:
 
 #. At the first tone of a group (t mod 32 = 0) the running value is replaced
    by the base, and the stored exponent by the base word's exponent.
-#. The tone's delta, a two's-complement value from -2 to +1, is sign-extended
-   and shifted left by the stored exponent.
-#. The shifted delta is added to the running value, and the sum is saturated
-   to [-2048, 2047].
+#. The tone's delta, a two's-complement value from -2 to +1, is shifted left
+   by the stored exponent. At the first tone of a group that is already the
+   new exponent. The shifted delta is kept at full width, up to ±65,536 with
+   exponent 15, and is not limited to 12 bits.
+#. The shifted delta is added to the running value, and only the sum is
+   saturated to [-2048, 2047].
 
-Note that the first tone of a group uses the base plus its own scaled delta,
-not the bare base. Because saturation follows each add, a component that hits
-a limit stays there until a delta of the other sign pulls it back.
+So the first tone of a group uses the base plus its own delta scaled by the
+new exponent, not the bare base. Because saturation follows each add, a
+component that hits a limit stays there until a delta of the other sign pulls
+it back. Exponent 15 with a delta of -2 drives any running value to -2048.
+
+When the tone count N is not a multiple of 32, the last group is short. The
+tone after the wrap has index 0 and reloads the bases of group 0.
 
 Coefficients are read as Q2.10 numbers, in which 1024 stands for 1.0. A
 diagonal of 1024 with zeros elsewhere passes x through unchanged.
@@ -61,7 +68,10 @@ complex sum of eight products needs 30 bits per component. The result is
     y = sat16((S + 512) >>> 10)
 
 where >>> is an arithmetic shift. This rounds half towards plus infinity and
-saturates to [-32768, 32767].
+saturates to [-32768, 32767]. Every 14-bit code of x is a valid input,
+-8192 included, and y may take the value -32768.
+
+The number of lanes changes only the timing, never a result.
 
 
 Formats
@@ -78,7 +88,7 @@ delta word      one per tone and partition. Nibble n = 8l+k, at bits
                 [4n+3:4n], is {im[1:0], re[1:0]} of C(l,k).
 base word 8g+k  one per group, column and partition. Lane 0 is at [27:0] and
                 lane 1 at [59:32], each {exponent[3:0], im[11:0], re[11:0]}.
-                The other bits are written as zero and ignored.
+                Bits [31:28] and [63:60] are ignored and are written as zero.
 ==============  ===============================================================
 
 Within partition p, lane 0 computes y(2p) and lane 1 computes y(2p+1).
@@ -126,7 +136,7 @@ Unit                  Instance                  Job
                                                 outputs, placed at the pins
 ``vce_coef_fetch``    ``u_fetch``               one delta read per tone, eight
                                                 base reads at the first tone of
-                                                each group, and the write slots
+                                                each group, and the write slot
                                                 for updates
 ``vce_decomp``        ``u_decomp``              running values (16 x 24 bits)
                                                 and exponents (16 x 4 bits),
@@ -141,46 +151,61 @@ Unit                  Instance                  Job
                                                 command from the top
 ====================  ========================  ===============================
 
-A processed tone enters the partition input registers with its index. The
-fetch unit reads delta bank index[11:10] at word index[9:0]. At the first tone
-of a group it also reads base words 8g to 8g+7 in eight successive cycles, one
-per column. Each lane then takes column k of the tone in column cycle k. The
-decompressor hands each lane one coefficient per cycle, and the lane
-multiplies it with x(k) and accumulates. After the eighth column the sum is
-rounded, saturated and registered at the output pins.
+A processed tone enters the partition input registers with its index. In the
+next cycle the fetch unit reads delta bank index[11:10] at word index[9:0]. At
+the first tone of a group it also reads base word 8g in that same cycle, leaves
+the next cycle free, and reads base words 8g+1 to 8g+7 in the seven cycles
+after that, each just in time for its column cycle. The base word of column 0
+waits in the read register over the free cycle, which gives an update a write
+slot inside the burst. Each lane then takes column k of the tone in column
+cycle k. The decompressor hands each lane one coefficient per cycle, and the
+lane multiplies it with x(k) and accumulates. After the eighth column the sum
+is rounded, saturated and registered at the output pins.
 
 The next tone can reach the partition input registers eight cycles after the
 current one, which is before the current tone's last columns are used. So x
-and the delta word are copied into hold registers that serve the eight column
-cycles. The running value of C(l,k) is read and written once per tone, in
-column cycle k. Consecutive updates of one coefficient are thus at least eight
-cycles apart, and there is no read-after-write hazard.
+and the delta word are copied into hold registers in the decompressor that
+serve the eight column cycles. The running value of C(l,k) is read and written
+once per tone, in column cycle k. Consecutive updates of one coefficient are
+thus at least eight cycles apart, and there is no read-after-write hazard.
 
 
 One lane
 --------
 
 The number of multiply-accumulate lanes is the parameter ``LANES`` on both
-``housefly_vce`` and ``vce_partition`` (1 or 2, default 2). The RTL must build
-and work with both values. With one lane, the lane computes line 2p in the
-first eight column cycles and line 2p+1 in the next eight, and the partition
-outputs both at once. Tones must then be at least 16 cycles apart, the tone
-count is at most 1,536, and the framers send only the lowest 1,536 tones.
-Two lanes is the planned build, and the choice is confirmed from the first
-synthesis count.
+``housefly_vce`` and ``vce_partition`` (1 or 2, default 2). The RTL builds and
+works with both values. With one lane, the lane computes line 2p in the first
+eight column cycles and line 2p+1 in the next eight, and the partition outputs
+both at once. Tones must then be at least 16 cycles apart, the tone count is
+at most 1,536, and the framers send only the lowest 1,536 tones.
+
+The partition is hardened once and placed four times, so the top instantiates
+it without a parameter override. Its own default of ``LANES`` must therefore
+equal the top's. A one-lane build sets both (``make bench-one-lane`` does so
+for the simulator).
+
+The first synthesis of both values gave 12,136 partition cells with two lanes
+and 8,370 with one, against the planned 17,000 (runs/r01). Two lanes came
+nearer, so the engine keeps ``LANES`` = 2 and its 8-cycle tone interval.
 
 
 Macro timing and the wrapper
 ----------------------------
 
 At the slow corner the macro's clock-to-output is about 7.27 ns of the
-9.435 ns period, and its input hold is about 1 ns with a negative setup,
+9.435 ns period, and its input hold is about 1.05 ns with a negative setup,
 because the macro samples its inputs well after the clock pin. The
 micro-architecture follows from that. Each read data bus is registered in the
-wrapper, within 100 um of the macro pins, with no logic in front of the
+wrapper, right under the macro's output pins, with no logic in front of the
 register, and the datapath and the BIST collar both read that one register.
-A read sampled at edge E is in the register after edge E+1 and stays there
-until the next read.
+
+The read register has no enable. It takes ``A_DOUT`` in every cycle, so the
+macro's long output delay meets no multiplexer. The macro holds ``A_DOUT``
+from one read to the next, because a write never passes its data through, so
+the register still changes only after a read. A read sampled at edge E is in
+the register from edge E+1 until the next read. In a four-state simulation the
+register is unknown from reset until the first read of its macro.
 
 The wrapper drives the macro pins as follows.
 
@@ -197,10 +222,11 @@ Macro pin                  Driven by
 ``A_CLK``, ``A_BIST_CLK``  ``clk``
 =========================  ====================================================
 
-``bist_sel_q`` is the wrapper's BIST select register (instance ``u_sel``). The
-datasheet forbids any access in the cycle before and the cycle after
-``A_BIST_EN`` changes, which sets the BIST entry and exit sequence given under
-Memory BIST.
+``bist_sel_q`` is the wrapper's BIST select register. The datasheet forbids
+any access in the cycle before and the cycle after ``A_BIST_EN`` changes,
+which sets the BIST entry and exit sequence given under Memory BIST. Each
+wrapper also asserts in simulation that no access falls next to a change of
+``A_BIST_EN``.
 
 
 Top
@@ -210,8 +236,9 @@ Top
 Unit                Instance          Job
 ==================  ================  =========================================
 ``vce_tone_in``     ``u_tone_in``     input register, tone index, acceptance
-                                      decision, and the broadcast of {valid,
-                                      index[11:0], data[223:0]}
+                                      decision, drop flags and count, and the
+                                      broadcast of {valid, index[11:0],
+                                      data[223:0]}
 ``vce_gather``      ``u_gather``      output register for the four partitions'
                                       64-bit results, and the check that their
                                       valids agree
@@ -229,9 +256,9 @@ Unit                Instance          Job
 
 Clock gates are used only through ``vce_clock_gate``, which wraps
 sg13g2_slgcp_1 with ``scan_en`` on its test enable. We gate wide register
-banks that load rarely, such as the x hold registers, the delta word registers,
-the running-value groups, the output registers and the AXI registers. Each
-gated group must still load correctly with ``scan_en`` low.
+banks that load rarely, such as the input and output registers, the x and
+delta hold registers, the running-value stores and the AXI data registers.
+Each gated group still loads correctly with ``scan_en`` low.
 
 The broadcast leaves the top's input register with no logic after it. The
 acceptance decision is made in front of that register, from the port valid
@@ -239,9 +266,10 @@ and registered state only.
 
 The gather output register loads the four partitions' results side by side,
 with partition p in ``tone_out_data[64p+63:64p]``. ``tone_out_valid`` is high
-when any partition's valid is high. If the four valids ever differ, the
-mismatch is flagged in FLAGS.GATHER_MISMATCH. All four partitions see the same
-broadcast and leave reset in the same cycle, and a mismatch points to a fault.
+when the valids of all four partitions are high. If some but not all of them
+are high in a cycle, no output is given and FLAGS.GATHER_MISMATCH is set. All
+four partitions see the same broadcast and leave reset in the same cycle, so
+a mismatch points to a fault.
 
 
 Pipeline and latency
@@ -250,10 +278,15 @@ Pipeline and latency
 Latency is counted at the ports, from the cycle in which a tone is at the tone
 port to the cycle in which ``tone_out_valid`` is high for it. It is exactly 20
 cycles with two lanes and 28 with one, for all tones, whatever the data, gaps,
-updates or partition. The schedules below number clock edges, with edge 0
-being the edge at which the top's input register captures the tone. The tone
-is at the port in the cycle that ends with edge 0, and ``tone_out_valid`` is
-high in the cycle that begins with edge 19 (edge 27 with one lane).
+updates or partition. Every run of ``make bench`` prints
+``FIGURE latency_cycles 20``, and ``make bench-one-lane`` prints 28. At the
+partition pins the latency is 18 cycles (26 with one lane), and the top adds
+its input and output registers.
+
+The schedules number clock edges, with edge 0 being the edge at which the
+top's input register captures the tone. The tone is at the port in the cycle
+that ends with edge 0, and ``tone_out_valid`` is high in the cycle that begins
+with edge 19 (edge 27 with one lane).
 
 .. table:: Two lanes
 
@@ -263,14 +296,17 @@ high in the cycle that begins with edge 19 (edge 27 with one lane).
    0        top input register, west end of the strip
    1        partition input registers (the broadcast crosses the die in one
             cycle)
-   2        delta bank samples its address (base words 0 to 7 of the group at
-            edges 2 to 9)
-   3        delta read register in the wrapper
-   4        delta word register beside the decompressor
-   5 to 12  coefficients of columns 0 to 7
-   6 to 15  two multiplier stages and the complex sum, for each column
+   2        delta bank samples its address, and at a group's first tone the
+            base table samples column 0
+   3        delta read register in the wrapper (and column 0's base word)
+   4        delta and x hold registers in the decompressor, operands of
+            column 0
+   4 to 10  base table samples columns 1 to 7, at a group's first tone
+   5 to 12  coefficient registers of columns 0 to 7
+   6 to 15  partial products, products and complex sum, three edges per
+            column
    9 to 16  accumulate columns 0 to 7
-   17       round and saturate
+   17       round and saturate into the lane's result register
    18       partition output registers at the pins
    19       top output register, east end of the strip
    =======  ===================================================================
@@ -284,17 +320,20 @@ high in the cycle that begins with edge 19 (edge 27 with one lane).
    5 to 12   coefficients of line 2p, columns 0 to 7
    13 to 20  coefficients of line 2p+1, columns 0 to 7
    6 to 23   multiplier stages and complex sums
-   9 to 16   accumulate line 2p, then round and saturate at 17 into a holding
-             register
+   9 to 16   accumulate line 2p
+   17        round and saturate line 2p
+   18        line 2p moves to a holding register
    17 to 24  accumulate line 2p+1
    25        round and saturate line 2p+1
    26        partition output registers
    27        top output register
    ========  ==================================================================
 
-A base word for column k is read at edge 2+k, registered at 3+k, moved beside
-the decompressor at 4+k and used at 5+k, the same path as the delta word
-shifted by k cycles.
+Base word k (k from 1 to 7) is sampled at edge 3+k, is in the read register at
+4+k and feeds the coefficient step that ends at edge 5+k. Column 0's word is
+sampled at edge 2 and held in the read register until it is used at edge 5.
+The base table's read register drives the step directly, so the wire from
+``u_base`` to the decompressor and the step share one cycle.
 
 There is no spare cycle. The multiplier must fit its two stages, and nothing
 may be added on the broadcast or the gather. Counting only from the top's
@@ -354,10 +393,12 @@ must still be counted.
 
 Each tone gets the current index, and then the index advances. It returns to
 0 after a tone whose index is N_work - 1 or more. N_work is the working copy of
-the TONE_COUNT register. It loads from TONE_COUNT only when the index returns
-to 0, which happens on a wrap, on RESTART and on leaving core reset. Software
-can therefore change TONE_COUNT at any time, and the new count starts with the
-next symbol. RESTART makes the index of the next tone 0.
+the TONE_COUNT register. It follows TONE_COUNT in every cycle while the index
+is 0, which is the case after a wrap, after RESTART and after a core reset, up
+to and including the cycle of the index-0 tone. From that tone on it is held
+until the next wrap. So the count in force when a symbol's first tone arrives
+governs the whole symbol, and software can write TONE_COUNT at any time.
+RESTART makes the index of the next tone 0.
 
 A tone is processed, which means broadcast with valid to the partitions, only
 if all of these hold:
@@ -368,12 +409,18 @@ if all of these hold:
   lane),
 * RESYNC is 0, or the tone's index is a multiple of 32.
 
+Spacing is counted from the last processed tone only, so a tone exactly 8
+cycles (16 with one lane) after it may be processed, and dropped tones do not
+restart the count.
+
 Any other tone is dropped. A dropped tone produces no output, but it still
-advances the index, which keeps the count aligned with the framer. Each dropped
-tone sets RESYNC, which is cleared when a tone whose index is a multiple of 32
-is processed. RESYNC is needed because a dropped tone's deltas are never added,
-so the rest of its group would run on wrong coefficients. With RESYNC the
-engine restarts cleanly at the next group's base.
+advances the index, which keeps the count aligned with the framer. Every
+dropped tone sets RESYNC, whatever the reason, and also when its own index is
+a multiple of 32. RESYNC is cleared only when a tone whose index is a multiple
+of 32 is processed. RESYNC is needed because a dropped tone's deltas are never
+added, so the rest of its group would run on wrong coefficients. With RESYNC
+the engine restarts cleanly at the next group's base. RESTART changes neither
+RESYNC nor the spacing count.
 
 Dropped tones are counted in DROP_COUNT and flagged in FLAGS with one reason,
 chosen in this order:
@@ -398,24 +445,29 @@ Coefficient updates
 
 Coefficient words arrive on the update stream, each with its 14-bit address,
 and pass through a 256-entry queue held in the two staging macros at one
-index. Both macros are single-port, so each cycle is either a push or a pop,
-and the two alternate when both are waiting. While CTRL.UPD_HOLD is 1 or
+index. A word taken from the port waits in an input register until it is
+pushed, and the head of the queue is read ahead into the macro's read register
+and then into the write register that drives the partitions' write ports.
+Both macros are single-port, so each cycle is either a push or a pop, and the
+two alternate when both are waiting. While CTRL.UPD_HOLD is 1 or
 UPD_RELEASE.ARMED is 1 the queue fills and nothing drains, which lets a batch
 of up to 256 words be released at once.
 
 The head word goes to partition addr[13:12] over that partition's write port.
 The data and address buses are shared by the four partitions, and each
 partition has its own valid and ready. The queue drains in order, and words
-are written in the order in which it was accepted, across all partitions.
+are written in the order in which they were taken, across all partitions.
 
-In the partition, ``u_fetch`` writes a word into its macro in a cycle in which
-that macro is not read. A delta bank is read at most once in 8 cycles, which
-leaves it at least seven free slots in any 8 cycles. The base table is read in
-eight consecutive cycles at the first tone of each group and is otherwise free.
-A tone whose delta or base read happens after a word was written to the macro
-uses the new word. The exact window in which a tone and an update of the same
-word may go either way is given in *Housefly-VCE ports and registers*, section
-Update against tone.
+A partition holds one word at a time. It takes a word when ``coef_wr_valid``
+and ``coef_wr_ready`` are both high, and ``coef_wr_ready`` stays low until the
+word is in its macro, so it takes at most one word every second cycle. In the
+partition, ``u_fetch`` writes the word in the first cycle in which its macro
+is not read. A delta bank is read at most once in 8 cycles. The base table is
+read in eight of the nine cycles that follow a group's first tone and is
+otherwise free. A tone whose delta or base read happens after a word was
+written to the macro uses the new word. The exact rule for a tone and an
+update of the same word is given in *Housefly-VCE ports and registers*,
+section Update against tone.
 
 A live update of a group's bases and deltas must not be mixed with the group's
 tones in flight, or some tones would add new deltas to a running value built
@@ -430,33 +482,49 @@ Memory BIST
 
 BIST runs March C- on all 18 macros:
 
-    up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; any r0
+    up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; up r0
 
 That is ten accesses per word, or 10,240 cycles for a 1024x64 macro and 2,560
-for a 256x64 macro.
+for a 256x64 macro, at one access per cycle.
 
 A write of COMMAND.BIST_START starts it. From then on tones are dropped,
-``upd_ready`` goes low, and the queue stops popping once the word already on
-its way to a partition is written. The rest of the queue is discarded. The
-controller then waits until the tone pipeline and the write slots are empty,
-which takes a fixed count of at least 24 cycles plus the wait for
-STATUS.WRITES_IDLE. Only then does it pulse ``mbist_start`` to the four
-partitions and start its own collar on the two staging macros.
+``upd_ready`` goes low, and the queue stops popping once the word already
+offered to a partition is taken. The rest of the queue is discarded. The
+controller then waits at least 24 cycles, so that every tone taken before the
+start has finished its memory reads, and until STATUS.WRITES_IDLE is set. Only
+then does it pulse ``mbist_start`` to the four partitions and start its own
+collar on the two staging macros.
 
 Each collar tests its macros one after another, to limit the macro current
 (see Power grid and IR drop). For each macro the collar:
 
-#. sets the wrapper's select register to 1 and waits one idle cycle,
+#. sets the wrapper's select register and waits one idle cycle,
 #. raises ``A_BIST_EN`` and waits one idle cycle,
 #. runs the march,
 #. waits one idle cycle and lowers ``A_BIST_EN``,
 #. waits one idle cycle and clears the select register.
 
 Neither ``A_MEN`` nor ``A_BIST_MEN`` is high in the cycle before or after an
-``A_BIST_EN`` change. A partition collar takes about 41,000 cycles (0.39 ms)
-for its four macros, and the staging pair finishes well within that.
+``A_BIST_EN`` change. A read sampled by the macro at edge E is compared with
+the expected value at edge E+2 (the wrapper's read register takes it at
+E+1), and a mismatch sets that macro's fail bit at edge E+3.
 
-STATUS.BIST_DONE is set when all collars have finished and returned its
+==================================  ============
+Step                                Clock cycles
+==================================  ============
+one 1024x64 macro, entry and exit   10,248
+partition collar, four macros       40,992
+staging collar, two 256x64 macros   5,136
+BIST_START to BIST_DONE             about 41,020
+==================================  ============
+
+The whole run takes about 0.387 ms. The last figure is 24 cycles of drain, the
+partition collars and a few cycles of handshakes between the controller, the
+partitions' pin registers and the collars. The staging pair finishes well
+within the partitions' run. The bench's ``bist`` run reads BIST_DONE about
+41,150 cycles after the start, polling STATUS every 256 cycles.
+
+STATUS.BIST_DONE is set when every collar has finished and returned its
 macros to functional mode. The result is one fail bit per macro in the
 BIST_FAIL register. BIST leaves all macros holding zeros and the update queue
 empty, and the coefficients must be loaded again afterwards. Until then the
@@ -478,9 +546,9 @@ In ``test_mode`` the synchronizers are bypassed and the resets come straight
 from the ports.
 
 Asynchronous assertion is avoided on purpose. A flop that clears at an
-arbitrary moment could change a macro's address or data inside its 1 ns input
-hold window and corrupt a write, and a register read by the other domain could
-change at a moment that no timing check covers.
+arbitrary moment could change a macro's address or data inside its 1.05 ns
+input hold window and corrupt a write, and a register read by the other domain
+could change at a moment that no timing check covers.
 
 The partitions take ``rst_n`` from ``u_core_reset`` as a timed signal, and all
 four leave reset in the same cycle.
@@ -488,14 +556,14 @@ four leave reset in the same cycle.
 =====================  ========================================================
 Reset                  Effect
 =====================  ========================================================
-``rst_n`` alone        clears the datapath, tone index, RESYNC, spacing state,
-                       update queue, write slots, BIST state, STATUS, FLAGS,
-                       DROP_COUNT and UPD_RELEASE. Keeps the macro contents and
-                       the AXI register file (CTRL, TONE_COUNT).
+``rst_n`` alone        clears the datapath, tone index, N_work, RESYNC, spacing
+                       state, update queue, write slots, BIST state, STATUS,
+                       FLAGS, DROP_COUNT and UPD_RELEASE. Keeps the macro
+                       contents and the AXI register file (CTRL, TONE_COUNT).
 ``axi_aresetn`` alone  clears the AXI slave state and returns the AXI register
                        file to its reset values (engine disabled, no hold,
                        TONE_COUNT at its maximum). Keeps all core-domain
-                       state, including UPD_RELEASE and the queue.
+                       state, including N_work, UPD_RELEASE and the queue.
 =====================  ========================================================
 
 A core reset during BIST stops it at once, and the macro contents are then
@@ -523,18 +591,18 @@ Clock        Port          ``func`` and ``bist``             ``shift``
 ===========  ============  ================================  ==============
 
 Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns for both clocks in
-all modes. Setup and hold are met at the slow corner (1.08 V, 125 C) and hold
-also at the fast corner. The kit's fast standard-cell library is at 1.32 V and
--40 C while the SRAM library is at 1.32 V and -55 C, and the fast corner pairs
-the two.
+all modes, and 5% of on-chip variation is applied to cell and wire delays.
+Setup and hold are met at the slow corner (1.08 V, 125 C) and hold also at the
+fast corner. The kit's fast standard-cell library is at 1.32 V and -40 C while
+the SRAM library is at 1.32 V and -55 C, and the fast corner pairs the two.
 
 =========  ==================================  ================================
 Mode       Settings                            Purpose
 =========  ==================================  ================================
 ``func``   ``scan_en`` 0, ``test_mode`` 0,     normal operation and scan
            BIST select 0                       capture
-``bist``   BIST select 1                       the collars' paths into the
-                                               macros' BIST ports
+``bist``   BIST select 1, ``scan_en`` 0,       the collars' paths into the
+           ``test_mode`` 0                     macros' BIST ports
 ``shift``  ``scan_en`` 1, ``test_mode`` 1,     scan shift
            both clocks at 25 MHz
 =========  ==================================  ================================
@@ -545,20 +613,29 @@ The BIST select is set by case analysis on the wrappers' select register
 ``A_BIST_MEN`` low in ``func``, which turns off the other port's conditional
 checks. Both levels have all three modes.
 
+Because the macros' BIST inputs have hold checks only in ``bist``, the layout
+flows of both levels repair setup and hold in six scenes, each mode at the
+slow and the fast corner. Repairing ``func`` alone left hold misses of up to
+0.26 ns into the BIST ports (runs/r05).
+
 The top's port delays count from the mean clock arrival at the registers.
 
 ==============================  ===========  ==========  ==========
 Ports                           Clock        Input       Output
 ==============================  ===========  ==========  ==========
-``tone_in_*``                   ``clk``      3.8 ns
+``tone_in_*``                   ``clk``      3.8 ns      3.8 ns
 ``tone_out_*``                  ``clk``                  4.7 ns
 ``upd_*``                       ``clk``      5.1 ns      5.1 ns
 ``s_axi_*``                     ``axi_clk``  8.5 ns      8.5 ns
-scan and test, in ``shift``     both         40% of T    40% of T
+scan and test                   both         40% of T    40% of T
 ==============================  ===========  ==========  ==========
 
+``tone_in_ready`` is an output of the tone port and gets the framers' 3.8 ns.
 The framers sit next to the engine, the IFFT engines are across the die, and
-the adaptation processor is far away, which is why the delays differ.
+the adaptation processor is far away, which is why the delays differ. The
+reset ports are asynchronous. In mission mode each reaches only the first
+stage of its synchronizer, and its wire is bound to 40% of its clock's period
+for the test-mode bypass.
 
 
 Scan
@@ -567,21 +644,27 @@ Scan
 All flops are scan flops except the first stage of each synchronizer. Each
 partition has eight chains and the top has four, three on ``clk`` and one on
 ``axi_aclk``. No chain is longer than 600 flops and no chain mixes clock
-domains. Eight chains per partition hold up to 4,800 flops, and the top's
-chains hold up to 1,800 core-clock and 600 AXI-clock flops, well above the
-expected counts. Flops are swapped after the floorplan and stitched by
-location after the first global placement. The scan ports exist in the RTL
-from the start, with outputs tied low, to keep the RTL and the abstract in
-agreement.
-Capture is timed by ``func``.
+domains. At the top, ``scan_in[8p+c]`` and ``scan_out[8p+c]`` are chain c of
+partition p, bits 32 to 34 the top's core-clock chains from west to east along
+the strip, and bit 35 its AXI-clock chain. Flops are swapped for scan flops
+after the floorplan and stitched by location after the first global
+placement, and each chain ends in a buffer at its output pin. The scan ports
+exist in the RTL from the start, with outputs tied low, to keep the RTL and
+the abstract in agreement. Capture is timed by ``func``.
+
+The placed partition held 2,631 flops in chains of 329 and 328, and the placed
+top 980 core-clock flops in chains of 327, 327 and 326 and 90 AXI-clock flops
+(``make part-place`` and ``make top-chains`` on the outline before freeze).
 
 
 Floorplan
 =========
 
-All sizes in this section are estimates from the macro sizes in the kit's LEF
-files and the planned cell count. The partition outline is fixed at RTL freeze
-from the measured area, and the die follows from it by the relations below.
+The floorplan follows the data flow. The four partitions stand side by side in
+a row, all in R0, with plain channels between them. Under them a strip holds
+all of the top's logic, the two staging macros and the clock trunk. Tones
+enter at the west end of the strip and leave at the east end, and every
+partition pin faces the strip.
 
 
 Macros
@@ -594,193 +677,234 @@ RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x 336.46 um  263,946 um2  16
 RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78 um  93,181 um2   2
 ================================  ==================  ===========  =====
 
-Both have all signal pins on the south edge on Metal2, with the clock pins
+Both have all signal pins on one long edge on Metal2, with the clock pins
 near the middle (x = 385 to 387 um), and supply pins as Metal4 stripes. They
 obstruct Metal1 to Metal4, and signals may cross them only on Metal5 and
-above. Each macro has a halo of at least 20 um.
+above. Each macro has a halo of at least 20 um in the partition and 10 um at
+the top.
 
 
 Partition outline
 -----------------
 
+The outline is 1,245.6 x 2,090.34 um, frozen at RTL freeze. The core is
+1,226.4 x 2,067.66 um, which is 547 rows of 3.78 um, with margins of 9.6 um
+(20 sites) on the west and east and 11.34 um (3 rows) on the south and north.
+There is no core ring.
+
 Utilization is (standard-cell area + macro area) / core area, measured on the
-routed partition, and must come to 54%. The partition's rows fill its whole
-outline (there is no core ring), so the core area is the outline. With about
-0.40 mm2 of cells after scan, clock tree and repair (about 17,000 cells) and
-4 x 263,946 um2 = 1.056 mm2 of macros, the area is
+routed partition, and must come to 54%. Two conditions fix the outline. The
+area gives the product of width and height, and the 2:1 die of the top gives
+their ratio.
 
-    A = (0.40 + 1.056) / 0.54 = 2.70 mm2
+The area comes from the first whole sign-off run of the routed partition at
+the earlier 1,281.6 x 2,160 um outline, which holds 313,479 um2 of standard
+cells, scan, clock tree and repair included, at a utilization of 50.8%
+(runs/r08). With 4 x 263,946 um2 = 1,055,785 um2 of macros, the core must be
 
-The four partitions stand in a row, all in R0, above a strip of height s that
-holds the top's logic. With partition width w and height h = A / w, channel c
-between partitions, margin e_x at the west and east ends and margin e_y at the
-north edge, the die is 4w + 3c + 2e_x wide and h + s + e_y high. The outline
-must be a 2:1 rectangle, so
+    A = (313,479 + 1,055,785) / 0.54 = 2,535,674 um2
 
-    4w + 3c + 2e_x = 2 (A / w + s + e_y)
+For the ratio we take the top as it was first built (runs/r03). With partition
+width w and height h, channels of 29.76, 30.24 and 29.76 um and side margins of
+20.8 um, the die is W = 4w + 131.36 um wide. With the 448.98 um strip and a
+north margin of 20.02 um it is H = h + 469.0 um high. W = 2H gives
 
-With s = 0.40 mm, c = 30 um, e_x = 25 um and e_y = 10 um this gives
-w = 1.25 mm and h = 2.16 mm, both rounded to the site (0.48 um) and row
-(3.78 um) grid. We take 30 um channels, rather than the specification's 40 um
-limit, to leave room if the outline changes. At RTL freeze the relation is
-solved again for w with the measured A and the same c.
+    h = 2w - 403.32 um
 
-The width leaves two columns of 233 um beside the centered macros. Vertical
-signals cannot cross the macros, because Metal2 and Metal4 are blocked.
-Everything between the macro rows and the southern logic runs in these
-columns. The most is beside ``u_delta0``: the read data of the three macros
-above it (192 bits), the shared write data and BIST write data (128), two
-addresses (20) and about 20 controls, about 360 wires in all. The columns
-offer about 1,770 Metal2 and Metal4 tracks and are lightly loaded.
+Together with (w - 19.2)(h - 22.68) = A this gives w = 1,246.2 um and
+h = 2,089.2 um. We round the height up to whole rows, 553 of them or
+2,090.34 um, which leaves 547 in the core. The width then follows from the
+area, 2,535,674 / 2,067.66 = 1,226.35 um of core, rounded up to the 0.48 um
+site, which is 1,226.4 um of core and 1,245.6 um of outline. With the
+448.98 um strip the die would be 5,113.8 x 2,559.3 um, 2:1 within 0.1%, and
+the top's floorplan makes it exactly 2:1 (see Die and strip).
 
-The macros stand one per row, in R0, with their pin edges facing south
-towards logic bands that hold their read registers, write registers and collar
-logic. The delta banks are nearest the lanes and the base table is farthest,
-because a delta bank is read for each tone.
+A trial build of the partition flow at this outline, made for the freeze
+commit, routed with 318,309 um2 of cells and the macros over 2,535,778 um2 of
+core, which is 54.2%, with no global-route overflow, no router DRC marker and
+no antenna violation. It has no run record yet, and sign-off has not run at
+this outline.
 
-.. table:: Partition, from the south edge
 
-   =========  =================================================================
-   Height     Region
-   =========  =================================================================
-   474 um     pins, port registers, fetch, decompressor, lanes, and the band of
-              ``u_delta0``
-   376.46 um  ``u_delta0`` with halos
-   60 um      band of ``u_delta1``
-   376.46 um  ``u_delta1`` with halos
-   60 um      band of ``u_delta2``
-   376.46 um  ``u_delta2`` with halos
-   60 um      band of ``u_base``
-   376.46 um  ``u_base`` with halos
-   2,160 um   total
-   =========  =================================================================
+Inside the partition
+--------------------
 
-A 60 um band holds 15 rows, which is enough for a 64-bit read register, the
-write registers and the collar's share. Data read from ``u_base`` travels
-about 1.8 mm to the decompressor, and the delta word schedule gives it a whole
-cycle for that (edges 3 to 4).
+The macros stand one above the other in the middle of the core, all in R0,
+with their pin edges facing south towards logic bands that hold their read
+registers, write registers and collar logic. The delta banks are nearest the
+lanes and the base table is farthest, because a delta bank is read for each
+tone. Each band between two macros is 60 um of rows plus the rounding to the
+row grid, so the macros stand about 102 um apart.
+
+.. table:: Macros, x = 230.40 to 1,014.88 um
+
+   ==============  ====================  ==================================
+   Macro           y (um)                Below it
+   ==============  ====================  ==================================
+   ``u_delta0``    404.46 to 740.92      the logic region, from the core's
+                                         south edge to 384.46 um
+   ``u_delta1``    842.94 to 1,179.40    band of ``u_delta1``
+   ``u_delta2``    1,281.42 to 1,617.88  band of ``u_delta2``
+   ``u_base``      1,719.90 to 2,056.36  band of ``u_base``
+   ==============  ====================  ==================================
+
+The logic region is 373 um high and holds the pins, port registers, fetch,
+decompressor, lanes, collar and the read register of ``u_delta0``. Each bit
+of a wrapper's read register is placed right under its ``A_DOUT`` pin, just
+below the halo, with even bits in the upper row and odd bits in the row below,
+and the select register under ``A_MEN``. Left to the placer, some bits were
+drawn up to 900 um towards the collar and the decompressor, which the 7.27 ns
+read cannot afford.
+
+Beside the macros there are columns of about 201 um on each side, inside the
+halos. Vertical signals cannot cross the macros, because Metal2 and Metal4
+are blocked, so everything between the macro rows and the logic region runs in
+these columns. The most is beside ``u_delta0``: the read data of the three
+macros above it (192 bits), the shared write data and BIST write data (128),
+two addresses (20) and about 20 controls, about 360 wires in all. The columns
+offer about 1,670 Metal2 and Metal4 tracks. Data read from ``u_base`` travels
+about 1.4 mm to the decompressor within the one cycle of its coefficient step.
+At the earlier outline, whose columns were about 18 um wider, the routed partition
+met setup with 1.001 ns to spare (runs/r08).
 
 
 Partition pins
 --------------
 
-All partition pins are on the south edge, facing the strip. The tone inputs
-(237) are near the west end, the outputs (65) near the east end, and the write
-port, BIST, reset and scan pins lie in between, with the clock pin at the
-middle (x = 625 um). At two Metal2 pitches per pin (0.96 um) the 406 pins take
-about 390 um of the 1,250 um edge. Because the four partitions have the same
+All 406 signal pins are on the south edge, facing the strip, alternating
+between Metal2 and Metal4. Because the four partitions have the same
 surroundings, one set of budgets serves all four placements.
+
+=========================================  ==================
+Pins                                       x (um)
+=========================================  ==================
+``tone_in_data``, ``tone_in_index``,       10.56 to 509.76
+``tone_in_valid``
+``rst_n``, ``mbist_*``, ``test_mode``,     525.12 to 616.80
+``scan_en``, ``scan_in``, ``scan_out``
+``clk``                                    623.04 (the middle)
+``coef_wr_*``                              628.80 to 969.12
+``tone_out_valid``, ``tone_out_data``      985.92 to 1,234.08
+=========================================  ==================
+
+The supply pins are the partition's TopMetal1 straps (see Power grid).
 
 
 Die and strip
 -------------
 
-===========================  ==================================================
-Item                         Estimate
-===========================  ==================================================
-die                          5.14 x 2.57 mm (13.2 mm2), 2:1
-partitions                   1.25 x 2.16 mm at x = 25 + 1,280p um, y = 400 um,
-                             R0
-channels between partitions  30 um, plain (limit 40 um)
-strip                        0.40 mm high, full die width
-===========================  ==================================================
+The top's floorplan derives the die from the partition. Its height is half the
+width of the partition row plus 20 um at each side, rounded up to 1 um, unless
+the strip would then be lower than 400 um. The partitions stand 20 um below
+the north edge, snapped to the 0.42 um track grid, and the strip is what is
+left under them. The rows of the top are then cut back to the strip, so the
+channels and the margins beside the partitions hold no cells.
 
-The strip carries all top logic, the two staging macros and the clock trunk.
-Data flows from west to east along it:
+With the frozen partition, the floorplan stage of the top's flow, run against
+an abstract of the partition's floorplan, gives the figures below. No later
+stage of the top has run at this outline yet.
 
-===========  ==================================================================
-x (mm)       Content
-===========  ==================================================================
-0 to 0.35    tone input register and acceptance logic, next to the tone pins on
-             the lower part of the west edge, with the clock and reset ports
-             at the south-west corner
-0.35 to 2.0  the two staging macros side by side, MX, pins facing north, with
-             their register band above them
-2.0 to 3.2   queue control, write port drivers, AXI slave and registers, BIST
-             controller and reset synchronizers, over their south-edge pins
-3.2 to 5.14  gather and output register, next to the output pins on the lower
-             part of the east edge
-===========  ==================================================================
+============================  =================================================
+Item                          Value
+============================  =================================================
+die                           5,114 x 2,557 um (13.08 mm2), 2:1
+partitions                    1,245.6 x 2,090.34 um, R0, at y = 446.46 um and
+                              x = 20.64, 1,296.00, 2,571.84 and 3,847.20 um
+channels between partitions   29.76, 30.24 and 29.76 um, plain (limit 40 um)
+strip                         446.46 um high, full die width
+``u_update.u_stage_addr``     MX, x = 219.84 to 1,004.32 um, y = 11.34 to
+                              130.12 um
+``u_update.u_stage_data``     MX, x = 1,024.32 to 1,808.80 um, same y
+============================  =================================================
 
-The scan pins of each partition's chains are on the south edge under that
-partition and do not run along the strip.
+The staging macros stand on the strip's floor in the western part of the die,
+flipped so that their pins face up into their register band. The address
+queue is the western one, and the data queue lies nearer the update logic and
+its pins. The middle of the strip is left free, because there the broadcast
+to the eastern partitions and the gather from the western ones run side by
+side.
 
-The strip's height is set by wiring, not by area. At the partition's average
-cell size the top's roughly 11,000 cells need about 0.26 mm2, against 1.8 mm2
-of strip outside the staging macros. What matters is the number of bus wires
-running along the strip. The broadcast and the gather are each routed as one
-buffered trunk per bit, tapped at each partition. The write data, write
-address, ``mbist_start`` and ``rst_n`` (78 wires) are shared by all four
-partitions, and each partition adds 7 wires of its own (write valid and ready,
-BIST done and four fail bits).
-
-.. table:: Wires along the strip
-
-   =================================  =========  ======  ==============  =====
-   Cut                                Broadcast  Gather  Write and BIST  Total
-   =================================  =========  ======  ==============  =====
-   ``u_part0`` / ``u_part1`` channel  237        65      85              387
-   middle, ``u_part1`` / ``u_part2``  237        130     92              459
-   ``u_part2`` / ``u_part3`` channel  237        195     85              517
-   =================================  =========  ======  ==============  =====
-
-These wires run on the horizontal layers Metal3 and Metal5 (0.42 um pitch).
-Beside the staging macros the strip is 400 um less 158.78 um for the macros
-and their halos and 60 um for their register band, which leaves 181 um, or
-about 860 Metal3 and Metal5 tracks. Metal5 over the macros adds up to about 280
-more, less the straps there.
-At most about 400 wires pass there, under half of the tracks beside the
-macros, and the rest is left for local routing and the router's layer
-adjustments. Keeping bus wires to half the tracks gives the strip height:
-
-    s ≥ 118.78 + 40 + 60 + 400 · 0.42 / (2 · 0.5) um ≈ 387 um
-
-which we round to 0.40 mm. Where there is no macro, the full 400 um offers
-about 1,900 tracks. The staging macros stand in the western half because the
-count rises to the east, where the gather grows. The strip's height is checked
-against global-route congestion at the top's first placement.
+The strip's height is set by wiring, not by area. The top's own logic is
+2,233 cells after synthesis (runs/r01), against about 1.8 mm2 of strip outside
+the staging macros. The review asked for at least 0.4 mm, since in 0.3 mm the
+staging macros, their halos and their register band would have left the
+broadcast and gather about 400 Metal3 and Metal5 tracks (see *Housefly-VCE
+design review*, R8). The 2:1 die gives more. At the first placement of the
+top, with a strip of 448.98 um, about 450 wires crossed the middle of the
+strip against about 1,000 tracks on each of Metal3 and Metal5, and the global
+route ended with 17 gcell edges one track over the adjusted capacity, all of
+them in the band under the partitions' pin rows and within the share kept
+back for the detailed router (runs/r03).
 
 
 Top pins
 --------
 
-The tone port (226 pins including ``tone_in_ready``) is on the lower part of
-the west edge, and the output port (257 pins) on the lower part of the east
-edge. On Metal3 at two pitches per pin (0.84 um) they take about 190 um and
-216 um, which fits within the strip's 400 um. The update stream, AXI4-Lite,
-reset, clock and scan ports (264 pins) are on the south edge, with both clock
-ports at the south-west corner where the chip's clock unit sits.
+============================================  =======  ========================
+Ports                                         Edge     Position (um)
+============================================  =======  ========================
+``tone_in_ready``, ``tone_in_valid``,         west     y = 32.34 to 425.46
+``tone_in_data`` (226)
+``tone_out_valid``, ``tone_out_data`` (257)   east     y = 31.92 to 425.88
+``clk``, ``axi_aclk``, ``rst_n``,             south    x = 14.88 to 33.12
+``axi_aresetn``
+scan ports of ``u_part0`` and ``u_part1``     south    x = 50.88 to 122.88
+``upd_*`` (80)                                south    x = 1,829.76 to 1,987.68
+``s_axi_*`` (106)                             south    x = 1,999.68 to 2,209.92
+``scan_en``, ``test_mode``, top chains 32     south    x = 2,221.92 to 2,239.68
+to 35
+scan ports of ``u_part2`` and ``u_part3``     south    under each partition's
+                                                       own scan pins
+============================================  =======  ========================
+
+The tone and output pins alternate between Metal3 and Metal5 within the
+strip's height, and the south pins between Metal2 and Metal4. Both clock ports
+are at the south-west corner, where the chip's clock unit sits. The figures
+are those of the floorplan stage at the frozen outline.
 
 
 Layers
 ------
 
-Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails,
-Metal5 straps across the macros' Metal4 supply pins, and TopMetal1 straps,
-which are the partition's supply pins. The top routes signals up to TopMetal2
-and has TopMetal2 straps over the whole die, joined to the partitions'
-TopMetal1 pins. The strip uses Metal1 rails with TopMetal1 and TopMetal2
-straps, and Metal5 straps over the staging macros. Each macro's ``VDDARRAY!``
-pin is joined to the VDD net.
+Partitions route signals on Metal2 to Metal5, with Metal1 for the cells'
+pins. The top routes signals on Metal2 to TopMetal2 and keeps off TopMetal1
+over the partitions, which holds their supply pins. Each macro's
+``VDDARRAY!`` and ``VDD!`` pins are joined to the VDD net.
 
 
 Power grid and IR drop
 ----------------------
 
+The partition has no ring. Its grid has Metal1 rails along the rows, TopMetal1
+straps 4 um wide at a pitch of 75.6 um, which are the partition's supply pins,
+and Metal5 straps 2 um wide at a pitch of 25 um across the macros' Metal4
+supply pins, joined up to TopMetal1. That pitch puts at least one VDD strap
+over each macro's periphery supply and gives every supply pin about thirteen
+crossings.
+
+The top has TopMetal2 straps 4 um wide at a pitch of 75.6 um running east to
+west over the whole die, which are the top's supply pins. They cross each
+partition's TopMetal1 straps. In the strip, Metal1 rails and TopMetal1 straps
+at the same pitch join the cells to TopMetal2, and Metal5 straps at 25 um
+cross the staging macros. Each channel carries one TopMetal1 pair on its
+centre line from the south edge to the north edge.
+
 The specification allows a static drop of 3% per rail. The two levels' drops
 add, so the limit is split 1.5% (18 mV at 1.20 V) for the partition, from its
 TopMetal1 pins to any cell or macro pin, and 1.5% for the top, from its
 supply pins to the partitions' pins and its own cells. The drop is analyzed at
-the typical corner with the power of the sustained workload.
+the typical corner with the power of the sustained workload. The partition's
+first sign-off runs could not run this analysis yet (runs/r08).
 
 BIST puts more current into the macro rows than the workload does. The
-datasheet gives 118.1 uW/MHz for a 1024x64 access at the typical corner, and a
-macro accessed in each cycle draws 12.5 mW. The workload reads 1.25 words per
-tone (one delta word plus eight base words per 32 tones), which is about
-2.0 mW per partition. Running all four macros of a partition at once would
-draw 50 mW. Testing them one after another keeps BIST at 12.5 mW per
-partition, and the project's own power-grid run repeats the static analysis
-with BIST activity.
+datasheet gives 118.1 uW/MHz for a 1024x64 access at the typical corner, so a
+macro accessed in each cycle draws about 12.5 mW. The workload reads 1.25
+words per tone (one delta word plus eight base words per 32 tones), which is
+about 2.0 mW per partition. Running all four macros of a partition at once
+would draw about 50 mW. Testing them one after another keeps BIST at about
+12.5 mW per partition, and the project's own power-grid run repeats the
+static analysis with BIST activity. These power figures are estimates from the
+datasheet.
 
 
 Clock distribution
@@ -788,36 +912,63 @@ Clock distribution
 
 The clock enters at the south-west corner. The farthest partition clock pin,
 that of ``u_part3``, is about 4.9 mm of wire away, and the farthest macro
-clock pins in it another 1.8 mm. The top's trunk is a placed, balanced tree
-along the strip from the port to the four partition clock pins, with equal
-delay to each. The top's own registers hang on branches padded to the same
-latency as the partitions' registers, and all core-clock sinks of both levels
-land in one window. Where possible a top port register hangs from the same
-trunk tap as the partition it talks to, which makes most of their clock path
-shared.
+clock pins in it another 1.7 mm. All core-clock sinks of both levels must
+land in one window of 0.6 ns, with an insertion of at most 5.1 ns.
 
-==============  ========  =====================================================
-Budget          Limit     Item, slow corner
-==============  ========  =====================================================
-1.8 ns          none      top clock port to each partition ``clk`` pin, the
-                          four within 0.1 ns
-2.0 ns          none      partition ``clk`` pin to its flops and macro clock
-                          pins, spread 0.3 ns
-about 3.8 ns    5.1 ns    insertion to any flop or macro clock pin, flat
-3.5 to 4.1 ns   0.6 ns    skew window over all core-clock sinks of both levels
-under 10%       10%       hold buffers, as a share of cell area
-==============  ========  =====================================================
+The top's trunk is a placed, balanced tree of sg13g2_buf_16 buffers at most
+800 um apart. It runs from the port up into the strip and east to the middle
+between ``u_part1`` and ``u_part2``, splits at the middle of each pair and
+ends in a buffer under each partition's clock pin. Every path from the port is
+as long as the path to the farthest partition, so the four pins get the same
+delay. The top's own registers hang from the leaf of the nearest partition
+through branch buffers, each clock gate on a branch of its own. Each branch
+is padded with a mix of delay cells and buffers to the latency of the
+partitions' registers, which is the latency at the partition's pin plus the
+latency inside the partition that its Liberty gives, at both the slow and the
+fast corner. ``axi_aclk`` has a trunk that copies the core trunk's path to the
+leaf of ``u_part1``, near which its registers lie, so both clocks reach the
+middle of the strip through the same cells and wire at every corner.
 
-The partitions' sinks land between 3.6 and 4.0 ns (0.1 ns between the four
-entry points and 0.3 ns inside). The top's own sinks are padded into the
-same window, which leaves them 3.5 to 4.1 ns. The 1.3 ns between the estimated
-insertion and its limit covers the trunk's length if the die grows at RTL
-freeze.
+Inside the partition the tree grows from the clk pin at the middle of the
+south edge. The tree builder gives each macro's clock pins a leaf buffer of
+its own, which lands them in the middle of the window. The flow takes those
+buffers out and hangs the pins on the net above, which puts them about
+0.2 ns early. An early macro clock helps both the 7.27 ns read and the
+1.05 ns input hold. One sg13g2_buf_4 just inside the clk pin brings the mean
+latency up to the budget.
 
-Macro clock pins may sit at the early side of the window. An early macro
-clock helps both the 7.27 ns read and the 1 ns input hold. ``axi_aclk`` has a
-small tree of its own, and its sinks are balanced into the same window so that
-the paths between the domains see no extra skew.
+===============================  =============  ===============================
+Item, slow corner                Budget         As built
+===============================  =============  ===============================
+top clock port to each           1.8 ns, the    1.277 to 1.297 ns, an estimate
+partition ``clk`` pin            four within    (``make top-route``, outline
+                                 0.1 ns         before freeze)
+partition ``clk`` pin to its     2.0 ns,        mean 2.052 ns at sign-off
+flops and macro clock pins       spread 0.3 ns  (runs/r08), spread 0.33 ns in
+                                                the flow (runs/r05)
+insertion to any flop or macro   about 3.8 ns,  not yet measured flat
+clock pin, flat                  limit 5.1 ns
+skew over all core-clock sinks   0.6 ns         not yet measured flat
+of both levels
+hold buffers, share of cell      under 10%      partition 1.3% (runs/r05)
+area
+===============================  =============  ===============================
+
+In the partition as built, the flops see 1.84 to 1.97 ns and the macro clock
+pins 1.65 to 1.71 ns in the flow, so the macro pins sit 0.24 ns before the
+flops' mean, and 0.13 ns of the 0.33 ns spread lies among the flops. The mean
+latency is 1.301 ns at the typical corner and 0.869 ns at the fast one.
+Sign-off reads 0.155 ns of skew over the flops, 0.080 ns of port skew and a
+clock slew of 62 ps. The partition holds 361 hold cells on 4,050 um2 (runs/r05,
+runs/r08, all at the outline before freeze).
+
+The routed top, built on the partition's views before the outline was frozen,
+puts its own core-clock registers at 2.91 to 3.18 ns and the staging macros'
+clock pins at 2.45 to 2.75 ns in its flow, against 3.08 to 3.10 ns for the
+partitions' registers as the top sees them through the partition's Liberty.
+These are estimates (``make top-route``, its clock report
+``build/housefly_vce/reports/10_route_clock.rpt``). The flat run across both
+levels will measure the insertion and the window.
 
 
 Partition budgets
@@ -841,12 +992,18 @@ both       16 ns       40%    ``scan_in``, ``scan_en``, ``test_mode`` and
 =========  ==========  =====  =================================================
 
 The delay is the top's share of the period, and the min delay at each
-partition pin is 0.0 ns.
+partition pin is 0.0 ns. In ``func`` and ``bist`` the test ports get 40% of
+the core period.
 
 The broadcast and the gather give the top 55% of the period because they
 carry buffered wire of up to 4.5 mm, from the west end of the strip to
 ``u_part3`` and from ``u_part0`` to the east end. The write and BIST ports come
 from the middle of the strip and get an even split.
+
+The clock entry budget is 1.8 ns from the top's clock port to each partition
+``clk`` pin at the slow corner, the four within 0.1 ns, and 2.0 ns from that
+pin to the partition's registers and macro clock pins, with a spread of
+0.3 ns.
 
 Hold on boundary paths is fixed on the top side, so the partition stays the
 same in all placements. Between a top register and a partition register the
@@ -867,35 +1024,51 @@ total                                       0.72 ns
 
 The skew term covers a capturing register up to half the window later than
 the mean arrival. Without the OCV term, a short broadcast wire to ``u_part0``
-could meet the budget and still fail hold in the flat run. The top's hold repair
-supplies the 0.72 ns, and the flat run across both levels with extracted
-parasitics checks it at both corners. The clock report lists each partition's
-measured entry latency against its 1.8 ns budget.
+could meet the budget and still fail hold in the flat run. The top's layout
+repair adds a minimum delay of 0.67 ns to every path into a partition input
+and from a partition's outputs into the top's registers, which with the
+clock's own 0.05 ns of uncertainty gives the 0.72 ns. The sign-off
+constraints hold only the 0.0 ns, and the flat run across both levels with
+extracted parasitics checks the budget at both corners. The top's clock report
+lists each partition's entry latency, which is held against the 1.8 ns
+budget.
 
 
 Sizes
 =====
 
-===========================  ===============  ===========
-Level                        Cells, estimate  Macros
-===========================  ===============  ===========
-``vce_partition``            17,000           4 x 1024x64
-``housefly_vce``, own logic  11,000           2 x 256x64
-flat, as placed              79,000           18
-===========================  ===============  ===========
+=================================  ===============  ========================  ===========
+Level                              Cells, estimate  Cells, as built           Macros
+=================================  ===============  ========================  ===========
+``vce_partition``                  17,000           12,136 synthesized,       4 x 1024x64
+                                                    16,289 routed
+``housefly_vce``, own logic        11,000           2,233 synthesized         2 x 256x64
+flat, as placed                    79,000           not yet counted           18
+=================================  ===============  ========================  ===========
+
+The synthesized counts are from runs/r01 and the routed partition from
+runs/r07, at the outline before freeze. Both levels come out below the plan's
+estimates, which were written before any RTL. Every unit of the plan is in the
+RTL, and no logic is added to reach the estimates.
 
 
 Verification
 ============
 
-The self-checking testbench drives the top's ports from the rules in this
-document and in *Housefly-VCE ports and registers*, and compares each output
-with the reference model. Each run prints ``FIGURE latency_cycles N``, the
-port-to-port latency it measured, and fails if any tone differs. The sustained
-workload also prints ``FIGURE tone_interval_cycles N``, the mean cycles between
-processed tones with all outputs correct. The goals are an interval of at most
-8 cycles, 13.24 M tones/s or more at the signed-off period, and a latency of at
-most 12 cycles plus the interval, the same in every run.
+The reference model (``model/vce_model.py``) is bit-exact and written from this
+document. It writes the vectors of the workload, extremes, drops and one-lane
+cases, and its self-test checks hand-worked examples. The self-checking
+testbench drives the top's ports from the rules in this document and in
+*Housefly-VCE ports and registers*, and compares each output with the model or
+with its own mirror of the coefficient memories. Each run prints
+``FIGURE latency_cycles N``, the port-to-port latency it measured, and fails
+if any tone differs. The sustained workload also prints
+``FIGURE tone_interval_cycles N``, the mean cycles between processed tones
+with all outputs correct, and gives the activity for power. The goals are an
+interval of at most 8 cycles, 13.24 M tones/s or more at the signed-off
+period, and a latency of at most 12 cycles plus the interval, the same in
+every run. ``make bench`` gives an interval of 8.000 cycles and a latency of 20
+cycles in every run.
 
 =======================  ======================================================
 Run                      Covers
@@ -903,19 +1076,24 @@ Run                      Covers
 ``workload``             sustained tones at the 8-cycle interval with updates,
                          throughput and the activity for power
 ``extremes``             saturation of coefficients and outputs, the largest
-                         exponents, N at 32 and at its maximum, and changing N
-                         while running
-``drops_and_realign``    enabling in mid-symbol, early tones, RESYNC, and
-                         realigning with RESTART
-``core_reset``           ``rst_n`` alone in mid-traffic, and a tone in the
-                         first cycle that ``tone_in_ready`` is high
-``axi_reset``            ``axi_aresetn`` alone in mid-traffic, and an access in
-                         the first cycle after it ends
+                         exponents, full-scale x, rounding, and a short last
+                         group (N = 40)
+``drops_and_realign``    enabling in mid-symbol, early tones, RESYNC,
+                         realigning with RESTART, and RESTART next to a group's
+                         first tone
+``core_reset``           ``rst_n`` alone in mid-traffic with words queued and in
+                         flight, a tone in the first cycle that
+                         ``tone_in_ready`` is high, and resets in test mode
+``axi_reset``            ``axi_aresetn`` alone in mid-traffic, and a write and a
+                         read in the first AXI cycle after it ends
 ``bist``                 BIST started with tones and updates in flight, results
                          and zeroed macros
 ``queue``                queue full and empty, hold, UPD_RELEASE, and updates
-                         against tones on the same word
+                         against tones on the same word, at N = 32 and at
+                         N = 3,072
 ``registers``            each register and field, responses, strobes,
-                         TONE_COUNT limits and same-cycle accesses
-``make bench-one-lane``  a short run of the one-lane build
+                         TONE_COUNT limits, lowering N while tones run, and a
+                         read with a write of the same register
+``make bench-one-lane``  a short run of the one-lane build, outside the
+                         sign-off runs
 =======================  ======================================================

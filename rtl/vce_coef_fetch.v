@@ -9,8 +9,9 @@
 // tone_in_valid high.
 //   delta word, and base word of column 0: old for T <= P, new for T >= P + 1
 //   base word of columns 1 to 7: old for T <= P - 2, new for T >= P - 1
-// This holds while tones whose index is a multiple of 32 come at least 16 cycles apart, which
-// only a restart of the index can break.
+// This holds while tones whose index is a multiple of 32 come at least 10 cycles apart. A
+// restart of the index, or a tone count of 32m + 1, can bring two of them 8 or 9 cycles apart,
+// and the second one's column 0 is then read one cycle later.
 module vce_coef_fetch (
   input clk,
   input rst_n,
