@@ -13,7 +13,51 @@ BUILD := $(ROOT)/build
 -include model/model.mk
 -include tb/bench.mk
 -include checks/checks.mk
+-include checks/gate.mk
+-include checks/flat.mk
 
 help:
 	@echo "targets: see README.md"
 .PHONY: help
+
+# Sign-off of every level
+# The partition's whole run comes first, because the top's run reads its report.
+# Our own checks follow: flat timing, the clock report, areas, scan and reset.
+SIGNOFF_DIR := $(BUILD)/signoff
+
+signoff: part-route part-views top-route
+	signoff run signoff/vce_partition.toml --out $(SIGNOFF_DIR)/vce_partition
+	signoff run signoff/housefly_vce.toml --out $(SIGNOFF_DIR)/housefly_vce
+	$(MAKE) FLAT_PART_OUT=$(SIGNOFF_DIR)/vce_partition FLAT_TOP_OUT=$(SIGNOFF_DIR)/housefly_vce \
+	  check-flat check-clock check-area
+	$(MAKE) check-floorplan check-floorplan-top check-scan-part check-scan-top check-reset-x
+
+# Hand-off views, from the signed-off layouts
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: part-views top-views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/vce_partition $(HANDOFF_DIR)/housefly_vce
+	cp $(PART_DIR)/final.gds $(PART_DIR)/vce_partition.lef $(PART_DIR)/vce_partition_*.lib \
+	  $(SIGNOFF_DIR)/vce_partition/layout/final.v $(SIGNOFF_DIR)/vce_partition/parasitics/*.spef \
+	  constraints/vce_partition/*.sdc $(HANDOFF_DIR)/vce_partition/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/housefly_vce.lef $(TOP_DIR)/housefly_vce_*.lib \
+	  $(SIGNOFF_DIR)/housefly_vce/layout/final.v $(SIGNOFF_DIR)/housefly_vce/parasitics/*.spef \
+	  constraints/housefly_vce/*.sdc $(HANDOFF_DIR)/housefly_vce/
+	ls -l $(HANDOFF_DIR)/*
+
+.PHONY: signoff handoff
+
+# Continuous integration
+# Function sign-off of both levels, the partition's flow through placement
+# with its equivalence check and CI gates, and the early sign-off of both levels.
+CI_DIR := $(BUILD)/ci
+CI_FUNCTION := lock,design,bench
+
+ci-function:
+	signoff run signoff/vce_partition.toml --only $(CI_FUNCTION) --out $(CI_DIR)/vce_partition
+	signoff run signoff/housefly_vce.toml --only $(CI_FUNCTION) --out $(CI_DIR)/housefly_vce
+
+ci: cases-check ci-function part-place part-equiv check-gate check-floorplan part-early part-views top-early
+	@echo "ci: every step passed"
+
+.PHONY: ci ci-function
