@@ -36,6 +36,10 @@ sim_run = $(SIM) sim --top $(1) -f $(2) $(foreach define,$(3),-D$(define)) \
   $(foreach parameter,$(4),-G $(parameter)) -nospecify --seed $(SIM_SEED) \
   --threads $(THREADS) --build-threads $(THREADS)
 
+# $(call SIM_RUN,FILE_LIST,TOP,CACHE_FOLDER,PLUSARGS) runs the testbench with
+# zero delays, so the kit models' specify blocks are switched off.
+SIM_RUN = $(SIM) sim -f $(1) --top $(2) --threads $(THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify --cache $(3) $(4)
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
