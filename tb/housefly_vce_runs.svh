@@ -29,6 +29,10 @@
   task automatic run_drops_and_realign();
     longint processed_before;
     logic [31:0] data;
+    longint issued;
+    longint write_latency;
+    longint start;
+    longint hits;
 
     run_model_case("drops");
     check_counters("after the drops case");
@@ -85,12 +89,36 @@
       fail("DROP_COUNT is 0 before clearing");
     clear_drop_count();
     check_counters("after clearing");
+
+    // RESTART between tone 32 and tone 33
+    // Tone 33 then starts group 0 eight cycles after tone 32 started group 1, while the base
+    // reads of group 1 still run. Each trial issues the write one cycle later, over one tone
+    // interval.
+    issued = cycle;
+    restart();
+    write_latency = bvalid_cycle - issued;
+    hits = 0;
+    for (longint trial = 0; trial < min_spacing; trial++) begin
+      start = cycle + 20;
+      schedule_tones(40, start, min_spacing);
+      wait_until_cycle(start + 32 * min_spacing + 1 + trial - write_latency);
+      restart();
+      if (bvalid_cycle > start + 32 * min_spacing && bvalid_cycle <= start + 33 * min_spacing)
+        hits++;
+      wait_tones_idle();
+      restart();
+    end
+    if (hits < min_spacing / 2)
+      fail($sformatf("bench: only %0d of %0d RESTART writes applied between tone 32 and tone 33", hits, min_spacing));
+    check_counters("after RESTART next to a group start");
   endtask
 
   // Core reset alone, in mid-traffic with updates queued
   task automatic run_core_reset();
     longint released;
     longint accepted_before;
+    longint processed_before;
+    longint start;
     logic [31:0] status;
 
     start_engine(64);
@@ -168,6 +196,35 @@
     read_register(REG_STATUS, status);
     if (status[STATUS_QUEUE_EMPTY] !== 1'b1)
       fail($sformatf("queue not empty after the core reset test: STATUS %h", status));
+    check_counters("after the second core reset");
+
+    // Reset in test mode with the clocks stopped, in the cycle after the lanes' results
+    wait_writes_idle();
+    processed_before = processed_count;
+    start = cycle + 20;
+    schedule_tones(3, start, min_spacing);
+    test_reset_cycle = start + latency_expected - 2;
+    wait_until_cycle(test_reset_cycle + 2);
+    if (processed_count - processed_before != 3)
+      fail($sformatf("bench: %0d of the 3 tones before the test-mode reset were processed", processed_count - processed_before));
+    expect_register(REG_STATUS, 32'h0000_0111, 32'h01ff_01ff, "STATUS after a test-mode reset");
+    expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after a test-mode reset");
+    expect_register(REG_DROP_COUNT, 32'h0, 32'hffff_ffff, "DROP_COUNT after a test-mode reset");
+    expect_register(REG_TONE_INDEX, 32'h0, 32'hffff_ffff, "TONE_INDEX after a test-mode reset");
+
+    // The same in the cycle after a tone dropped while disabled
+    set_ctrl(32'h0);
+    start = cycle + 20;
+    schedule_tones(1, start, min_spacing);
+    test_reset_cycle = start + 1;
+    wait_until_cycle(test_reset_cycle + 2);
+    expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after a test-mode reset next to a drop");
+    expect_register(REG_DROP_COUNT, 32'h0, 32'hffff_ffff, "DROP_COUNT after a test-mode reset next to a drop");
+    if (test_resets != 2)
+      fail($sformatf("bench: %0d test-mode resets were applied, expected 2", test_resets));
+    set_ctrl(CTRL_ENABLE);
+    push_tones(70, min_spacing);
+    wait_tones_idle();
     check_counters("at the end");
   endtask
 
@@ -289,6 +346,152 @@
     check_counters("at the end");
   endtask
 
+  // Coefficient words of the tones first_index to first_index + count - 1, all partitions
+  task automatic load_section(input int first_index, input int count);
+    int first_word;
+    int last_word;
+    first_word = 8 * (first_index / GROUP);
+    last_word = 8 * ((first_index + count + GROUP - 1) / GROUP);
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int word = first_word; word < last_word; word++)
+        push_update(base_address(partition, word), random_base(), 0);
+      for (int index = first_index; index < first_index + count; index++)
+        push_update(delta_address(partition, index), random_delta(), 0);
+    end
+    wait_writes_idle();
+  endtask
+
+  // Tones one a cycle with the engine disabled, dropped as idle, until the index is target
+  task automatic skip_to_index(input int target);
+    int count;
+    set_ctrl(32'h0);
+    count = target - model_index;
+    if (count <= 0)
+      count += working_count;
+    push_tones(count, 1);
+    wait_tones_idle();
+    if (model_index != target)
+      fail($sformatf("bench: skipping tones left the index at %0d, not %0d", model_index, target));
+    set_ctrl(CTRL_ENABLE);
+  endtask
+
+  // Single words against the reads of tone 0 with N = 32
+  // Tones 1 to 31 of each pass come one a cycle and are dropped, so tone 0 returns every 53
+  // cycles and each word is alone in flight. The words are delta word 0 and the eight base words
+  // of group 0, for each partition, and each reaches the partition from two cycles before to one
+  // cycle after the cycle in which the macro reads it. The partitions' write ports take a word
+  // only in every second cycle while idle, so each word is sent twice, with tone 0 on either
+  // parity. Two passes at the end read the last words.
+  task automatic words_against_group_start();
+    localparam int PASS = 53;
+    localparam int WORDS = 9 * 4 * 4 * 2;
+    longint start;
+    longint tone_cycle;
+    longint late_before;
+    longint exact_before;
+    int choice;
+    int target;
+    int partition;
+    int offset;
+
+    set_tone_count(32);
+    restart();
+    late_before = updates_late;
+    exact_before = exact_words;
+    start = cycle + 40;
+    for (int pass = 0; pass < WORDS + 2; pass++) begin
+      tone_cycle = start + longint'(pass) * PASS;
+      schedule_tones(GROUP, tone_cycle, 1);
+      if (pass < WORDS) begin
+        choice = pass / 2;
+        target = choice / 16;
+        partition = choice % 4;
+        offset = (target < 2 ? -6 : target - 6) + (choice / 4) % 4;
+        if (target == 0)
+          push_update(delta_address(partition, 0), random_delta(), tone_cycle + longint'(offset));
+        else
+          push_update(base_address(partition, target - 1), random_base(), tone_cycle + longint'(offset));
+      end
+    end
+    wait_tones_idle();
+    if (updates_late != late_before)
+      fail($sformatf("bench: %0d words against tone 0 were taken late", updates_late - late_before));
+    if (exact_words - exact_before != longint'(WORDS))
+      fail($sformatf("bench: %0d of %0d words against tone 0 were alone in flight", exact_words - exact_before, WORDS));
+    check_counters("after the words against tone 0");
+  endtask
+
+  // Words of the delta banks against the tones that read them, at N = MAX_N
+  // Tones 1024 to 1119 read bank 1 and tones 2048 to 2143 bank 2, 9 cycles apart so that they
+  // alternate in parity. In the first pass over each section every partition gets words of
+  // tones in it, arriving within a cycle of the tone's read, once for each parity. The second
+  // pass reads them all again.
+  task automatic words_against_banks();
+    localparam longint SPACING = 9;
+    longint start;
+    longint late_before;
+    int banks;
+    int bank;
+    int tone;
+    int offset;
+
+    banks = max_tones / 1024 - 1;
+    set_tone_count(max_tones);
+    for (int section = 0; section < banks; section++)
+      load_section(1024 * (section + 1), 3 * GROUP);
+    restart();
+    late_before = updates_late;
+    for (int section = 0; section < 2 * banks; section++) begin
+      bank = section % banks + 1;
+      skip_to_index(1024 * bank);
+      start = cycle + 20;
+      schedule_tones(3 * GROUP, start, SPACING);
+      if (section < banks)
+        for (int step = 0; step < 16; step++) begin
+          tone = 4 + 5 * step;
+          offset = step / 8 - 5;
+          push_update(delta_address((step / 2) % 4, 1024 * bank + tone), random_delta(), start + longint'(tone) * SPACING + longint'(offset));
+        end
+      wait_tones_idle();
+    end
+    if (updates_late != late_before)
+      fail($sformatf("bench: %0d words against bank reads were taken late", updates_late - late_before));
+    check_counters("after the words against bank reads");
+  endtask
+
+  // A batch held and then released into running tones
+  // Each partition's words follow each other in the queue, so they reach its write port back to
+  // back and meet its delta reads and the base reads of group starts. The tones are 9 cycles
+  // apart, so the reads fall on both parities of the write port's ready.
+  task automatic batch_into_tones();
+    localparam int PER_PARTITION = 16 + GROUP;
+    localparam longint SPACING = 9;
+    longint start;
+    int partition;
+    int word;
+
+    set_tone_count(64);
+    restart();
+    start = cycle + 20;
+    schedule_tones(4 * 64, start, SPACING);
+    set_ctrl(CTRL_ENABLE | CTRL_HOLD);
+    for (int position = 0; position < 4 * PER_PARTITION; position++) begin
+      partition = position / PER_PARTITION;
+      word = position % PER_PARTITION;
+      if (word < 16)
+        push_update(base_address(partition, word), random_base(), 0);
+      else
+        push_update(delta_address(partition, word - 16), random_delta(), 0);
+    end
+    wait_updates_sent();
+    set_ctrl(CTRL_ENABLE);
+    wait_writes_idle();
+    if (cycle > start + 3 * 64 * SPACING)
+      fail("bench: the batch was still being written after the third pass of tones");
+    wait_tones_idle();
+    check_counters("after the batch released into tones");
+  endtask
+
   // Update queue: hold, full, release index and updates that meet a tone's reads
   task automatic run_queue();
     logic [31:0] status;
@@ -375,6 +578,10 @@
       push_update(base_address(step, 2 * step), random_base(), start + 2 * GROUP * min_spacing - 2 + 2 * step);
     wait_tones_idle();
     note($sformatf("%0d partition reads fell inside an update window", window_reads));
+
+    words_against_group_start();
+    words_against_banks();
+    batch_into_tones();
     check_counters("at the end");
   endtask
 

@@ -170,6 +170,7 @@ module housefly_vce_tb;
     logic [63:0] value;
     longint      accepted;
     bit          drainable;
+    bit          exact;
     longint      lo;
     longint      hi;
   } pending_t;
@@ -207,6 +208,8 @@ module housefly_vce_tb;
   longint            tones_accepted;
   longint            first_ready_cycle;
   longint            updates_accepted;
+  longint            updates_late;
+  longint            exact_words;
 
   // Acceptance model of the tone port
   int                model_index;
@@ -261,6 +264,8 @@ module housefly_vce_tb;
   longint            bist_effect_cycle;
   longint            bist_first_upd_cycle;
   bit                bist_watch;
+  longint            test_reset_cycle;
+  int                test_resets;
 
   // AXI engine
   bit                write_busy;
@@ -430,6 +435,23 @@ module housefly_vce_tb;
     pending[position].hi = landing - 1;
   endfunction
 
+  // With two lanes, a word taken while no other word is in flight, with the queue neither held
+  // nor armed, meets the tones at a known cycle, give or take the one cycle in which a
+  // partition's write port is not ready. A tone up to 4 cycles after the word reads the old
+  // value of a delta word or of a base word of column 0, a tone 5 cycles after it either value,
+  // and a later tone the new one. Base words of columns 1 to 7 change 2 cycles earlier, because
+  // their reads come 2 to 8 cycles after the tone's.
+  function automatic void make_exact(int position, longint at_cycle, logic [13:0] address);
+    bit late_column;
+    late_column = address[11:10] == 2'b11 && address[2:0] != 3'd0;
+    pending[position].drainable = 1'b1;
+    pending[position].exact = 1'b1;
+    pending[position].lo = at_cycle + (late_column ? 3 : 5);
+    pending[position].hi = pending[position].lo;
+    last_landing = at_cycle + 40;
+    exact_words++;
+  endfunction
+
   function automatic void release_queue(longint from_cycle);
     for (int position = 0; position < pending.size(); position++)
       if (!pending[position].drainable)
@@ -439,7 +461,7 @@ module housefly_vce_tb;
   // A word that a core reset may have lost keeps hi at NEVER: idle writes do not tell whether it landed
   function automatic void writes_seen_idle(longint seen_cycle);
     for (int position = 0; position < pending.size(); position++)
-      if (pending[position].drainable && pending[position].hi > seen_cycle && pending[position].hi != NEVER)
+      if (pending[position].drainable && !pending[position].exact && pending[position].hi > seen_cycle && pending[position].hi != NEVER)
         pending[position].hi = seen_cycle;
     if (last_landing > seen_cycle)
       last_landing = seen_cycle;
@@ -737,14 +759,19 @@ module housefly_vce_tb;
     entry.value = data;
     entry.accepted = at_cycle;
     entry.drainable = 1'b0;
+    entry.exact = 1'b0;
     entry.lo = NEVER;
     entry.hi = NEVER;
     pending.push_back(entry);
-    if (!hold_model && !armed_model)
-      make_drainable(pending.size() - 1, at_cycle);
+    if (!hold_model && !armed_model) begin
+      if (lanes == 2 && !bist_model && last_landing <= at_cycle)
+        make_exact(pending.size() - 1, at_cycle, address);
+      else
+        make_drainable(pending.size() - 1, at_cycle);
+    end
   endfunction
 
-  function automatic void reset_core_model(longint at_cycle);
+  function automatic void reset_core_model(longint at_cycle, longint outputs_until);
     pending_t kept[$];
     model_index = 0;
     resync = 1'b0;
@@ -764,8 +791,7 @@ module housefly_vce_tb;
       kept.push_back(pending[position]);
     end
     pending = kept;
-    // The reset acts at the second clk edge, so outputs due up to one cycle later still come
-    while (expected.size() > 0 && expected[expected.size() - 1].cycle + latency_expected > at_cycle + 1)
+    while (expected.size() > 0 && expected[expected.size() - 1].cycle + latency_expected > outputs_until)
       void'(expected.pop_back());
   endfunction
 
@@ -798,6 +824,8 @@ module housefly_vce_tb;
       upd_data = item.data;
       if (upd_ready === 1'b1) begin
         void'(update_queue.pop_front());
+        if (item.not_before > 0 && cycle != item.not_before)
+          updates_late++;
         accept_update(cycle, item.address, item.data);
       end
     end else begin
@@ -1082,7 +1110,8 @@ module housefly_vce_tb;
       rst_n = 1'b0;
       core_assert_cycle = cycle;
       core_reset_active = 1'b1;
-      reset_core_model(cycle);
+      // The reset acts at the second clk edge, so outputs due up to one cycle later still come
+      reset_core_model(cycle, cycle + 1);
     end
     if (core_release_request) begin
       core_release_request = 1'b0;
@@ -1093,6 +1122,25 @@ module housefly_vce_tb;
       first_ready_cycle = NEVER;
     end
   endfunction
+
+  // Core reset in test mode with both clocks stopped
+  // The reset comes straight from the port, so every core register must clear without an edge.
+  // No tone or word may be offered across it, because the bench counts those as taken.
+  task automatic test_mode_reset();
+    if (tone_in_valid !== 1'b0 || upd_valid !== 1'b0)
+      fail("bench: a tone or an update word is offered across the test-mode reset");
+    #1 test_mode = 1'b1;
+    #1 rst_n = 1'b0;
+    #1;
+    if (tone_in_ready !== 1'b0 || upd_ready !== 1'b0 || tone_out_valid !== 1'b0)
+      fail($sformatf("in the test-mode reset tone_in_ready %b, upd_ready %b and tone_out_valid %b are not all low",
+                     tone_in_ready, upd_ready, tone_out_valid));
+    rst_n = 1'b1;
+    #1 test_mode = 1'b0;
+    #1;
+    reset_core_model(cycle, cycle);
+    test_resets++;
+  endtask
 
   // Clocks: axi_aclk rises on every second rising edge of clk
   initial begin : clocks
@@ -1115,6 +1163,8 @@ module housefly_vce_tb;
       #(high_ns);
       clk = 1'b0;
       bench_cycle();
+      if (cycle == test_reset_cycle)
+        test_mode_reset();
     end
     /* verilator lint_on ZERODLY */
   end
@@ -1563,6 +1613,8 @@ module housefly_vce_tb;
     tones_accepted = 0;
     first_ready_cycle = NEVER;
     updates_accepted = 0;
+    updates_late = 0;
+    exact_words = 0;
 
     model_index = 0;
     working_count = 3072;
@@ -1607,6 +1659,8 @@ module housefly_vce_tb;
     bist_effect_cycle = NEVER;
     bist_first_upd_cycle = NEVER;
     bist_watch = 1'b0;
+    test_reset_cycle = NEVER;
+    test_resets = 0;
 
     write_busy = 1'b0;
     read_busy = 1'b0;
