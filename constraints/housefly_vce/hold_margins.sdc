@@ -1,0 +1,21 @@
+# housefly_vce, hold margins for the layout's repairs
+
+# Partition boundary
+# The partition's constraints ask no hold margin at its pins, and its budget
+# leaves every boundary path to the top: 0.05 ns of hold uncertainty, 5% of
+# variation on the 3.7 ns of clock that a top register and a partition
+# register do not share (0.37 ns), and half of the 0.6 ns skew window, 0.72 ns
+# in all. A minimum delay moves the hold requirement of just those paths, and
+# the clock's own 0.05 ns of uncertainty still counts on top of it. Sign-off
+# reads the mode files alone, and the flat run across both levels checks the
+# budget.
+set boundary_hold 0.72
+set boundary_shift [expr {$boundary_hold - 0.05}]
+set partition_inputs [get_pins -of_objects [get_cells u_part*] -filter "direction == input && name != clk"]
+set_min_delay $boundary_shift -to $partition_inputs
+set_min_delay $boundary_shift -from [get_pins u_part*/clk] -to [all_registers]
+
+# Staging macros
+# The macros' inputs need 0.1 ns of hold beyond the clock's uncertainty to
+# pass at sign-off, which the extracted wires read slower than the flow.
+set_clock_uncertainty -hold 0.15 [get_pins {u_update.u_stage_*.u_macro/A_CLK u_update.u_stage_*.u_macro/A_BIST_CLK}]
