@@ -48,16 +48,21 @@ handoff: part-views top-views
 .PHONY: signoff handoff
 
 # Continuous integration
-# Function sign-off of both levels, the partition's flow through placement
-# with its equivalence check and CI gates, and the early sign-off of both levels.
+# Function sign-off of both levels (bench, coverage and mutants), the
+# partition's flow through placement with its equivalence check and CI gates,
+# and the early sign-off of both levels. The top's early run takes views of the
+# placed partition, which are estimates, so CI need not route the partition.
 CI_DIR := $(BUILD)/ci
-CI_FUNCTION := lock,design,bench
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_CORES := 8
 
 ci-function:
-	signoff run signoff/vce_partition.toml --only $(CI_FUNCTION) --out $(CI_DIR)/vce_partition
-	signoff run signoff/housefly_vce.toml --only $(CI_FUNCTION) --out $(CI_DIR)/housefly_vce
+	signoff run signoff/vce_partition.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/vce_partition
+	signoff run signoff/housefly_vce.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/housefly_vce
 
-ci: cases-check ci-function part-place part-equiv check-gate check-floorplan part-early part-views top-early
+ci: cases-check ci-function part-place part-equiv check-gate check-floorplan part-early
+	$(MAKE) PART_VIEW_STAGE=6_place part-views
+	$(MAKE) PART_VIEW_STAGE=6_place top-early check-floorplan-top
 	@echo "ci: every step passed"
 
 .PHONY: ci ci-function
