@@ -2,14 +2,16 @@
 
 # Partition boundary
 # The partition's constraints ask no hold margin at its pins, and its budget
-# leaves every boundary path to the top: 0.05 ns of hold uncertainty, 5% of
-# variation on the 3.7 ns of clock that a top register and a partition
-# register do not share (0.37 ns), and half of the 0.6 ns skew window, 0.72 ns
-# in all. A minimum delay moves the hold requirement of just those paths, and
-# the clock's own 0.05 ns of uncertainty still counts on top of it. Sign-off
-# reads the mode files alone, and the flat run across both levels checks the
-# budget.
-set boundary_hold 0.72
+# leaves every boundary path to the top. The flow times the top's own clock
+# with its propagated latency and the 5% derates, and the partition's timing
+# view gives each pin the hold of its own register, so the margin covers what
+# neither shows: 5% of variation on the partition's 2.1 ns of internal clock
+# (0.11 ns), the top's estimated wires against extracted ones (0.05 ns) and
+# the clock's hold uncertainty (0.05 ns), 0.21 ns in all. A minimum delay
+# moves the hold requirement of just those paths, and the clock's own
+# uncertainty still counts on top of it. Sign-off reads the mode files alone,
+# and the flat run across both levels checks the budget.
+set boundary_hold 0.21
 set boundary_shift [expr {$boundary_hold - 0.05}]
 set partition_inputs [get_pins -of_objects [get_cells u_part*] -filter "direction == input && name != clk"]
 set_min_delay $boundary_shift -to $partition_inputs

@@ -1,7 +1,11 @@
 # housefly_vce ports, shared by every mode
 
 # Surroundings
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written with timing_view set and no driving
+# cell, so that the chip's own drivers are not counted twice.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 

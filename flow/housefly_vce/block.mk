@@ -183,6 +183,22 @@ $(TOP_DIR)/10_route.png: $(TOP_DIR)/10_route_png.sum
 	  > $(TOP_DIR)/logs/10_route_png.log 2>&1
 	test -s $@
 
+# Hand-off views
+# The abstract and one timing view for each corner, each from a session of its
+# own, written from the routed top.
+TOP_VIEWS_OUT := $(TOP_DIR)/housefly_vce.lef $(foreach corner,slow typ fast,$(TOP_DIR)/housefly_vce_$(corner).lib)
+
+$(TOP_DIR)/views.sum: FORCE $(TOP_DIR)/10_route.odb
+	@$(call content_stamp,$@,$(TOP_SETUP) $(TOP_SDC) flow/housefly_vce/views.tcl $(TOP_DIR)/10_route.odb,$(PNR_VERSION))
+
+$(TOP_DIR)/housefly_vce.lef: $(TOP_DIR)/views.sum
+	$(TOP_ENV) VIEW_LEF=$@.tmp $(PNR_RUN) flow/housefly_vce/views.tcl > $(TOP_DIR)/logs/views_lef.log 2>&1
+	mv -f $@.tmp $@
+
+$(TOP_DIR)/housefly_vce_%.lib: $(TOP_DIR)/views.sum
+	$(TOP_ENV) CORNERS=$* VIEW_LIB=$@.tmp $(PNR_RUN) flow/housefly_vce/views.tcl > $(TOP_DIR)/logs/views_$*.log 2>&1
+	mv -f $@.tmp $@
+
 # Early sign-off on the placed DEF
 TOP_EARLY := $(BUILD)/flow_top/early
 $(TOP_DIR)/early.sum: FORCE $(TOP_DIR)/7_placed.odb
@@ -210,5 +226,6 @@ top-cts: $(TOP_DIR)/8_cts.odb
 top-grt: $(TOP_DIR)/9_grt.odb
 top-route: $(TOP_DIR)/10_route.odb $(TOP_DIR)/final.gds $(TOP_DIR)/10_route.png
 top-early: $(TOP_EARLY)/passed
+top-views: $(TOP_VIEWS_OUT)
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-global top-chains top-place top-congestion top-cts top-grt top-route top-early
+.PHONY: top-synth top-floorplan top-pdn top-scan top-global top-chains top-place top-congestion top-cts top-grt top-route top-early top-views

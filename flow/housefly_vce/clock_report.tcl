@@ -46,8 +46,9 @@ proc report_top_latency {file scene inside} {
 }
 
 # Clock latency inside a hardened block, from the min and max clock tree paths
-# of its clock pin in its Liberty, at the slew that the pin sees
-proc block_clock_latency {liberty pin slew} {
+# of its clock pin in its Liberty, at the slew that the pin sees: their mean,
+# or with "min" the earliest sink's
+proc block_clock_latency {liberty pin slew {which mean}} {
   set channel [open $liberty]
   set text [read $channel]
   close $channel
@@ -74,5 +75,6 @@ proc block_clock_latency {liberty pin slew} {
     set share [expr {($slew - $x0) / ($x1 - $x0)}]
     lappend values [expr {[lindex $table $i-1] + $share * ([lindex $table $i] - [lindex $table $i-1])}]
   }
+  if {$which eq "min"} { return [lindex $values 0] }
   expr {([lindex $values 0] + [lindex $values 1]) / 2}
 }

@@ -147,8 +147,9 @@ foreach index {0 1 2 3} pin $partition_pins x $partition_x {
 # Branches of the top's own registers
 # Each register, macro clock pin and clock gate on the core clock hangs from
 # the leaf of the partition nearest to it. The registers of a leaf share one
-# branch, and each clock gate has a branch of its own, so that every branch
-# can be padded on its own to the latency of the partitions' registers.
+# branch, the staging macros' clock pins another, and each clock gate has a
+# branch of its own, so that every branch can be padded on its own. The
+# macro branch drives its clock pins without a tree.
 proc nearest_leaf {iterm} {
   set x [lindex [centre_of [$iterm getInst]] 0]
   set best 0
@@ -166,11 +167,14 @@ foreach iterm $core_sinks {
   set index [nearest_leaf $iterm]
   if {[$iterm getInst] in $gates} {
     dict set branches [[$iterm getInst] getName] [list $index [list $iterm]]
+  } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend macro_pins $index $iterm
   } else {
     dict lappend registers $index $iterm
   }
 }
 dict for {index iterms} $registers { dict set branches clk_top_$index [list $index $iterms] }
+dict for {index iterms} $macro_pins { dict set branches clk_macros_$index [list $index $iterms] }
 
 set tree_nets {}
 set branch_buffers {}
@@ -179,7 +183,7 @@ dict for {name branch} $branches {
   set x [lindex $partition_x $index]
   set net [new_buffer $branch_cell clk_branch_[string map {. _} $name] [lindex $leaves $index] $x [expr {$strip_top - 8.0}]]
   foreach iterm $iterms { $iterm connect $net }
-  if {[llength $iterms] > 1} { lappend tree_nets [$net getName] }
+  if {[llength $iterms] > 1 && ![string match clk_macros_* $name]} { lappend tree_nets [$net getName] }
   dict set branch_buffers $name clk_branch_[string map {. _} $name]
   dict set branch_clocks $name clk
 }
@@ -218,7 +222,8 @@ dict for {name iterms} $axi_branches {
 foreach gate $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
 
 # Registers of each branch, by name, for the padding below. A gate's branch
-# is measured at the registers behind the gate, and no macro pin counts.
+# is measured at the registers behind the gate, and a macro branch at its
+# macro clock pins alone.
 set branch_registers {}
 dict for {name buffer_name} $branch_buffers {
   set inst [$block findInst $name]
@@ -229,7 +234,8 @@ dict for {name buffer_name} $branch_buffers {
   }
   set pins {}
   foreach iterm $iterms {
-    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] || [$iterm getInst] in $gates} continue
+    if {[$iterm isOutputSignal] || [$iterm getInst] in $gates} continue
+    if {[[[$iterm getInst] getMaster] isBlock] != [string match clk_macros_* $name]} continue
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   dict set branch_registers $name $pins
@@ -251,17 +257,23 @@ estimate_parasitics -placement
 # Target latency
 # The partitions' registers lie behind their clock pins by the latency that the
 # partition's Liberty gives for the slew at the pin, and every branch of the
-# top is padded to the same latency at the slow and the fast corner.
+# top is padded to the same latency at the slow and the fast corner. The
+# staging macros' clock pins go to the partitions' earliest sinks instead
+# (their min clock tree path), which helps the macros' long read and stays
+# inside the window.
 set pin_names {u_part0/clk u_part1/clk u_part2/clk u_part3/clk}
 set pin_slew [get_property [get_pins u_part0/clk] slew_max]
 set pad_scenes [list $slow [lindex $modes 0]_fast]
 set targets {}
+set macro_targets {}
 foreach scene $pad_scenes corner {slow fast} {
   set latencies [lmap pin $pin_names { mean_latency [get_pins $pin] $scene clk }]
   set pin_latency [expr {[tcl::mathop::+ {*}$latencies] / 4}]
-  set inside [block_clock_latency [lindex [dict get $liberty $corner] 1] clk $pin_slew]
+  set partition_liberty [lindex [dict get $liberty $corner] 1]
+  set inside [block_clock_latency $partition_liberty clk $pin_slew]
   dict set inside_latency $corner $inside
   lappend targets [expr {$pin_latency + $inside}]
+  lappend macro_targets [expr {$pin_latency + [block_clock_latency $partition_liberty clk $pin_slew min]}]
   puts [format "%s: partition clock pins %s ns, spread %.3f ns, registers %.3f ns behind the pin, target %.3f ns" \
     $scene [join [lmap value $latencies { format %.3f $value }] {, }] \
     [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}] $inside [lindex $targets end]]
@@ -277,8 +289,8 @@ foreach scene $pad_scenes corner {slow fast} {
 set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 set max_pads 14
 
-proc branch_miss {pins clock} {
-  set misses [lmap scene $::pad_scenes target $::targets { expr {[mean_latency $pins $scene $clock] - $target} }]
+proc branch_miss {pins clock targets} {
+  set misses [lmap scene $::pad_scenes target $targets { expr {[mean_latency $pins $scene $clock] - $target} }]
   list [tcl::mathfunc::max {*}[lmap miss $misses { expr {abs($miss)} }]] {*}$misses
 }
 
@@ -325,16 +337,16 @@ proc best_mix {steps index slow fast left} {
 # for the best mix of what is still missing, and adds the first cell of that
 # mix. The chain's cells do not add up exactly, since each one's edge changes
 # the next one's delay, so the rounds correct as they go.
-proc pad_branch {buffer_name pins clock} {
+proc pad_branch {buffer_name pins clock targets} {
   set input [[[ord::get_db_block] findInst $buffer_name] findITerm A]
-  set miss [branch_miss $pins $clock]
+  set miss [branch_miss $pins $clock $targets]
   set count 0
   while {$count < $::max_pads} {
     lassign $miss worst slow fast
     set steps {}
     foreach cell $::pad_cells {
       set pad [insert_pad $input $cell ${buffer_name}_trial]
-      lassign [branch_miss $pins $clock] trial_worst trial_slow trial_fast
+      lassign [branch_miss $pins $clock $targets] trial_worst trial_slow trial_fast
       remove_pad $pad
       lappend steps [list [expr {$trial_slow - $slow}] [expr {$trial_fast - $fast}]]
     }
@@ -342,7 +354,7 @@ proc pad_branch {buffer_name pins clock} {
     set next [lsearch -not -exact $counts 0]
     if {$next < 0} break
     insert_pad $input [lindex $::pad_cells $next] ${buffer_name}_pad$count
-    set miss [branch_miss $pins $clock]
+    set miss [branch_miss $pins $clock $targets]
     incr count
   }
   list $count {*}$miss
@@ -355,7 +367,8 @@ dict for {name buffer_name} $branch_buffers {
   set pins {}
   for {set index 0} {$index < [llength $all_pins]} {incr index $step} { lappend pins [lindex $all_pins $index] }
   set pins [get_pins $pins]
-  lassign [pad_branch $buffer_name $pins [dict get $branch_clocks $name]] count worst slow_miss fast_miss
+  set branch_targets [expr {[string match clk_macros_* $name] ? $macro_targets : $targets}]
+  lassign [pad_branch $buffer_name $pins [dict get $branch_clocks $name] $branch_targets] count worst slow_miss fast_miss
   puts [format "branch %-34s %4d registers %2d cells, off by %+.3f ns at slow and %+.3f ns at fast" \
     $name [llength $all_pins] $count $slow_miss $fast_miss]
   incr pads $count

@@ -1,0 +1,22 @@
+# Abstract and timing views of housefly_vce for chip integration
+
+# Each timing view comes from a session with its own corner alone, as the
+# partition's do.
+source flow/housefly_vce/setup.tcl
+read_db $build/10_route.odb
+
+# Abstract
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  exit
+}
+
+# Extracted wires, constraints without the driving cell
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set timing_view 1
+set clock_tree_built 1
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name ${design}_$corners -cell_name $design $::env(VIEW_LIB)
