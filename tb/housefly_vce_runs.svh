@@ -278,6 +278,7 @@
     logic [31:0] data;
     longint start;
     longint accepted_before;
+    longint duration;
     string macro_name;
 
     start_engine(64);
@@ -315,6 +316,18 @@
       return;
     end
     note($sformatf("BIST done after about %0d cycles", read_done_cycle - start));
+
+    // BIST length, from upd_ready rising one edge after BIST_DONE
+    if (bist_first_upd_cycle == NEVER)
+      fail("upd_ready did not rise after BIST");
+    else begin
+      if (ar_cycle < bist_first_upd_cycle)
+        fail($sformatf("STATUS shows BIST_DONE in cycle %0d, before upd_ready rose in cycle %0d", ar_cycle - 1, bist_first_upd_cycle));
+      duration = bist_first_upd_cycle - bist_effect_cycle;
+      note($sformatf("BIST_DONE set %0d cycles after cycle R of BIST_START", duration));
+      if (duration < BIST_SHORTEST || duration > BIST_LONGEST)
+        fail($sformatf("BIST_DONE set %0d cycles after cycle R, expected %0d to %0d", duration, BIST_SHORTEST, BIST_LONGEST));
+    end
     bist_model = 1'b0;
     bist_open_until = ar_cycle;
     bist_watch = 1'b0;

@@ -49,6 +49,14 @@ module housefly_vce_tb;
   localparam int ACTION_DROP = 5;
   localparam int ACTION_RELEASE = 6;
 
+  // BIST length from cycle R of BIST_START
+  // The drain and the partition collars' four macros are exact. We allow 16 cycles for the
+  // handshakes, which the specification only calls a few.
+  localparam longint BIST_DRAIN_CYCLES = 24;
+  localparam longint BIST_MACRO_CYCLES = 10248;
+  localparam longint BIST_SHORTEST = BIST_DRAIN_CYCLES + 4 * BIST_MACRO_CYCLES;
+  localparam longint BIST_LONGEST = BIST_SHORTEST + 16;
+
   localparam int GROUP = 32;
   localparam int QUEUE_DEPTH = 256;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
