@@ -53,20 +53,26 @@ report_clock_insertion $build/reports/7_cts_tree.rpt clk $main_scenes
 
 # Entry delay
 # The budget gives the partition 2.0 ns from its clk pin to the flops at the
-# slow corner, and the top balances its own registers to that. Buffers just
-# inside the pin make up what the tree leaves short. On the routed partition
-# sign-off's slow corner (maximum RC) read the tree 0.07 ns earlier than this
-# estimate, so the estimate is filled to 2.05 ns. The buffers are held, since
-# the repairs would take them out again.
+# slow corner, and the top balances its own registers to what the partition's
+# timing view gives. Buffers just inside the pin make up what the tree leaves
+# short, as long as the estimate stays within the budget: each one adds about
+# 0.12 ns, and at the frozen outline sign-off read the routed tree within
+# 0.01 ns of this estimate. The buffers are held, since the repairs would take
+# them out again.
 set entry_scene [lindex $modes 0]_slow
+set entry_budget 2.0
 set clk_port [$block findBTerm clk]
 lassign [lmap value [[$clk_port getBBox] xCenter] { expr {$value / double([$block getDbUnitsPerMicron])} }] pin_x
 set entry 0
-while {[mean_register_latency clk $entry_scene] < 2.05} {
+set latency [mean_register_latency clk $entry_scene]
+set step 0.0
+while {$entry < 4 && $latency + $step <= $entry_budget} {
   set buffer [insert_buffer -net [[$clk_port getNet] getName] -buffer_cell sg13g2_buf_4 \
     -buffer_name clk_entry_$entry -net_name clk_entry_$entry -location [list $pin_x 15.0]]
   set_dont_touch $buffer
   estimate_parasitics -placement
+  set step [expr {[mean_register_latency clk $entry_scene] - $latency}]
+  set latency [expr {$latency + $step}]
   incr entry
 }
 puts "clock entry buffers: $entry"
