@@ -21,3 +21,15 @@ set_min_delay $boundary_shift -from [get_pins u_part*/clk] -to [all_registers]
 # The macros' inputs need 0.1 ns of hold beyond the clock's uncertainty to
 # pass at sign-off, which the extracted wires read slower than the flow.
 set_clock_uncertainty -hold 0.15 [get_pins {u_update.u_stage_*.u_macro/A_CLK u_update.u_stage_*.u_macro/A_BIST_CLK}]
+
+# Core clock outputs
+# The flat run across both levels measures the ports' mean clock arrival over
+# the partitions' registers too. The top pads its registers to the partitions'
+# mean from their routed clock report, which is extracted at nominal RC, while
+# the flat run reads the fast corner at minimum RC, so the two means still
+# differ by a few picoseconds. The repair pads these outputs for a hold
+# requirement 0.03 ns larger than the specification's. With the top's
+# registers 0.1 ns early, this margin had to be 0.1 ns.
+set flat_offset 0.03
+set core_outputs [get_ports {tone_out_valid tone_out_data[*] tone_in_ready upd_ready}]
+set_output_delay {*}[at_mean_arrival clk] -min -$flat_offset $core_outputs

@@ -19,7 +19,9 @@ TOP_PARTITION_LEF ?= $(BUILD)/vce_partition/vce_partition.lef
 TOP_PARTITION_LIB ?= $(BUILD)/vce_partition/vce_partition_slow.lib
 TOP_PARTITION_TYP_LIB ?= $(BUILD)/vce_partition/vce_partition_typ.lib
 TOP_PARTITION_FAST_LIB ?= $(BUILD)/vce_partition/vce_partition_fast.lib
-TOP_PARTITION_VIEWS := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_TYP_LIB) $(TOP_PARTITION_FAST_LIB)
+TOP_PARTITION_CLOCK ?= $(BUILD)/vce_partition/reports/9_route_clock.rpt
+TOP_PARTITION_VIEWS := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_TYP_LIB) $(TOP_PARTITION_FAST_LIB) \
+  $(TOP_PARTITION_CLOCK)
 
 # The standard cells' slow Liberty comes first, as it sets the units, and the
 # staging macro's comes last.
@@ -42,7 +44,8 @@ TOP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g
 TOP_SETUP := flow/housefly_vce/setup.tcl flow/housefly_vce/routing.tcl flow/common/procs.tcl $(TOP_PARTITION_VIEWS)
 TOP_SCAN := flow/common/scan.tcl flow/housefly_vce/scan.tcl
 TOP_ENV = TOP_BUILD=$(TOP_DIR) PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB=$(TOP_PARTITION_LIB) \
-  PARTITION_TYP_LIB=$(TOP_PARTITION_TYP_LIB) PARTITION_FAST_LIB=$(TOP_PARTITION_FAST_LIB) THREADS=$(THREADS)
+  PARTITION_TYP_LIB=$(TOP_PARTITION_TYP_LIB) PARTITION_FAST_LIB=$(TOP_PARTITION_FAST_LIB) \
+  PARTITION_CLOCK=$(TOP_PARTITION_CLOCK) THREADS=$(THREADS)
 
 # Synthesis
 $(TOP_DIR)/1_synth.sum: FORCE

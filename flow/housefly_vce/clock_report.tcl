@@ -45,6 +45,18 @@ proc report_top_latency {file scene inside} {
   close $out
 }
 
+# Mean clock latency of the partition's registers behind its clock pin, in one
+# scene, from the routed partition's own clock report
+proc partition_register_latency {report scene} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$scene +registers +\\d+ +\\S+ +\\S+ +\\S+ +\\S+ +(\\S+)\$" $text -> mean]} {
+    error "no register latency of $scene in $report"
+  }
+  return $mean
+}
+
 # Clock latency inside a hardened block, from the min and max clock tree paths
 # of its clock pin in its Liberty, at the slew that the pin sees: their mean,
 # or with "min" the earliest sink's

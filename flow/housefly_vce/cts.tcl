@@ -255,9 +255,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Target latency
-# The partitions' registers lie behind their clock pins by the latency that the
-# partition's Liberty gives for the slew at the pin, and every branch of the
-# top is padded to the same latency at the slow and the fast corner. The
+# The partitions' registers lie behind their clock pins by the mean latency
+# that the routed partition's clock report gives, and every branch of the top
+# is padded to the same latency at the slow and the fast corner. The mean of
+# the Liberty's min and max clock tree paths would put the top's registers
+# about 0.1 ns early at the slow corner, and the flat run's port budgets,
+# which count from the mean over both levels, would then differ from the
+# top's own. The
 # staging macros' clock pins go to the partitions' earliest sinks instead
 # (their min clock tree path), which helps the macros' long read and stays
 # inside the window.
@@ -270,7 +274,7 @@ foreach scene $pad_scenes corner {slow fast} {
   set latencies [lmap pin $pin_names { mean_latency [get_pins $pin] $scene clk }]
   set pin_latency [expr {[tcl::mathop::+ {*}$latencies] / 4}]
   set partition_liberty [lindex [dict get $liberty $corner] 1]
-  set inside [block_clock_latency $partition_liberty clk $pin_slew]
+  set inside [partition_register_latency $::env(PARTITION_CLOCK) $scene]
   dict set inside_latency $corner $inside
   lappend targets [expr {$pin_latency + $inside}]
   lappend macro_targets [expr {$pin_latency + [block_clock_latency $partition_liberty clk $pin_slew min]}]

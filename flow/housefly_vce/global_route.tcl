@@ -88,9 +88,8 @@ tee -file $report -append {report_design_area}
 tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_worst_paths $build/reports/9_grt_paths.rpt 10 {clk axi_clk}
 file delete $build/reports/9_grt_clock.rpt
-set pin_slew [get_property [get_pins u_part0/clk] slew_max]
 foreach scene [lsearch -all -inline $scenes [lindex $modes 0]_*] {
   set corner [lindex [split $scene _] end]
-  set inside [block_clock_latency [lindex [dict get $liberty $corner] 1] clk $pin_slew]
+  set inside [partition_register_latency $::env(PARTITION_CLOCK) $scene]
   report_top_latency $build/reports/9_grt_clock.rpt $scene $inside
 }

@@ -48,9 +48,8 @@ tee -file $report -append {report_checks -path_delay max -group_path_count 5 -fi
 tee -file $report -append {report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew}}
 report_worst_paths $build/reports/10_route_paths.rpt 10 {clk axi_clk}
 file delete $build/reports/10_route_clock.rpt
-set pin_slew [get_property [get_pins u_part0/clk] slew_max]
 foreach scene [lsearch -all -inline $scenes [lindex $modes 0]_*] {
   set corner [lindex [split $scene _] end]
-  set inside [block_clock_latency [lindex [dict get $liberty $corner] 1] clk $pin_slew]
+  set inside [partition_register_latency $::env(PARTITION_CLOCK) $scene]
   report_top_latency $build/reports/10_route_clock.rpt $scene $inside
 }
