@@ -15,6 +15,7 @@ BUILD := $(ROOT)/build
 -include checks/checks.mk
 -include checks/gate.mk
 -include checks/flat.mk
+-include checks/ir.mk
 
 help:
 	@echo "targets: see README.md"
@@ -22,15 +23,19 @@ help:
 
 # Sign-off of every level
 # The partition's whole run comes first, because the top's run reads its report.
-# Our own checks follow: flat timing, the clock report, areas, scan and reset.
+# Both runs add their figures to runs/signoff.csv.
+# Our own checks follow, all of them even where one fails: flat timing, the
+# clock report, areas, floorplan, scan, reset and the IR drop under BIST.
 SIGNOFF_DIR := $(BUILD)/signoff
 
-signoff: part-route part-views top-route
-	signoff run signoff/vce_partition.toml --out $(SIGNOFF_DIR)/vce_partition
-	signoff run signoff/housefly_vce.toml --out $(SIGNOFF_DIR)/housefly_vce
-	$(MAKE) FLAT_PART_OUT=$(SIGNOFF_DIR)/vce_partition FLAT_TOP_OUT=$(SIGNOFF_DIR)/housefly_vce \
-	  check-flat check-clock check-area
-	$(MAKE) check-floorplan check-floorplan-top check-scan-part check-scan-top check-reset-x
+SIGNOFF_CORES := 8
+
+signoff: part-route part-views top-route top-views
+	signoff run signoff/vce_partition.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/vce_partition
+	signoff run signoff/housefly_vce.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/housefly_vce
+	$(MAKE) -k FLAT_PART_OUT=$(SIGNOFF_DIR)/vce_partition FLAT_TOP_OUT=$(SIGNOFF_DIR)/housefly_vce \
+	  check-flat check-clock check-area check-floorplan check-floorplan-top check-scan-part check-scan-top \
+	  check-reset-x check-ir-bist
 
 # Hand-off views, from the signed-off layouts
 HANDOFF_DIR := $(BUILD)/handoff
@@ -46,6 +51,22 @@ handoff: part-views top-views
 	ls -l $(HANDOFF_DIR)/*
 
 .PHONY: signoff handoff
+
+# Layout pictures for the documents
+# The flow's picture script draws them; here they are scaled down into
+# doc/images, where the committed copies stand.
+IMAGES := doc/images
+
+pictures: part-place part-route top-place top-route
+	mkdir -p $(IMAGES)
+	convert $(PART_DIR)/6_place.png -strip -resize 480x $(IMAGES)/vce_partition_placed.png
+	convert $(PART_DIR)/9_route.png -strip -resize 480x $(IMAGES)/vce_partition_routed.png
+	convert $(TOP_DIR)/7_placed.png -strip -resize 1200x $(IMAGES)/housefly_vce_placed.png
+	convert $(TOP_DIR)/8_congestion.png -strip -resize 1200x $(IMAGES)/housefly_vce_congestion.png
+	convert $(TOP_DIR)/10_route.png -strip -resize 1200x $(IMAGES)/housefly_vce_routed.png
+	convert $(TOP_DIR)/10_route.png -strip -resize 480x $(IMAGES)/housefly_vce_small.png
+
+.PHONY: pictures
 
 # Continuous integration
 # Function sign-off of both levels (bench, coverage and mutants), the
