@@ -19,9 +19,12 @@ TOP_PARTITION_LEF ?= $(BUILD)/vce_partition/vce_partition.lef
 TOP_PARTITION_LIB ?= $(BUILD)/vce_partition/vce_partition_slow.lib
 TOP_PARTITION_TYP_LIB ?= $(BUILD)/vce_partition/vce_partition_typ.lib
 TOP_PARTITION_FAST_LIB ?= $(BUILD)/vce_partition/vce_partition_fast.lib
+TOP_PARTITION_VIEWS := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_TYP_LIB) $(TOP_PARTITION_FAST_LIB)
+
+# The routed partition's clock report, whose register latency the top's clock
+# tree pads to. The placement stages don't read it, so CI, which stops there,
+# needs no routed partition.
 TOP_PARTITION_CLOCK ?= $(BUILD)/vce_partition/reports/9_route_clock.rpt
-TOP_PARTITION_VIEWS := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_TYP_LIB) $(TOP_PARTITION_FAST_LIB) \
-  $(TOP_PARTITION_CLOCK)
 
 # The standard cells' slow Liberty comes first, as it sets the units, and the
 # staging macro's comes last.
@@ -133,7 +136,7 @@ TOP_TIMING := $(TOP_SDC) constraints/housefly_vce/bist.sdc constraints/housefly_
 TOP_REPAIR_ENV = $(TOP_ENV) MODES="func bist shift" CORNERS="slow fast"
 
 $(TOP_DIR)/8_cts.sum: FORCE $(TOP_DIR)/7_placed.odb
-	@$(call content_stamp,$@,$(TOP_SETUP) $(TOP_TIMING) flow/housefly_vce/cts.tcl $(TOP_DIR)/7_placed.odb,$(PNR_VERSION))
+	@$(call content_stamp,$@,$(TOP_SETUP) $(TOP_TIMING) $(TOP_PARTITION_CLOCK) flow/housefly_vce/cts.tcl $(TOP_DIR)/7_placed.odb,$(PNR_VERSION))
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/8_cts.sum
 	$(TOP_REPAIR_ENV) $(PNR_RUN) flow/housefly_vce/cts.tcl > $(TOP_DIR)/logs/8_cts.log 2>&1
@@ -142,8 +145,8 @@ $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/8_cts.sum
 
 # Global route, repair on its wires and antenna cells
 $(TOP_DIR)/9_grt.sum: FORCE $(TOP_DIR)/8_cts.odb
-	@$(call content_stamp,$@,$(TOP_SETUP) $(TOP_TIMING) flow/housefly_vce/global_route.tcl flow/housefly_vce/clock_report.tcl \
-	  $(TOP_DIR)/8_cts.odb,$(PNR_VERSION))
+	@$(call content_stamp,$@,$(TOP_SETUP) $(TOP_TIMING) $(TOP_PARTITION_CLOCK) flow/housefly_vce/global_route.tcl \
+	  flow/housefly_vce/clock_report.tcl $(TOP_DIR)/8_cts.odb,$(PNR_VERSION))
 
 $(TOP_DIR)/9_grt.odb: $(TOP_DIR)/9_grt.sum
 	$(TOP_REPAIR_ENV) $(PNR_RUN) flow/housefly_vce/global_route.tcl > $(TOP_DIR)/logs/9_grt.log 2>&1
@@ -153,8 +156,8 @@ $(TOP_DIR)/9_grt.odb: $(TOP_DIR)/9_grt.sum
 
 # Fill and detailed route
 $(TOP_DIR)/10_route.sum: FORCE $(TOP_DIR)/9_grt.odb
-	@$(call content_stamp,$@,$(TOP_SETUP) $(TOP_TIMING) flow/housefly_vce/route.tcl flow/housefly_vce/clock_report.tcl \
-	  $(TOP_DIR)/9_grt.odb,$(PNR_VERSION))
+	@$(call content_stamp,$@,$(TOP_SETUP) $(TOP_TIMING) $(TOP_PARTITION_CLOCK) flow/housefly_vce/route.tcl \
+	  flow/housefly_vce/clock_report.tcl $(TOP_DIR)/9_grt.odb,$(PNR_VERSION))
 
 $(TOP_DIR)/10_route.odb: $(TOP_DIR)/10_route.sum
 	$(TOP_REPAIR_ENV) $(PNR_RUN) flow/housefly_vce/route.tcl > $(TOP_DIR)/logs/10_route.log 2>&1
