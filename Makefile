@@ -38,6 +38,8 @@ signoff: part-route part-views top-route top-views
 	  check-reset-x check-ir-bist
 
 # Hand-off views, from the signed-off layouts
+# The top's hold margins serve its layout repair alone and stay behind. The
+# flat clock reports come from make signoff.
 HANDOFF_DIR := $(BUILD)/handoff
 
 handoff: part-views top-views
@@ -47,7 +49,8 @@ handoff: part-views top-views
 	  constraints/vce_partition/*.sdc $(HANDOFF_DIR)/vce_partition/
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/housefly_vce.lef $(TOP_DIR)/housefly_vce_*.lib \
 	  $(SIGNOFF_DIR)/housefly_vce/layout/final.v $(SIGNOFF_DIR)/housefly_vce/parasitics/*.spef \
-	  constraints/housefly_vce/*.sdc $(HANDOFF_DIR)/housefly_vce/
+	  $(addprefix constraints/housefly_vce/,func.sdc bist.sdc shift.sdc clocks.sdc interfaces.sdc) \
+	  $(FLAT_DIR)/clock_slow.rpt $(FLAT_DIR)/clock_fast.rpt $(HANDOFF_DIR)/housefly_vce/
 	ls -l $(HANDOFF_DIR)/*
 
 .PHONY: signoff handoff
