@@ -165,11 +165,34 @@ $(TOP_DIR)/10_route.odb: $(TOP_DIR)/10_route.sum
 	@cat $(TOP_DIR)/reports/10_route_clock.rpt
 	@head -14 $(TOP_DIR)/reports/10_route_timing.rpt
 
+# Antenna ECO
+# OpenROAD's antenna check, which sign-off runs, is read on the routed DEF.
+# Each partition pin that it finds over the rule gets a buffer beside it on the
+# routed database, and the check must then find none.
+OPENROAD_RUN = openroad -exit -no_splash -threads $(THREADS)
+TOP_ANTENNA = ECO_LEFS="$(TOP_LEFS)" $(OPENROAD_RUN) flow/housefly_vce/antenna_pins.tcl
+
+$(TOP_DIR)/11_eco.sum: FORCE $(TOP_DIR)/10_route.odb
+	@$(call content_stamp,$@,$(TOP_SETUP) $(TOP_TIMING) flow/housefly_vce/antenna_pins.tcl flow/housefly_vce/eco.tcl \
+	  $(TOP_DIR)/10_route.odb,$(PNR_VERSION))
+
+$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/11_eco.sum
+	ECO_DEF=$(TOP_DIR)/10_route.def ECO_REPORT=$(TOP_DIR)/reports/10_route_openroad_antennas.rpt \
+	  ECO_PINS=$(TOP_DIR)/reports/antenna_pins.txt $(TOP_ANTENNA) > $(TOP_DIR)/logs/11_antenna_pins.log 2>&1
+	@grep '^antenna:' $(TOP_DIR)/logs/11_antenna_pins.log
+	$(TOP_REPAIR_ENV) ECO_PINS=$(TOP_DIR)/reports/antenna_pins.txt $(PNR_RUN) flow/housefly_vce/eco.tcl \
+	  > $(TOP_DIR)/logs/11_eco.log 2>&1
+	ECO_DEF=$(TOP_DIR)/final.def ECO_REPORT=$(TOP_DIR)/reports/11_eco_openroad_antennas.rpt \
+	  ECO_PINS=$(TOP_DIR)/reports/antenna_pins_left.txt $(TOP_ANTENNA) > $(TOP_DIR)/logs/11_antenna_left.log 2>&1
+	@grep '^antenna:' $(TOP_DIR)/logs/11_antenna_left.log
+	test ! -s $(TOP_DIR)/reports/antenna_pins_left.txt
+	@cat $(TOP_DIR)/reports/11_eco_timing.rpt
+
 # GDS, with the cells', staging macros' and partitions' layouts merged in
 TOP_PARTITION_GDS ?= $(BUILD)/vce_partition/final.gds
 TOP_GDS_LAYOUTS := $(TOP_VIEWS)/gds/sg13g2_stdcell.gds $(TOP_VIEWS)/gds/$(TOP_SRAM).gds $(TOP_PARTITION_GDS)
 
-$(TOP_DIR)/gds.sum: FORCE $(TOP_DIR)/10_route.odb
+$(TOP_DIR)/gds.sum: FORCE $(TOP_DIR)/11_eco.odb
 	@$(call content_stamp,$@,flow/housefly_vce/gds.py $(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_LAYOUTS),)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sum
@@ -180,7 +203,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sum
 	@tail -1 $(TOP_DIR)/logs/gds.log
 
 # Picture of the routed top
-$(TOP_DIR)/10_route_png.sum: FORCE $(TOP_DIR)/10_route.odb
+$(TOP_DIR)/10_route_png.sum: FORCE $(TOP_DIR)/11_eco.odb
 	@$(call content_stamp,$@,flow/common/picture.tcl $(TOP_DIR)/final.def $(TOP_LEFS),)
 
 $(TOP_DIR)/10_route.png: $(TOP_DIR)/10_route_png.sum
@@ -194,8 +217,8 @@ $(TOP_DIR)/10_route.png: $(TOP_DIR)/10_route_png.sum
 # own, written from the routed top.
 TOP_VIEWS_OUT := $(TOP_DIR)/housefly_vce.lef $(foreach corner,slow typ fast,$(TOP_DIR)/housefly_vce_$(corner).lib)
 
-$(TOP_DIR)/views.sum: FORCE $(TOP_DIR)/10_route.odb
-	@$(call content_stamp,$@,$(TOP_SETUP) $(TOP_SDC) flow/housefly_vce/views.tcl $(TOP_DIR)/10_route.odb,$(PNR_VERSION))
+$(TOP_DIR)/views.sum: FORCE $(TOP_DIR)/11_eco.odb
+	@$(call content_stamp,$@,$(TOP_SETUP) $(TOP_SDC) flow/housefly_vce/views.tcl $(TOP_DIR)/11_eco.odb,$(PNR_VERSION))
 
 $(TOP_DIR)/housefly_vce.lef: $(TOP_DIR)/views.sum
 	$(TOP_ENV) VIEW_LEF=$@.tmp $(PNR_RUN) flow/housefly_vce/views.tcl > $(TOP_DIR)/logs/views_lef.log 2>&1
@@ -230,8 +253,9 @@ top-place: $(TOP_DIR)/7_placed.odb $(TOP_DIR)/7_placed.png
 top-congestion: $(TOP_DIR)/reports/congestion_cuts.txt
 top-cts: $(TOP_DIR)/8_cts.odb
 top-grt: $(TOP_DIR)/9_grt.odb
-top-route: $(TOP_DIR)/10_route.odb $(TOP_DIR)/final.gds $(TOP_DIR)/10_route.png
+top-eco: $(TOP_DIR)/11_eco.odb
+top-route: $(TOP_DIR)/11_eco.odb $(TOP_DIR)/final.gds $(TOP_DIR)/10_route.png
 top-early: $(TOP_EARLY)/passed
 top-views: $(TOP_VIEWS_OUT)
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-global top-chains top-place top-congestion top-cts top-grt top-route top-early top-views
+.PHONY: top-synth top-floorplan top-pdn top-scan top-global top-chains top-place top-congestion top-cts top-grt top-eco top-route top-early top-views

@@ -30,9 +30,8 @@ check_placement
 drt::check_drc -output_file $build/reports/10_route_check_drc.rpt
 
 # The database and DEF are written before extraction, which drops the
-# router's patches. Sign-off reads final.def.
+# router's patches. The ECO stage writes final.def, which sign-off reads.
 save_stage 10_route
-write_def $build/final.def
 
 # Reports on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -3,7 +3,7 @@
 # Each timing view comes from a session with its own corner alone, as the
 # partition's do.
 source flow/housefly_vce/setup.tcl
-read_db $build/10_route.odb
+read_db $build/11_eco.odb
 
 # Abstract
 if {[info exists ::env(VIEW_LEF)]} {
