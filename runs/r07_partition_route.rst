@@ -41,12 +41,12 @@ are placed before the detailed route, which ended clean:
    [INFO ANT-0002] Found 0 net violations.
    [INFO DRT-9903] check_drc: 0 violations.
 
-========================================  ==============  ==============  ==============
-worst slack (ns), six scenes              global route    routed (flow)   sign-off
-========================================  ==============  ==============  ==============
-setup, func, slow                         +0.929 / +0.890 +1.005          +1.001
-hold, fast                                +0.052 / +0.061 +0.062          +0.049
-========================================  ==============  ==============  ==============
+========================================  =================  ==============  ==============
+worst slack (ns), six scenes              global route       routed (flow)   sign-off
+========================================  =================  ==============  ==============
+setup, func, slow                         +0.929 / +0.890    +1.005          +1.001
+hold, fast                                +0.052 / +0.061    +0.062          +0.049
+========================================  =================  ==============  ==============
 
 Global route before and after its repair. The flow's routed figures use the nominal extraction, and
 sign-off takes minimum RC for hold at the fast corner.

@@ -1,0 +1,190 @@
+Runs
+====
+
+One row for each run that decided something, with the record that tells its story. Slack is in ns at
+the corner and from the timer that the Source column names: the flow's own report (flow), the
+sign-off command (sign-off) or our flat run across both levels (flat). Overflow is the count of gcell
+edges over capacity after global routing, DRC the router's and the decks' markers together, and area
+the standard cells' area without fill. A dash means the run did not reach or measure the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 14 14 9 7 9 8 6 14 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS, slow
+     - TNS
+     - Hold, fast
+     - Overflow
+     - DRC
+     - Area
+     - Source
+   * - r01
+     - both
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,136 and 2,233 cells
+     - synthesis
+   * - r03
+     - top
+     - placement
+     - \-
+     - \-
+     - \-
+     - 17 (in reserve)
+     - \-
+     - \-
+     - flow, partition views estimated
+   * - r04
+     - partition
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - CI gate
+   * - r05
+     - partition
+     - routed
+     - +1.005
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 311,422 um2
+     - flow
+   * - r06
+     - partition
+     - routed
+     - +0.989
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - \-
+     - sign-off, timing only
+   * - r07
+     - partition
+     - GDS
+     - +1.001
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 313,479 um2
+     - sign-off
+   * - r08
+     - partition
+     - whole sign-off, FAIL
+     - +1.001
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 313,479 um2
+     - sign-off
+   * - r09
+     - partition
+     - whole sign-off, PASS
+     - +0.196
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 318,309 um2
+     - sign-off
+   * - r10
+     - top
+     - whole sign-off, PASS
+     - +1.538
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 141,953 um2
+     - sign-off
+   * - r10
+     - flat
+     - flat timing, 3 misses
+     - +1.069
+     - 0
+     - -0.001
+     - \-
+     - \-
+     - \-
+     - flat
+   * - r11 C
+     - flat
+     - flat timing
+     - +1.061
+     - 0
+     - +0.027
+     - \-
+     - \-
+     - 140,181 um2 top
+     - flat
+   * - r12
+     - partition
+     - whole sign-off, PASS
+     - +1.061
+     - 0
+     - +0.051
+     - 2
+     - 0
+     - 317,373 um2
+     - sign-off
+   * - r12
+     - top
+     - whole sign-off, FAIL (antenna)
+     - +1.537
+     - 0
+     - +0.003
+     - 4
+     - 0
+     - 140,180 um2
+     - sign-off
+   * - r13
+     - partition
+     - whole sign-off, PASS
+     - +1.061
+     - 0
+     - +0.051
+     - 2
+     - 0
+     - 317,373 um2
+     - sign-off
+   * - r13
+     - top
+     - antenna ECO, whole sign-off, PASS
+     - +1.537
+     - 0
+     - +0.003
+     - 4
+     - 0
+     - 140,190 um2
+     - sign-off
+   * - r13
+     - flat
+     - flat timing, 72 of 72
+     - +1.061
+     - 0
+     - +0.027
+     - \-
+     - \-
+     - 1,409,682 um2 in all
+     - flat
+
+At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
+in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
+``u_base``), the top at +1.433 ns (``make part-place top-place``, commit efc4a3d).
+
+``runs/signoff.csv`` holds the figures that the last sign-off run of each level wrote with
+``--record``, those of run r13.
