@@ -110,13 +110,15 @@ row below changed the design as its fix says.
        broadcast wire to the nearest partition misses hold, and only the flat
        run shows it.
      - medium
-     - Min-delay budgets include 2 x 5% of the unshared latency and the skew
-       allowance, so the top owes 0.72 ns on every boundary path. Boundary
-       hold is fixed on the top side, and the top's registers hang from the
-       trunk leaf of their nearest partition.
-     - runs/r05 for the partition's side (hold in every mode at both corners,
-       and its entry latency), and the flat timing run across both levels,
-       hold at the slow and fast corners (planned)
+     - Boundary hold is fixed on the top side, and the top's registers hang
+       from the trunk leaf of their nearest partition. The top's flow times
+       its own share of the variation, so its repair adds only the 5% on the
+       partition's internal clock and an allowance for its wire estimate,
+       0.21 ns in all (an earlier 0.72 ns counted the top's share twice).
+     - runs/r05 for the partition's side; ``make check-flat``, flat timing
+       across both levels with extracted parasitics in every mode at the
+       slow and fast corners, which lists the boundary paths of each
+       placement (runs/r10, r11 and r13)
    * - R10
      - March C- on all 18 macros at once draws about 215 mW of macro power at
        the typical corner, about 28 times what the workload puts into the
@@ -125,7 +127,9 @@ row below changed the design as its fix says.
      - Each collar tests its macros one after another (12.5 mW per
        partition), and the static IR analysis is repeated with BIST
        activity.
-     - the project's own IR run with BIST activity (planned)
+     - ``make check-ir-bist``, the partition's static drop with each macro
+       under BIST in turn, at most 0.25% of 1.20 V against the partition's
+       1.5% (an estimate on the typical corner, runs/r13)
    * - S1
      - Tone 40 arrives 7 cycles after tone 39 and is dropped. Its deltas are
        never added, so tones 41 to 63 run on coefficients that miss them, and

@@ -15,54 +15,49 @@ specification*.
 Hand-off views
 ==============
 
-Every view is built by ``make`` into ``build/``. The
-partition's views must be built first, because the top reads them.
+``make handoff`` collects the views of both levels from a build that has been
+through ``make signoff``, one folder a level under ``build/handoff``.
 
-=====================  ===========  ====================  =====================================================
-View                   Level        Make target           Build path
-=====================  ===========  ====================  =====================================================
-GDS                    partition    ``part-route``        ``build/vce_partition/final.gds``
-GDS, partitions and    top          ``top-route``         ``build/housefly_vce/final.gds``
-staging macros merged
-LEF abstract           partition    ``part-views``        ``build/vce_partition/vce_partition.lef``
-Liberty, slow,         partition    ``part-views``        ``build/vce_partition/vce_partition_slow.lib``,
-typical, fast                                             ``_typ.lib``, ``_fast.lib``
-routed DEF             partition    ``part-route``        ``build/vce_partition/9_route.def``
-routed DEF             top          ``top-route``         ``build/housefly_vce/final.def``
-netlist, synthesized   partition    ``part-synth``        ``build/vce_partition/1_synth.v``
-netlist, placed with   partition    ``part-place``        ``build/vce_partition/6_place.v``
-scan chains
-netlist, synthesized   top          ``top-synth``         ``build/housefly_vce/1_synth.v`` (partitions as
-                                                          black boxes)
-SPEF                   top          ``top-route``         ``build/housefly_vce/10_route.spef``
-scan chain lists       partition    ``part-place``        ``build/vce_partition/scan_chains.txt``
-scan chain lists       top          ``top-chains``        ``build/housefly_vce/scan_chains.tsv``
-clock report           top          ``top-route``         ``build/housefly_vce/reports/10_route_clock.rpt``
-SDC by mode            partition    committed             ``constraints/vce_partition/func.sdc``, ``bist.sdc``,
-                                                          ``shift.sdc``, with ``partition.sdc``
-SDC by mode            top          committed             ``constraints/housefly_vce/func.sdc``, ``bist.sdc``,
-                                                          ``shift.sdc``, with ``clocks.sdc`` and
-                                                          ``interfaces.sdc``
-=====================  ===========  ====================  =====================================================
+=============================  ==================================  ================================
+View                           Partition (``vce_partition``)       Top (``housefly_vce``)
+=============================  ==================================  ================================
+GDS                            ``final.gds``                       ``final.gds``, with the
+                                                                   partitions' and SRAMs' layouts
+                                                                   merged in
+LEF abstract                   ``vce_partition.lef``               ``housefly_vce.lef``
+Liberty, slow, typical, fast   ``vce_partition_slow.lib``,         ``housefly_vce_slow.lib``,
+                               ``_typ.lib``, ``_fast.lib``         ``_typ.lib``, ``_fast.lib``
+routed netlist                 ``final.v``                         ``final.v`` (partitions as
+                                                                   instances)
+SPEF, by corner                ``slow_1p08V_125C.spef``,           the same three corners
+                               ``typ_1p20V_25C.spef``,
+                               ``fast_1p32V_m40C.spef``
+SDC by mode                    ``func.sdc``, ``bist.sdc``,         ``func.sdc``, ``bist.sdc``,
+                               ``shift.sdc``, with                 ``shift.sdc``, with
+                               ``partition.sdc``                   ``clocks.sdc`` and
+                                                                   ``interfaces.sdc``
+=============================  ==================================  ================================
 
-``part-route`` also builds the partition's LEF and Liberty views. The Liberty
-corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
--40 C for the cells and -55 C for the SRAMs). Each timing view is written
-from the routed database with extracted wires and a propagated clock, in a
-session with its corner alone. Its ``clk`` pin carries the minimum and maximum
-clock-tree paths, which the top reads as the latency inside the partition. The
-abstract closes every layer that the partition uses over its whole area and
-keeps the pins and the TopMetal1 supply pins.
+The netlists and SPEF files are the sign-off command's export of the routed
+layouts. The Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C for the cells and -55 C for the SRAMs). Each timing
+view is written from the routed database with extracted wires and a
+propagated clock, in a session with its corner alone, from constraints
+without a driving cell. The partition's ``clk`` pin carries the minimum and
+maximum clock tree paths. Each abstract closes every layer that its level
+uses over its whole area and keeps the pins and the supply pins (TopMetal1 for
+the partition, TopMetal2 for the top).
+
+The clock report of the whole block comes from ``make check-clock`` as
+``build/flat/clock_slow.rpt`` and ``clock_fast.rpt``. The scan chain lists are
+``build/vce_partition/scan_chains.txt`` and
+``build/housefly_vce/scan_chains.tsv``.
 
 The port constraints count from the mean clock arrival at the registers, which
 they take from the sign-off installation's SDC procedures, so those must be on
 hand where the SDC is read. ``constraints/housefly_vce/hold_margins.sdc`` holds
 the boundary hold budget for the top's layout repair only and is not part of
 the sign-off constraints.
-
-No make target writes a LEF or a Liberty view of the top yet, nor a SPEF of
-the partition or a routed netlist of either level. There is also no single
-target that collects the views.
 
 
 Outline and pins
@@ -120,29 +115,29 @@ strip.
 ====================================  ====================  ========================
 Item, slow corner                     Budget                As built
 ====================================  ====================  ========================
-clock port to each partition ``clk``  1.8 ns, the four      1.277 to 1.297 ns,
-pin                                   within 0.1 ns         estimate
-partition ``clk`` pin to its          2.0 ns, spread        2.052 ns mean at
-registers and macro clock pins        0.3 ns                sign-off (runs/r08)
-insertion to any flop or macro        5.1 ns max            not yet measured flat
+clock port to each partition ``clk``  1.8 ns, the four      1.391 to 1.414 ns
+pin                                   within 0.1 ns
+partition ``clk`` pin to its          2.0 ns, spread        mean 1.922 to 1.925 ns,
+registers and macro clock pins        0.3 ns                spread 0.315 ns
+insertion to any flop or macro        5.1 ns max            3.577 ns
 clock pin, flat
-skew over all core-clock sinks of     0.6 ns                not yet measured flat
+skew over all core-clock sinks of     0.6 ns                0.495 ns
 both levels
 ====================================  ====================  ========================
 
-The partition's mean latency is 1.301 ns at the typical corner and 0.869 ns at
-the fast one (runs/r08). The top's figure is an estimate from
-``make top-route`` on the partition's views, built before the outline was
-frozen.
+The figures come from the flat clock report of both levels on their sign-off
+parasitics (``make check-clock``, run r13). At the fast corner the entry is
+0.664 to 0.679 ns and the window 0.236 ns. The spread inside each partition is
+15 ps over its budget, because the macro clock pins sit early by design; the
+window over both levels meets the specification.
 
-The clock report is written by the top's flow after the clock tree, the
-global route and the detailed route (``make top-cts``, ``top-grt`` and
-``top-route``), as ``build/housefly_vce/reports/8_cts_clock.rpt``,
-``9_grt_clock.rpt`` and ``10_route_clock.rpt``. For the slow and the fast
-corner it lists each partition's ``clk`` pin latency, the latency of that
-partition's registers as the top sees them through the partition's Liberty,
-the staging macros' clock pins, and the top's registers on each clock. Each
-partition's pin latency is read against its 1.8 ns budget.
+The clock report of the whole block, ``build/flat/clock_slow.rpt`` and
+``clock_fast.rpt``, lists for each corner the arrival at the top's flops, the
+staging SRAM pins, and each partition's flops and SRAM pins, the insertion and
+the window, the skew on timed paths, and each partition's measured entry
+latency against its 1.8 ns budget. The top's flow writes a shorter report of
+its own after each stage, ``build/housefly_vce/reports/10_route_clock.rpt``
+for the routed top.
 
 
 Budgets
@@ -177,12 +172,11 @@ both       16 ns       40%    scan and test ports, in ``shift`` (40 ns period)
 =========  ==========  =====  =================================================
 
 Hold on the partition boundary is the top's to fix, so the partition is the
-same in every placement. On top of the 0.0 ns at the partition pin, the top
-owes every boundary path 0.72 ns at the slow corner: 0.05 ns of hold
-uncertainty, 0.37 ns of 5% variation on the 3.7 ns of clock that a top register
-and a partition register do not share, and 0.30 ns of skew allowance, half the
-0.6 ns window. The top's layout repair enforces it, and the flat run across
-both levels is to check it.
+same in every placement. On top of the 0.0 ns at the partition pin, the top's
+layout repair gives every boundary path 0.21 ns at the slow corner: 0.05 ns of
+hold uncertainty, 0.11 ns for 5% of variation on the partition's internal
+clock and 0.05 ns for the top's wire estimate. The flat run across both
+levels checks the result in every placement.
 
 
 Resets and the framer
@@ -225,8 +219,9 @@ Chains      Flops                               Clock         Length, placed
 35          the top's AXI-clock flops           ``axi_aclk``  90
 ==========  ==================================  ============  ===============
 
-The lengths are from ``make part-place`` and ``make top-chains`` before the
-outline was frozen. No chain is longer than 600 flops, and none mixes clocks.
+The lengths are from the floorplan and scan checks of run r13 (``make
+check-floorplan check-floorplan-top``). No chain is longer than 600 flops, and
+none mixes clocks.
 Every flop is a scan flop except the first stage of each reset synchronizer.
 Chains are stitched by location, so their order is in the chain lists of the
 hand-off, one line per flop with chain, position and instance. Each chain ends

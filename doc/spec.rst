@@ -652,9 +652,9 @@ placement, and each chain ends in a buffer at its output pin. The scan ports
 exist in the RTL from the start, with outputs tied low, to keep the RTL and
 the abstract in agreement. Capture is timed by ``func``.
 
-The placed partition held 2,631 flops in chains of 329 and 328, and the placed
-top 980 core-clock flops in chains of 327, 327 and 326 and 90 AXI-clock flops
-(``make part-place`` and ``make top-chains`` on the outline before freeze).
+The placed partition holds 2,631 flops in chains of 329 and 328, and the
+placed top 980 core-clock flops in chains of 327, 327 and 326 and 90 AXI-clock
+flops (``make check-floorplan check-floorplan-top``, run r13).
 
 
 Floorplan
@@ -719,11 +719,9 @@ site, which is 1,226.4 um of core and 1,245.6 um of outline. With the
 448.98 um strip the die would be 5,113.8 x 2,559.3 um, 2:1 within 0.1%, and
 the top's floorplan makes it exactly 2:1 (see Die and strip).
 
-A trial build of the partition flow at this outline, made for the freeze
-commit, routed with 318,309 um2 of cells and the macros over 2,535,778 um2 of
-core, which is 54.2%, with no global-route overflow, no router DRC marker and
-no antenna violation. It has no run record yet, and sign-off has not run at
-this outline.
+At this outline the routed partition holds 317,373 um2 of cells and the
+macros over 2,535,778 um2 of core, which is 54.15%, with no router DRC marker
+and no antenna violation, and passes sign-off (runs r09 and r13).
 
 
 Inside the partition
@@ -764,8 +762,8 @@ macros above it (192 bits), the shared write data and BIST write data (128),
 two addresses (20) and about 20 controls, about 360 wires in all. The columns
 offer about 1,670 Metal2 and Metal4 tracks. Data read from ``u_base`` travels
 about 1.4 mm to the decompressor within the one cycle of its coefficient step.
-At the earlier outline, whose columns were about 18 um wider, the routed partition
-met setup with 1.001 ns to spare (runs/r08).
+At the frozen outline the routed partition meets setup with 1.061 ns to
+spare at sign-off (run r13).
 
 
 Partition pins
@@ -893,8 +891,9 @@ The specification allows a static drop of 3% per rail. The two levels' drops
 add, so the limit is split 1.5% (18 mV at 1.20 V) for the partition, from its
 TopMetal1 pins to any cell or macro pin, and 1.5% for the top, from its
 supply pins to the partitions' pins and its own cells. The drop is analyzed at
-the typical corner with the power of the sustained workload. The partition's
-first sign-off runs could not run this analysis yet (runs/r08).
+the typical corner with the power of the sustained workload. The sign-off
+command measures 0.047% in the partition and 0.055% in the top with the
+workload's activity.
 
 BIST puts more current into the macro rows than the workload does. The
 datasheet gives 118.1 uW/MHz for a 1024x64 access at the typical corner, so a
@@ -902,9 +901,12 @@ macro accessed in each cycle draws about 12.5 mW. The workload reads 1.25
 words per tone (one delta word plus eight base words per 32 tones), which is
 about 2.0 mW per partition. Running all four macros of a partition at once
 would draw about 50 mW. Testing them one after another keeps BIST at about
-12.5 mW per partition, and the project's own power-grid run repeats the
-static analysis with BIST activity. These power figures are estimates from the
-datasheet.
+12.5 mW per partition. These power figures are estimates from the datasheet.
+Our own power-grid run (``make check-ir-bist``) repeats the static analysis of
+the routed partition with each macro in turn accessed in every cycle through
+its BIST port. The macro under test draws 12.1 mW by its Liberty, and the
+worst drop is 0.158% on VDD and 0.253% on VSS, against the partition's 1.5%.
+These rest on the typical views alone and are estimates.
 
 
 Clock distribution
@@ -924,8 +926,10 @@ delay. The top's own registers hang from the leaf of the nearest partition
 through branch buffers, each clock gate on a branch of its own. Each branch
 is padded with a mix of delay cells and buffers to the latency of the
 partitions' registers, which is the latency at the partition's pin plus the
-latency inside the partition that its Liberty gives, at both the slow and the
-fast corner. ``axi_aclk`` has a trunk that copies the core trunk's path to the
+mean register latency in the routed partition's own clock report, at both the
+slow and the fast corner. The staging macros' clock pins have a branch of
+their own, padded to the partitions' earliest sinks (the minimum clock tree
+path of the partition's Liberty). ``axi_aclk`` has a trunk that copies the core trunk's path to the
 leaf of ``u_part1``, near which its registers lie, so both clocks reach the
 middle of the strip through the same cells and wire at every corner.
 
@@ -934,41 +938,35 @@ south edge. The tree builder gives each macro's clock pins a leaf buffer of
 its own, which lands them in the middle of the window. The flow takes those
 buffers out and hangs the pins on the net above, which puts them about
 0.2 ns early. An early macro clock helps both the 7.27 ns read and the
-1.05 ns input hold. One sg13g2_buf_4 just inside the clk pin brings the mean
-latency up to the budget.
+1.05 ns input hold. Buffers (sg13g2_buf_4) just inside the clk pin bring the
+mean latency up towards the budget, as many as keep it within 2.0 ns, which
+is one.
+
+The figures below come from the flat clock report of both levels on their
+sign-off parasitics (``make check-clock``, slow corner, midway between early
+and late arrival), in the build of the README's table.
 
 ===============================  =============  ===============================
 Item, slow corner                Budget         As built
 ===============================  =============  ===============================
-top clock port to each           1.8 ns, the    1.277 to 1.297 ns, an estimate
-partition ``clk`` pin            four within    (``make top-route``, outline
-                                 0.1 ns         before freeze)
-partition ``clk`` pin to its     2.0 ns,        mean 2.052 ns at sign-off
-flops and macro clock pins       spread 0.3 ns  (runs/r08), spread 0.33 ns in
-                                                the flow (runs/r05)
-insertion to any flop or macro   about 3.8 ns,  not yet measured flat
+top clock port to each           1.8 ns, the    1.391 to 1.414 ns, within
+partition ``clk`` pin            four within    0.023 ns
+                                 0.1 ns
+partition ``clk`` pin to its     2.0 ns,        mean 1.922 to 1.925 ns, spread
+flops and macro clock pins       spread 0.3 ns  0.315 ns
+insertion to any flop or macro   about 3.8 ns,  3.577 ns (latest late arrival)
 clock pin, flat                  limit 5.1 ns
-skew over all core-clock sinks   0.6 ns         not yet measured flat
+skew over all core-clock sinks   0.6 ns         0.495 ns
 of both levels
-hold buffers, share of cell      under 10%      partition 1.3% (runs/r05)
-area
 ===============================  =============  ===============================
 
-In the partition as built, the flops see 1.84 to 1.97 ns and the macro clock
-pins 1.65 to 1.71 ns in the flow, so the macro pins sit 0.24 ns before the
-flops' mean, and 0.13 ns of the 0.33 ns spread lies among the flops. The mean
-latency is 1.301 ns at the typical corner and 0.869 ns at the fast one.
-Sign-off reads 0.155 ns of skew over the flops, 0.080 ns of port skew and a
-clock slew of 62 ps. The partition holds 361 hold cells on 4,050 um2 (runs/r05,
-runs/r08, all at the outline before freeze).
-
-The routed top, built on the partition's views before the outline was frozen,
-puts its own core-clock registers at 2.91 to 3.18 ns and the staging macros'
-clock pins at 2.45 to 2.75 ns in its flow, against 3.08 to 3.10 ns for the
-partitions' registers as the top sees them through the partition's Liberty.
-These are estimates (``make top-route``, its clock report
-``build/housefly_vce/reports/10_route_clock.rpt``). The flat run across both
-levels will measure the insertion and the window.
+The window runs from the staging macros' clock pins at 2.912 ns to the latest
+partition flop at 3.407 ns. The partitions' flops lie at 3.235 to 3.407 ns,
+their macro clock pins at 3.067 to 3.146 ns and the top's flops at 3.198 to
+3.296 ns. The spread inside the partition misses its budget by 15 ps because
+the macro clock pins sit early by design; the flops alone spread over
+0.15 ns. At the fast corner the window is 0.236 ns and the entry 0.664 to
+0.679 ns.
 
 
 Partition budgets
@@ -1008,28 +1006,30 @@ pin to the partition's registers and macro clock pins, with a spread of
 Hold on boundary paths is fixed on the top side, so the partition stays the
 same in all placements. Between a top register and a partition register the
 trunk and the padded branches leave about 3.7 ns of clock path unshared (the
-3.8 ns insertion less the common root). On-chip variation of 5% makes the
-launch clock early and the capture clock late by 5% of that each. On each
-boundary path the top must therefore deliver, beyond a min delay of 0.0 ns at
-the partition pin:
+3.8 ns insertion less the common root), and on-chip variation of 5% makes the
+launch clock early and the capture clock late by 5% of that each, 0.37 ns in
+all. Most of it is visible to the top's flow, which times its own clock with
+propagated latency and the 5% derates, while the partition's timing view gives
+each pin the hold of the register behind it. The top's layout repair therefore
+adds only what neither shows:
 
-==========================================  ===========
-Term                                        Slow corner
-==========================================  ===========
-hold uncertainty                            0.05 ns
-OCV on the unshared clock, 2 x 5% x 3.7 ns  0.37 ns
-skew allowance, half the 0.6 ns window      0.30 ns
-total                                       0.72 ns
-==========================================  ===========
+==============================================================  ===========
+Term                                                            Slow corner
+==============================================================  ===========
+hold uncertainty                                                0.05 ns
+OCV on the partition's internal clock, 5% x 2.1 ns              0.11 ns
+top's estimated wires against extracted ones                    0.05 ns
+total                                                           0.21 ns
+==============================================================  ===========
 
-The skew term covers a capturing register up to half the window later than
-the mean arrival. Without the OCV term, a short broadcast wire to ``u_part0``
-could meet the budget and still fail hold in the flat run. The top's layout
-repair adds a minimum delay of 0.67 ns to every path into a partition input
+It does so as a minimum delay of 0.16 ns on every path into a partition input
 and from a partition's outputs into the top's registers, which with the
-clock's own 0.05 ns of uncertainty gives the 0.72 ns. The sign-off
-constraints hold only the 0.0 ns, and the flat run across both levels with
-extracted parasitics checks the budget at both corners. The top's clock report
+clock's own 0.05 ns of uncertainty gives the 0.21 ns. An earlier margin of
+0.72 ns also counted the top's share of the variation and half the skew
+window, which the flow already sees, and cost 18% of the top's cell area in
+hold buffers. The sign-off constraints hold only the 0.0 ns, and the flat run
+across both levels with extracted parasitics checks the budget at both
+corners. The top's clock report
 lists each partition's entry latency, which is held against the 1.8 ns
 budget.
 
@@ -1040,16 +1040,24 @@ Sizes
 =================================  ===============  ========================  ===========
 Level                              Cells, estimate  Cells, as built           Macros
 =================================  ===============  ========================  ===========
-``vce_partition``                  17,000           12,136 synthesized,       4 x 1024x64
-                                                    16,289 routed
-``housefly_vce``, own logic        11,000           2,233 synthesized         2 x 256x64
-flat, as placed                    79,000           not yet counted           18
+``vce_partition``                  17,000           12,132 synthesized,       4 x 1024x64
+                                                    16,686 placed and routed
+``housefly_vce``, own logic        11,000           2,230 synthesized,        2 x 256x64
+                                                    9,085 placed and routed
+flat, as placed                    79,000           75,829                    18
 =================================  ===============  ========================  ===========
 
-The synthesized counts are from runs/r01 and the routed partition from
-runs/r07, at the outline before freeze. Both levels come out below the plan's
-estimates, which were written before any RTL. Every unit of the plan is in the
-RTL, and no logic is added to reach the estimates.
+The counts are the sign-off command's, from the clean build of the README's
+table. The placed counts include scan, the clock trees, repair and hold
+buffers, but no fill. Both levels come out below the plan's estimates, which
+were written before any RTL. Every unit of the plan is in the RTL, and no
+logic is added to reach the estimates.
+
+Hold buffers take 1.82% of the partition's standard-cell area and 10.83% of
+the top's own, 2.72% over the whole design (``make check-area``). Most of the
+top's buffers pad its ports, whose minimum delays of 0.0 ns count from the mean
+clock arrival, so that 5% of variation on the clock at the port registers has
+to be made up in the data path.
 
 
 Verification
