@@ -86,3 +86,8 @@ max = 12.0
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0.0
+
+# Outline fixed at RTL freeze: 5,114 x 2,557 um, a 2:1 die over the four partitions
+[[goal]]
+figure = "die_area_um2"
+max = 13076498.0

@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0                       # scan shift, 25 MHz
 uncertainty_ns = [0.05, 0.3]
+
+# Outline fixed at RTL freeze: 1,245.6 x 2,090.34 um gives the 54% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2603728.0
