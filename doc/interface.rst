@@ -288,7 +288,8 @@ STATUS         [6]      RELEASE_WAIT      0      equal to UPD_RELEASE.ARMED
 STATUS         [7]      RESYNC            0      tones are dropped until an
                                                  index that is a multiple of 32
 STATUS         [8]      WRITES_IDLE       1      queue empty and no word on
-                                                 its way to a partition
+                                                 its way to a partition or
+                                                 held in one
 STATUS         [24:16]  QUEUE_LEVEL       0      words taken and not yet
                                                  popped, 0 to 256
 FLAGS          [0]      SPACING_DROP      0      a tone came too early
@@ -373,6 +374,19 @@ later than 40 cycles after the later of two cycles: the cycle in which it was
 taken (or released, see below) and the cycle by which the word ahead of it in
 the queue was in its memory. In between, a tone may use either word, and the
 choice can differ between tones and partitions.
+
+
+Writes idle
+-----------
+
+STATUS.WRITES_IDLE is 1 when the queue is empty and no update word is on its
+way to a partition or held in one. A partition takes one word at a time and
+keeps it in its write register until a cycle in which no tone reads the same
+macro. The top counts a word as held from the cycle in which the partition
+takes it until the partition's ``coef_wr_ready`` is high again, which is the
+cycle after the word is written into its macro. So every tone that enters the
+tone port after a read of STATUS returned WRITES_IDLE = 1 uses every word
+pushed before that read.
 
 
 Held queue and release
@@ -533,7 +547,32 @@ Reset                     What is seen at the ports
 ========================  =====================================================
 
 A request offered in the first cycle after either reset ends waits for its
-ready and is then handled normally.
+ready and is then handled normally. In detail:
+
+========================  =====================================================
+First cycles after        What a port access or register write sees
+========================  =====================================================
+``rst_n``                 ``tone_in_ready`` and ``upd_ready`` rise at the third
+                          rising ``clk`` edge after ``rst_n`` rises, and every
+                          partition's ``coef_wr_ready`` is high first in that
+                          same cycle and then in every second cycle while
+                          idle. A word offered on ``upd_*`` in the first cycle
+                          with ``upd_ready`` high is taken, written into its
+                          partition and used as in *Writes idle*. The drop
+                          flags and GATHER_MISMATCH are 0 from the reset until
+                          a tone is processed. A FLAGS write whose cycle R
+                          falls while the core is in reset or before
+                          ``tone_in_ready`` rises is answered OKAY and has no
+                          effect that can be seen. The gather's
+                          GATHER_MISMATCH clear is the one command that acts
+                          without waiting for ``tone_in_ready``, but it can
+                          only clear a flag that is still 0 there.
+``axi_aresetn``           The core-domain flags, DROP_COUNT and the queue keep
+                          their values. A FLAGS write issued in the first
+                          ``axi_aclk`` cycle in which AWREADY and WREADY can be
+                          high clears the flags named by its data, as at any
+                          other time.
+========================  =====================================================
 
 
 Software sequences
@@ -592,8 +631,8 @@ Running BIST
 #. Stop pushing updates. Words not yet written are lost.
 #. Write COMMAND.BIST_START. Clearing CTRL.ENABLE first is optional, because
    BIST drops tones anyway.
-#. Poll STATUS.BIST_DONE. BIST takes about 41,020 ``clk`` cycles (0.387 ms)
-   from cycle R.
+#. Poll STATUS.BIST_DONE. It is set from cycle R + 41,021 (0.387 ms), see
+   *Memory BIST* in the specification.
 #. Read BIST_FAIL. STATUS.BIST_FAIL is set if any bit is.
 #. Clear UPD_RELEASE if it is armed, and load the coefficients again, since
    all macros now hold zeros.

@@ -188,6 +188,20 @@ module vce_update (
     end
   end
 
+  // words held in the partitions
+  // A partition takes one word at a time and raises coef_wr_ready again only
+  // in the cycle after that word is written into its macro, so a taken word
+  // counts as held until the partition's ready is seen high again.
+  reg [3:0] partition_holding;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partition_holding <= 4'd0;
+    end else begin
+      partition_holding <= (coef_wr_valid & coef_wr_ready) | (partition_holding & ~coef_wr_ready);
+    end
+  end
+
   // staging macros
   wire       stage_enable = push | pop;
   wire [7:0] stage_address = push ? write_pointer : read_pointer;
@@ -230,6 +244,6 @@ module vce_update (
   assign queue_level = stored_count + {8'd0, input_valid};
   assign queue_empty = queue_level == 9'd0;
   assign queue_full = queue_level[8];
-  assign writes_idle = queue_empty & ~read_pending & ~fetched_valid & ~output_valid;
+  assign writes_idle = queue_empty & ~read_pending & ~fetched_valid & ~output_valid & ~|partition_holding;
 
 endmodule
