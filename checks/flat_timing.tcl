@@ -34,7 +34,9 @@ proc ns {value} { format %.3f $value }
 
 # Cell area of one level
 # Hold repair names the buffers that it adds hold<N> in the flows of both
-# levels, and the name is what tells a hold buffer from any other cell.
+# levels. It also turns port and repair buffers into delay cells, which serve
+# hold alone, so every delay cell off the clock nets counts as a hold buffer
+# too.
 # Fill cells do not count as cell area. The blocks of a level (SRAMs, and the
 # partitions at the top) count as macros.
 if {$check eq "area"} {
@@ -61,7 +63,10 @@ if {$check eq "area"} {
       if {[$master getName] eq "vce_partition"} { incr partitions }
     } elseif {[$master getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + $area}]
-      if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      set output [$inst findITerm X]
+      set delay_cell [expr {[string match sg13g2_dlygate* [$master getName]] && $output ne "NULL"
+        && [$output getNet] ne "NULL" && [[$output getNet] getSigType] ne "CLOCK"}]
+      if {[regexp {^hold[0-9]+$} [$inst getName]] || $delay_cell} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
         dict incr masters [$master getName]

@@ -2,34 +2,44 @@
 
 # Partition boundary
 # The partition's constraints ask no hold margin at its pins, and its budget
-# leaves every boundary path to the top. The flow times the top's own clock
-# with its propagated latency and the 5% derates, and the partition's timing
-# view gives each pin the hold of its own register, so the margin covers what
-# neither shows: 5% of variation on the partition's 2.1 ns of internal clock
-# (0.11 ns), the top's estimated wires against extracted ones (0.05 ns) and
-# the clock's hold uncertainty (0.05 ns), 0.21 ns in all. A minimum delay
-# moves the hold requirement of just those paths, and the clock's own
-# uncertainty still counts on top of it. Sign-off reads the mode files alone,
-# and the flat run across both levels checks the budget.
-set boundary_hold 0.21
-set boundary_shift [expr {$boundary_hold - 0.05}]
+# leaves every boundary path to the top. On the signed-off layouts the flat
+# run read hold into a partition up to 0.03 ns worse at the fast corner than
+# the top's own timing with the partition's views, and the top's global-route
+# estimate up to 0.05 ns better than extraction, so paths into a partition
+# get 0.08 ns beyond the clock's hold uncertainty. Out of a partition the flat
+# run read every path better than the views did, and the estimate matched
+# extraction, so those paths get no margin. Sign-off reads the mode files
+# alone, and the flat run across both levels checks the budget.
+set boundary_margin 0.08
 set partition_inputs [get_pins -of_objects [get_cells u_part*] -filter "direction == input && name != clk"]
-set_min_delay $boundary_shift -to $partition_inputs
-set_min_delay $boundary_shift -from [get_pins u_part*/clk] -to [all_registers]
+set_min_delay $boundary_margin -to $partition_inputs
 
 # Staging macros
 # The macros' inputs need 0.1 ns of hold beyond the clock's uncertainty to
 # pass at sign-off, which the extracted wires read slower than the flow.
 set_clock_uncertainty -hold 0.15 [get_pins {u_update.u_stage_*.u_macro/A_CLK u_update.u_stage_*.u_macro/A_BIST_CLK}]
 
-# Core clock outputs
-# The flat run across both levels measures the ports' mean clock arrival over
-# the partitions' registers too. The top pads its registers to the partitions'
-# mean from their routed clock report, which is extracted at nominal RC, while
-# the flat run reads the fast corner at minimum RC, so the two means still
-# differ by a few picoseconds. The repair pads these outputs for a hold
-# requirement 0.03 ns larger than the specification's. With the top's
-# registers 0.1 ns early, this margin had to be 0.1 ns.
-set flat_offset 0.03
-set core_outputs [get_ports {tone_out_valid tone_out_data[*] tone_in_ready upd_ready}]
-set_output_delay {*}[at_mean_arrival clk] -min -$flat_offset $core_outputs
+# Port reference
+# The interface constraints count the port delays from the register whose
+# clock lands nearest the mean arrival. In the router's timer the SRAMs' clock
+# pins pass for registers too, and an early staging macro pin was picked,
+# which made the inputs about 0.1 ns worse and the outputs 0.1 ns better than
+# sign-off reads them. The repairs take the nearest flop instead.
+proc flop_reference {clock} {
+  set gaps [dict create]
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set flops [dict filter $pins script {pin time} { expr {![string match RM_* [get_property [$pin instance] ref_name]]} }]
+    set mean [::clock_arrival::mean $flops]
+    dict for {pin time} $flops { dict lappend gaps $pin [expr {abs($time - $mean)}] }
+  }
+  if {![dict size $gaps]} { return [list -clock $clock] }
+  set ranked [lmap {pin values} $gaps { list [tcl::mathfunc::max {*}$values] [get_full_name $pin] $pin }]
+  list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+set core_reference [flop_reference clk]
+set axi_reference [flop_reference axi_clk]
+set_input_delay {*}$core_reference -min 0.0 [get_ports {tone_in_valid tone_in_data[*] upd_valid upd_addr[*] upd_data[*]}]
+set_input_delay {*}$axi_reference -min 0.0 [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+  s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_output_delay {*}$axi_reference -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+  s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]

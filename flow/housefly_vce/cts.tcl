@@ -364,6 +364,23 @@ proc pad_branch {buffer_name pins clock targets} {
   list $count {*}$miss
 }
 
+# Port registers
+# The registers behind these gates take the tone inputs or drive the precoded
+# outputs. They hang early or late of the target by the offsets
+# below (slow, fast), so that the ports' minimum delays of 0.0 ns from the mean
+# clock arrival need no delay cells in each data bit, as the 5% derates on a
+# clock at the mean would otherwise ask. The fast corner sets the offsets, and
+# the slow ones follow the padding cells' ratio of slow to fast delay, which
+# a mix cannot change by much. Sign-off allows port registers 0.5 ns from the
+# mean, and the broadcast and the gather give up the same time from their hold
+# slack into and out of the partitions. The update inputs stay at the target,
+# since their registers feed the staging macros, whose hold an early launch
+# would cost more than the ports gain.
+set branch_offsets {
+  u_tone_in.u_input_gate.u_cell {-0.30 -0.15}
+  u_gather.u_output_gate.u_cell {0.13 0.08}
+}
+
 set pads 0
 dict for {name buffer_name} $branch_buffers {
   set all_pins [dict get $branch_registers $name]
@@ -372,6 +389,9 @@ dict for {name buffer_name} $branch_buffers {
   for {set index 0} {$index < [llength $all_pins]} {incr index $step} { lappend pins [lindex $all_pins $index] }
   set pins [get_pins $pins]
   set branch_targets [expr {[string match clk_macros_* $name] ? $macro_targets : $targets}]
+  if {[dict exists $branch_offsets $name]} {
+    set branch_targets [lmap target $branch_targets offset [dict get $branch_offsets $name] { expr {$target + $offset} }]
+  }
   lassign [pad_branch $buffer_name $pins [dict get $branch_clocks $name] $branch_targets] count worst slow_miss fast_miss
   puts [format "branch %-34s %4d registers %2d cells, off by %+.3f ns at slow and %+.3f ns at fast" \
     $name [llength $all_pins] $count $slow_miss $fast_miss]

@@ -57,6 +57,18 @@ check_placement
 # Global route
 global_route -congestion_report_file $build/reports/9_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port delays count from the register closest to the mean clock arrival,
+# which the constraints pick when they are read. Read at the start, they
+# picked it with no wires at all, so they are read again on the global routes.
+read_constraints
+foreach mode $modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+  read_sdc -mode $mode $sdc_dir/hold_margins.sdc
+}
+set_mode [lindex $modes 0]
+estimate_parasitics -global_routing
 set report $build/reports/9_grt_timing.rpt
 file delete $report
 report_scene_slacks $report
