@@ -9,6 +9,7 @@ set out [open $folder/ir_bist.rpt w]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 set libraries [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $platform/lib/${sram}_typ_1p20V_25C.lib]
+set technology $platform/lef/sg13g2_tech.lef
 set macros {u_delta0 u_delta1 u_delta2 u_base}
 set rails {VDD VSS}
 set supply 1.20
@@ -43,6 +44,8 @@ proc finish {} {
 }
 
 proc fail_all {reason} {
+  result "SPEF annotation" 0 "not run, $reason"
+  foreach rail $::rails { result "grid $rail" 0 "not run, $reason" }
   foreach macro $::macros {
     foreach rail $::rails { result "$macro $rail" 0 "not run, $reason" }
   }
@@ -58,7 +61,7 @@ say "Logic and gated clocks: $logic_activity transitions per cycle, duty 0.5. Th
 say ""
 
 # Inputs
-foreach file [concat $libraries [list $database $parasitics]] {
+foreach file [concat $libraries [list $technology $database $parasitics]] {
   if {![file readable $file]} { fail_all "$file is missing" }
 }
 if {[catch {
@@ -70,6 +73,243 @@ if {[catch {
   fail_all "the inputs did not load ($message)"
 }
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Nets of the SPEF
+# Each line must have a form that the SPEF standard gives for its section, so
+# a damaged or cut file fails here rather than leaving nets bare.
+proc spef_nets {file} {
+  set follows {
+    *NAME_MAP {header}
+    *PORTS {header *NAME_MAP}
+    *POWER_NETS {header *NAME_MAP *PORTS}
+    *GROUND_NETS {header *NAME_MAP *PORTS *POWER_NETS}
+    *D_NET {header *NAME_MAP *PORTS *POWER_NETS *GROUND_NETS *END}
+    *CONN {*D_NET}
+    *CAP {*D_NET *CONN}
+    *RES {*CAP}
+    *END {*CONN *CAP *RES}
+  }
+  set forms {
+    header {^\*(SPEF|DESIGN|DATE|VENDOR|PROGRAM|VERSION|DESIGN_FLOW|DIVIDER|DELIMITER|BUS_DELIMITER|[TCRL]_UNIT)( |$)}
+    *NAME_MAP {^\*[0-9]+ \S+$}
+    *PORTS {^\S+ [IOB]( |$)}
+    *POWER_NETS {^\S+$}
+    *GROUND_NETS {^\S+$}
+    *CONN {^\*[PI] \S+ [IOB]( |$)}
+    *CAP {^[0-9]+ \S+( \S+)? [-+0-9.eE]+$}
+    *RES {^[0-9]+ \S+ \S+ [-+0-9.eE]+$}
+  }
+  set names [dict create]
+  set nets [dict create]
+  set section header
+  set number 0
+  set channel [open $file]
+  try {
+    while {[gets $channel line] >= 0} {
+      incr number
+      set line [string trim $line]
+      if {$line eq "" || [string match //* $line]} { continue }
+      set words [split $line]
+      set key [lindex $words 0]
+      if {[dict exists $follows $key]} {
+        set known [expr {$section in [dict get $follows $key]}]
+        set section $key
+      } else {
+        set known [expr {[dict exists $forms $section] && [regexp [dict get $forms $section] $line]}]
+      }
+      if {$known && $key eq "*D_NET"} {
+        set known [regexp {^\*D_NET (\S+) [-+0-9.eE]+$} $line -> name]
+        if {[string index $name 0] eq "*"} {
+          set known [dict exists $names $name]
+          if {$known} { set name [dict get $names $name] }
+        }
+        dict set nets [string map {\\ {}} $name] 1
+      } elseif {$known && $section eq "*NAME_MAP" && $key ne "*NAME_MAP"} {
+        dict set names $key [lindex $words 1]
+      }
+      if {!$known} { error "line $number of the SPEF has no known form ([string range $line 0 59])" }
+    }
+    if {$section ne "*END"} { error "the SPEF ends inside a net or holds none" }
+  } finally {
+    close $channel
+  }
+  return $nets
+}
+
+proc has_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] in {INPUT INOUT}} { return 1 }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {OUTPUT INOUT}} { return 1 }
+  }
+  return 0
+}
+
+proc first_names {names} {
+  set shown [lrange $names 0 4]
+  if {[llength $names] > 5} { lappend shown "and [expr {[llength $names] - 5}] more" }
+  return [join $shown ", "]
+}
+
+# The timer's own count adds the nets whose sections miss a pin.
+proc partly_annotated {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {^Found [0-9]+ unannotated drivers\.\nFound ([0-9]+) partially unannotated drivers\.$} [string trim $text] -> count]} {
+    error "unexpected annotation report: [string range [string trim $text] 0 99]"
+  }
+  return $count
+}
+
+if {[catch {
+  set annotated [spef_nets $parasitics]
+  set loaded 0
+  set missing {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || ![has_load $net]} { continue }
+    incr loaded
+    set name [$net getName]
+    if {![dict exists $annotated [string map {\\ {}} $name]]} { lappend missing $name }
+    dict unset annotated [string map {\\ {}} $name]
+  }
+  set partial [partly_annotated]
+} message]} {
+  result "SPEF annotation" 0 $message
+} else {
+  set foreign [dict keys $annotated]
+  set detail "[expr {$loaded - [llength $missing]}] of $loaded signal nets with a load in the SPEF, $partial drivers annotated in part"
+  if {[llength $missing]} { append detail ", missing [first_names $missing]" }
+  if {[llength $foreign]} { append detail ", [llength $foreign] nets of the SPEF are not in the layout ([first_names $foreign])" }
+  result "SPEF annotation" [expr {$loaded > 0 && [llength $missing] == 0 && $partial == 0 && [llength $foreign] == 0}] $detail
+}
+
+# Grid resistances
+# The routed database keeps the wire values that the flow's set_layer_rc wrote
+# into its technology (Metal1 at ten times its sheet resistance, the cuts at a
+# tenth of theirs). The grid takes the technology LEF's values instead.
+proc lef_resistances {file} {
+  set values [dict create]
+  set layer ""
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set line [lindex [split $line #] 0]
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([-+0-9.eE]+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    }
+  }
+  close $channel
+  return $values
+}
+
+if {[catch { set resistances [lef_resistances $technology] } message]} {
+  fail_all "the technology LEF did not load ($message)"
+}
+dict for {name ohms} $resistances {
+  set layer [$tech findLayer $name]
+  if {$layer ne "NULL"} { $layer setResistance $ohms }
+}
+
+# Grid wires
+# The analysis gives every pin of a rail a voltage, also one that no grid wire
+# reaches, so each pin must touch a shape of its net on its own layer.
+set tile [expr {20 * [$block getDbUnitsPerMicron]}]
+
+proc grid_shapes {net} {
+  set shapes [dict create]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      set parts [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+      foreach part $parts {
+        set layer [[$part getTechLayer] getName]
+        set rect [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+        for {set x [expr {[$part xMin] / $::tile}]} {$x <= [$part xMax] / $::tile} {incr x} {
+          for {set y [expr {[$part yMin] / $::tile}]} {$y <= [$part yMax] / $::tile} {incr y} {
+            dict lappend shapes "$layer $x $y" $rect
+          }
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+proc touches {shapes layer rect} {
+  lassign $rect left bottom right top
+  for {set x [expr {$left / $::tile}]} {$x <= $right / $::tile} {incr x} {
+    for {set y [expr {$bottom / $::tile}]} {$y <= $top / $::tile} {incr y} {
+      if {![dict exists $shapes "$layer $x $y"]} { continue }
+      foreach shape [dict get $shapes "$layer $x $y"] {
+        lassign $shape x0 y0 x1 y1
+        if {$x0 <= $right && $left <= $x1 && $y0 <= $top && $bottom <= $y1} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+proc pins_off_grid {net shapes} {
+  set off {}
+  foreach iterm [$net getITerms] {
+    set instance [$iterm getInst]
+    set transform [$instance getTransform]
+    set reached 0
+    foreach pin [[$iterm getMTerm] getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[$box getTechLayer] eq "NULL"} { continue }
+        set rect [$box getBox]
+        $transform apply $rect
+        if {[touches $shapes [[$box getTechLayer] getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]} {
+          set reached 1
+          break
+        }
+      }
+      if {$reached} { break }
+    }
+    if {!$reached} { lappend off "[$instance getName]/[[$iterm getMTerm] getName]" }
+  }
+  return $off
+}
+
+set used {}
+foreach rail $rails {
+  set net [$block findNet $rail]
+  if {$net eq "NULL" || [llength [$net getSWires]] == 0} {
+    result "grid $rail" 0 "the layout has no grid wires for $rail"
+    continue
+  }
+  if {[catch {
+    set shapes [grid_shapes $net]
+    set off [pins_off_grid $net $shapes]
+  } message]} {
+    result "grid $rail" 0 "the wires did not load ($message)"
+    continue
+  }
+  set layers [lsort -unique [lmap key [dict keys $shapes] { lindex $key 0 }]]
+  lappend used {*}$layers
+  set bare {}
+  foreach layer $layers {
+    if {![dict exists $resistances $layer] || [dict get $resistances $layer] <= 0} { lappend bare $layer }
+  }
+  set pins [llength [$net getITerms]]
+  set detail "[expr {$pins - [llength $off]}] of $pins pins on the grid's wires, [llength $layers] layers with resistances from [file tail $technology]"
+  if {[llength $bare]} { append detail ", no resistance for [join $bare {, }]" }
+  if {[llength $off]} { append detail ", off the grid [first_names $off]" }
+  result "grid $rail" [expr {$pins > 0 && [llength $off] == 0 && [llength $bare] == 0}] $detail
+}
+set values {}
+foreach layer [$tech getLayers] {
+  set name [$layer getName]
+  if {$name in $used && [dict exists $resistances $name]} { lappend values "$name [dict get $resistances $name]" }
+}
+say "Grid resistances from [file tail $technology], ohms per square or per cut: [join $values {, }]"
+say ""
 
 # Sources
 # Each rail is held at the TopMetal1 pins of the partition, tiled with squares
