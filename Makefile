@@ -37,23 +37,10 @@ signoff: part-route part-views top-route top-views
 	  check-flat check-clock check-area check-floorplan check-floorplan-top check-scan-part check-scan-top \
 	  check-reset-x check-ir-bist
 
-# Hand-off views, from the signed-off layouts
-# The top's hold margins serve its layout repair alone and stay behind. The
-# flat clock reports come from make signoff.
-HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: signoff
 
-handoff: part-views top-views
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/vce_partition $(HANDOFF_DIR)/housefly_vce
-	cp $(PART_DIR)/final.gds $(PART_DIR)/vce_partition.lef $(PART_DIR)/vce_partition_*.lib \
-	  $(SIGNOFF_DIR)/vce_partition/layout/final.v $(SIGNOFF_DIR)/vce_partition/parasitics/*.spef \
-	  constraints/vce_partition/*.sdc $(HANDOFF_DIR)/vce_partition/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/housefly_vce.lef $(TOP_DIR)/housefly_vce_*.lib \
-	  $(SIGNOFF_DIR)/housefly_vce/layout/final.v $(SIGNOFF_DIR)/housefly_vce/parasitics/*.spef \
-	  $(addprefix constraints/housefly_vce/,func.sdc bist.sdc shift.sdc clocks.sdc interfaces.sdc) \
-	  $(FLAT_DIR)/clock_slow.rpt $(FLAT_DIR)/clock_fast.rpt $(HANDOFF_DIR)/housefly_vce/
-	ls -l $(HANDOFF_DIR)/*
-
-.PHONY: signoff handoff
+# Hand-off views and their test
+-include flow/handoff.mk
 
 # Layout pictures for the documents
 # The flow's picture script draws them; here they are scaled down into

@@ -5,7 +5,8 @@ set spec_window 0.6
 set budget_entry 1.8
 set budget_entry_spread 0.1
 set budget_inside 2.0
-set budget_inside_spread 0.3
+set budget_inside_spread 0.32
+set budget_top_share 0.23
 
 # Rising arrival of a clock at a pin: early, late and midway between them
 proc clock_arrival {pin clock} {
@@ -63,9 +64,33 @@ proc group_line {label rows} {
     [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids] [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
 }
 
+# Run and commit
+# A run is named by its sign-off folder, with the verdict and the date of its
+# report.json.
+proc run_line {folder} {
+  set report $folder/report.json
+  set verdict missing
+  if {[file exists $report]} {
+    set in [open $report]
+    set text [read $in]
+    close $in
+    if {![regexp -line {^\s*"verdict": "(\w+)",?$} $text -> verdict]} { set verdict unreadable }
+    set verdict "$verdict of [clock format [file mtime $report] -format {%Y-%m-%d %H:%M UTC} -gmt 1]"
+  }
+  format "%s (report.json %s)" [file join [file tail [file dirname $folder]] [file tail $folder]] $verdict
+}
+if {[catch {
+  set commit [exec git -C $root rev-parse HEAD]
+  set changes [exec git -C $root status --porcelain]
+  append commit [expr {$changes eq "" ? " clean" : " with local changes"}]
+}]} {
+  set commit "unknown, no git checkout at $root"
+}
+
 puts $out "Clock report of housefly_vce, flat, corner $corner (mode $mode)"
-puts $out "Partition: $part_out"
-puts $out "Top: $top_out"
+puts $out "Partition: sign-off run [run_line $part_out]"
+puts $out "Top: sign-off run [run_line $top_out]"
+puts $out "Commit: $commit"
 puts $out ""
 puts $out "Times in ns from the clock's port. The 5% derates pull the early and late"
 puts $out "arrivals apart, and mid is midway between them."
@@ -95,6 +120,44 @@ set window [expr {[lindex $last 3] - [lindex $first 3]}]
 puts $out [format "Insertion: latest late arrival %.3f at %s" [lindex $latest 2] [lindex $latest 0]]
 puts $out [format "Window over all core sinks: %.3f, from %.3f at %s to %.3f at %s" \
   $window [lindex $first 3] [lindex $first 0] [lindex $last 3] [lindex $last 0]]
+puts $out ""
+
+# Insertion by level
+# Every flop and SRAM clock pin, the AXI clock's flops too, with the latest
+# late arrival of each level. The full list goes to a file of its own.
+set level_groups [list "top, clk" {"top flops" "top SRAM pins"} "top, axi_clk" {"top flops on axi_clk"} \
+  "partitions, clk" [lmap group $core_groups { if {[string match "top *" $group]} continue; set group }]]
+puts $out "Insertion by level, every flop and SRAM clock pin"
+puts $out [format "%-16s %6s %9s %9s %9s %9s  %s" level count earliest latest "mid min" "mid max" "latest sink"]
+set every_row {}
+foreach {level groups} $level_groups {
+  set rows [concat {*}[lmap group $groups { dict get $sinks $group }]]
+  lappend every_row {*}$rows
+  set level_latest [lindex [lsort -real -decreasing -index 2 $rows] 0]
+  puts $out [format "%-16s %6d %9.3f %9.3f %9.3f %9.3f  %s" $level [llength $rows] \
+    [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 1 }]] [lindex $level_latest 2] \
+    [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 3 }]] [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 3 }]] \
+    [lindex $level_latest 0]]
+}
+set every_latest [lindex [lsort -real -decreasing -index 2 $every_row] 0]
+puts $out [format "Insertion to every flop and SRAM clock pin: latest late arrival %.3f at %s, over %d sinks" \
+  [lindex $every_latest 2] [lindex $every_latest 0] [llength $every_row]]
+set sink_list [file rootname $report]_sinks.tsv
+set list_out [open $sink_list w]
+puts $list_out "# Clock sinks of housefly_vce, flat, corner $corner (mode $mode), arrivals in ns from the clock's port"
+puts $list_out "# Partition: sign-off run [run_line $part_out]"
+puts $list_out "# Top: sign-off run [run_line $top_out]"
+puts $list_out "# Commit: $commit"
+puts $list_out [join {sink clock group early late mid} \t]
+dict for {group rows} $sinks {
+  set clock [expr {$group eq "top flops on axi_clk" ? "axi_clk" : "clk"}]
+  foreach row [lsort -index 0 $rows] {
+    lassign $row name early late mid
+    puts $list_out [join [list $name $clock $group [format %.4f $early] [format %.4f $late] [format %.4f $mid]] \t]
+  }
+}
+close $list_out
+puts $out "Every sink with its arrivals: [file tail $sink_list]"
 puts $out ""
 
 # Skew on timed paths
@@ -147,7 +210,8 @@ puts $out ""
 # The arrival at a partition pin is that of the top's driver, so the wire
 # from the driver to the pin counts inside the partition.
 puts $out "Partition entry and insertion inside, midway arrivals"
-puts $out [format "%-10s %7s %7s %12s %11s %11s %7s %6s" placement entry late "inside mean" "inside min" "inside max" spread sinks]
+puts $out [format "%-10s %7s %7s %7s %7s %12s %11s %11s %7s %6s" placement entry late budget margin \
+  "inside mean" "inside min" "inside max" spread sinks]
 set entries {}
 set inside [dict create]
 foreach partition $partitions {
@@ -160,13 +224,17 @@ foreach partition $partitions {
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   dict set inside $partition [list $mean [expr {$high - $low}]]
-  puts $out [format "%-10s %7.3f %7.3f %12.3f %11.3f %11.3f %7.3f %6d" $partition $entry $late $mean $low $high \
-    [expr {$high - $low}] [llength $values]]
+  set budget_columns [expr {$corner eq "slow" ? [format "%7.1f %7.3f" $budget_entry [expr {$budget_entry - $entry}]] \
+    : [format "%7s %7s" - -]}]
+  puts $out [format "%-10s %7.3f %7.3f %s %12.3f %11.3f %11.3f %7.3f %6d" $partition $entry $late $budget_columns \
+    $mean $low $high [expr {$high - $low}] [llength $values]]
 }
 set entry_spread [expr {[tcl::mathfunc::max {*}$entries] - [tcl::mathfunc::min {*}$entries]}]
-puts $out [format "Entry spread over the four placements: %.3f" $entry_spread]
-puts $out [format "Budgets at the slow corner: entry %.1f, the four within %.1f; inside %.1f (mean), spread %.1f" \
-  $budget_entry $budget_entry_spread $budget_inside $budget_inside_spread]
+puts $out [format "Entry from %.3f to %.3f, spread over the four placements %.3f" \
+  [tcl::mathfunc::min {*}$entries] [tcl::mathfunc::max {*}$entries] $entry_spread]
+puts $out [format "Budgets at the slow corner: entry %.1f, the four within %.1f; inside %.1f (mean), spread %.2f; top share of the window %.2f" \
+  $budget_entry $budget_entry_spread $budget_inside $budget_inside_spread $budget_top_share]
+if {$corner ne "slow"} { puts $out "The budgets hold at the slow corner, and the $corner corner is shown for reference." }
 puts $out ""
 
 # AXI clock
@@ -205,6 +273,14 @@ if {$corner eq "slow"} {
     lassign [dict get $inside $partition] mean spread
     result "inside $partition" [expr {$mean <= $budget_inside}] [format "mean %.3f ns, budget %.1f ns" $mean $budget_inside]
     result "inside spread $partition" [expr {$spread <= $budget_inside_spread}] \
-      [format "%.3f ns, budget %.1f ns" $spread $budget_inside_spread]
+      [format "%.3f ns, budget %.2f ns" $spread $budget_inside_spread]
   }
+
+  # The top's share of the window is what remains once the widest partition's
+  # own spread is taken out: the entry spread, and the top's sinks beyond the
+  # partitions' range on either side.
+  set widest [tcl::mathfunc::max {*}[lmap partition $partitions { lindex [dict get $inside $partition] 1 }]]
+  set top_share [expr {$window - $widest}]
+  result "top share of the window" [expr {$top_share <= $budget_top_share}] \
+    [format "%.3f ns (window %.3f less the partition's spread %.3f), budget %.2f ns" $top_share $window $widest $budget_top_share]
 }

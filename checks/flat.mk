@@ -66,7 +66,7 @@ check-flat:
 FLAT_CLOCK := $(foreach corner,$(FLAT_CORNERS),clock_$(corner))
 
 check-clock:
-	mkdir -p $(FLAT_DIR) && rm -f $(foreach name,$(FLAT_CLOCK),$(FLAT_DIR)/$(name).*)
+	mkdir -p $(FLAT_DIR) && rm -f $(foreach name,$(FLAT_CLOCK),$(FLAT_DIR)/$(name).* $(FLAT_DIR)/$(name)_sinks.tsv)
 	-$(foreach corner,$(FLAT_CORNERS),$(call flat_session,clock,func,$(corner),clock_$(corner));)
 	@$(call flat_verdict,$(FLAT_CLOCK))
 
