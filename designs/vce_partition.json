@@ -50,6 +50,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=bist",
+      "+test=bist_faults +sram_faults=bist_faults",
       "+test=queue",
       "+test=registers"
     ]

@@ -64,11 +64,13 @@ load_ff = 10.0
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # The bench tests the partition where it stands in the top, whose update
 # queue holds the staging memories.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[timing.macro_pin]]
 name = ["u_delta0.u_macro/A_DOUT*", "u_delta1.u_macro/A_DOUT*", "u_delta2.u_macro/A_DOUT*", "u_base.u_macro/A_DOUT*"]

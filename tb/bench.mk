@@ -5,14 +5,14 @@ BENCH_TOP := housefly_vce_tb
 BENCH_PERIOD_NS := 9.435
 BENCH_SOURCES := tb/housefly_vce_tb.sv tb/housefly_vce_runs.svh
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+# A run is named after its +test value. Its plusargs stand in BENCH_ENTRIES with @ for each space.
+BENCH_ENTRIES = $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", "@") for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(entry.split()[0].split("=", 1)[1] for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# Kit models of the macros and of the clock gate cell
-KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# Our own models of the macros, which sign-off takes as the [[macro]] models too,
+# and the kit's model of the clock gate cell
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-BENCH_MODELS := $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-	$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_MODELS := tb/sram_models.sv
 BENCH_LIBRARIES := $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
 
 # Same flags as the sign-off build of the bench
@@ -42,20 +42,22 @@ $(BENCH_DIR)/files_one_lane.f: $(BENCH_DIR)/files.f
 
 # Every run of design.json on the RTL with the simulator
 bench: $(BENCH_DIR)/files.f
-	@for run in $(BENCH_RUNS); do \
+	@for entry in $(BENCH_ENTRIES); do \
+	  plusargs="$$(echo $$entry | tr @ ' ')"; run="$${plusargs%% *}"; run="$${run#+test=}"; \
 	  echo "run $$run"; \
-	  $(call SIM_RUN,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_DIR)/sim_cache,+test=$$run +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(call SIM_RUN,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_DIR)/sim_cache,$$plusargs +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/$$run.log 2>&1; \
 	done
 	$(call bench_verdict,$(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS))))
 
 # The same runs built as the sign-off check builds them
-$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_SOURCES) $(BENCH_RTL)
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -f $< -Mdir $(BENCH_DIR)/verilator > $(BENCH_DIR)/verilator_build.log 2>&1
 
 bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
-	@for run in $(BENCH_RUNS); do \
+	@for entry in $(BENCH_ENTRIES); do \
+	  plusargs="$$(echo $$entry | tr @ ' ')"; run="$${plusargs%% *}"; run="$${run#+test=}"; \
 	  echo "run $$run"; \
-	  $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator_$$run.log 2>&1; \
+	  $< $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator_$$run.log 2>&1; \
 	done
 	$(call bench_verdict,$(addprefix $(BENCH_DIR)/verilator_,$(addsuffix .log,$(BENCH_RUNS))))
 

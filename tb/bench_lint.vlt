@@ -10,3 +10,7 @@ lint_off -rule UNUSEDSIGNAL -file "*tb/housefly_vce_tb.sv" -match "Bits of funct
 
 // scan_out is not judged: in a netlist with scan flops it shows their state even with scan_en low
 lint_off -rule UNUSEDSIGNAL -file "*tb/housefly_vce_tb.sv" -match "*'scan_out'*"
+
+// Our macro models carry the kit's module names, several to a file
+lint_off -rule DECLFILENAME -file "*tb/sram_models.sv"
+lint_off -rule UNUSEDSIGNAL -file "*tb/sram_models.sv" -match "Bits of function variable are not used*"

@@ -225,12 +225,85 @@
     set_ctrl(CTRL_ENABLE);
     push_tones(70, min_spacing);
     wait_tones_idle();
+    for (int partition = 0; partition < 4; partition++) begin
+      reset_with_first_word(partition, 5, 1 + partition % 2);
+      reset_with_first_word(partition, 6, 2 - partition % 2);
+    end
     check_counters("at the end");
+  endtask
+
+  // A core reset with a word and a tone in its first cycles
+  // Each partition's write port is ready in the cycle U in which upd_ready rises and in every
+  // second cycle after it, so a delta word taken in cycle U reaches its partition in cycle U + 6.
+  // Tone 0 in cycle U + 5 therefore reads the old word and in cycle U + 6 the new one. A FLAGS
+  // write whose cycle R falls in the reset, and one whose cycle R falls flags_offset cycles
+  // after rst_n rises (1 or 2, so still before U), are answered OKAY and change nothing.
+  task automatic reset_with_first_word(input int partition, input longint tone_offset, input int flags_offset);
+    logic [1:0] response;
+    longint released;
+    longint first_ready;
+
+    set_ctrl(CTRL_ENABLE);
+    wait_writes_idle();
+    wait_tones_idle();
+    core_assert_request = 1'b1;
+    while (rst_n !== 1'b0)
+      @(posedge clk);
+    wait_cycles(3);
+    axi_write_start(REG_FLAGS, 32'hf, 4'hf, 0, 0);
+    write_action = ACTION_FLAGS;
+    axi_write_finish(response);
+    if (response !== OKAY)
+      fail($sformatf("FLAGS write in core reset answered %b", response));
+    if (bvalid_cycle < core_assert_cycle + 2)
+      fail("bench: the FLAGS write in reset took effect before the reset did");
+    expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after a FLAGS write in core reset");
+    push_update(delta_address(partition, 0), random_delta(), 0);
+
+    // A write issued in a cycle that starts with an axi_aclk edge has its cycle R four cycles later
+    wait_cycles(4);
+    while (axi_aclk !== 1'b1)
+      @(posedge clk);
+    axi_write_start(REG_FLAGS, 32'hf, 4'hf, 0, 0);
+    write_action = ACTION_FLAGS;
+    wait_cycles(4 - flags_offset);
+    core_release_request = 1'b1;
+    released = cycle;
+    first_ready = released + 3;
+    push_tone(random_tone(), 0, first_ready + tone_offset);
+    axi_write_finish(response);
+    if (response !== OKAY)
+      fail($sformatf("FLAGS write just after the core reset answered %b", response));
+    if (core_release_cycle != released)
+      fail($sformatf("bench: rst_n rose in cycle %0d, not %0d", core_release_cycle, released));
+    if (bvalid_cycle != released + longint'(flags_offset))
+      fail($sformatf("bench: the FLAGS write has cycle R %0d cycles after rst_n rose, not %0d", bvalid_cycle - released, flags_offset));
+    expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after a FLAGS write before tone_in_ready rose");
+
+    wait_until_cycle(first_ready + tone_offset + 1);
+    if (first_ready_cycle != first_ready + tone_offset)
+      fail($sformatf("bench: tone 0 was taken %0d cycles after rst_n rose, not %0d", first_ready_cycle - released, 3 + tone_offset));
+    if (last_update_cycle != first_ready)
+      fail($sformatf("the word offered through the core reset was taken %0d cycles after rst_n rose, not in the first cycle of upd_ready, 3 cycles after",
+                     last_update_cycle - released));
+    else begin
+      pending[pending.size() - 1].exact = 1'b1;
+      pending[pending.size() - 1].lo = first_ready + 6;
+      pending[pending.size() - 1].hi = first_ready + 5;
+    end
+    note($sformatf("FLAGS write with cycle R = U - %0d, word of partition %0d taken in cycle U = %0d, and tone 0 in cycle U + %0d, which must use the %s word",
+                   3 - flags_offset, partition, first_ready, tone_offset, tone_offset < 6 ? "old" : "new"));
+
+    // Tone 0 of the next symbol uses the new word in either case
+    push_tones(64, min_spacing);
+    wait_tones_idle();
+    check_counters($sformatf("after the reset with a word of partition %0d and tone 0 in cycle U + %0d", partition, tone_offset));
   endtask
 
   // AXI reset alone, in mid-traffic
   task automatic run_axi_reset();
     logic [31:0] data;
+    logic [31:0] flags_before;
     logic [1:0] response;
 
     start_engine(64);
@@ -258,6 +331,7 @@
     if (response !== OKAY || data !== ID_VALUE)
       fail($sformatf("first read after the AXI reset gave %h with response %b", data, response));
     note($sformatf("first AXI write after the reset taken in cycle %0d, read in cycle %0d", aw_cycle, ar_cycle));
+    first_axi_edge("the first write and read", aw_cycle, w_cycle, ar_cycle);
 
     expect_register(REG_TONE_COUNT, 32'd64, 32'hffff_ffff, "TONE_COUNT written after the AXI reset");
     expect_register(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL after the AXI reset");
@@ -270,16 +344,127 @@
     push_tones(50, min_spacing);
     wait_tones_idle();
     check_counters("at the end");
+
+    // Drop flags kept over a second AXI reset, with no tone after it. A FLAGS read and a FLAGS
+    // write both meet the first edge at which the AXI port is ready: the read still shows the
+    // flags and the write clears them.
+    push_tones(2, min_spacing);
+    push_tone(random_tone(), min_spacing - 1, 0);
+    push_tones(2, min_spacing);
+    wait_tones_idle();
+    set_ctrl(32'h0);
+    push_tones(1, min_spacing);
+    wait_tones_idle();
+    check_counters("before the second AXI reset");
+    read_register(REG_FLAGS, flags_before);
+    if ((flags_before & {28'h0, FLAG_SPACING | FLAG_IDLE}) !== {28'h0, FLAG_SPACING | FLAG_IDLE})
+      fail($sformatf("FLAGS %h before the second AXI reset, expected SPACING_DROP and IDLE_DROP set", flags_before));
+
+    axi_assert_request = 1'b1;
+    while (axi_aresetn !== 1'b0)
+      @(posedge clk);
+    wait_cycles(20);
+    axi_release_request = 1'b1;
+    axi_write_start(REG_FLAGS, 32'hf, 4'hf, 0, 0);
+    write_action = ACTION_FLAGS;
+    axi_read_start(REG_FLAGS, 0);
+    axi_write_finish(response);
+    if (response !== OKAY)
+      fail($sformatf("FLAGS write in the first AXI cycle after the reset answered %b", response));
+    axi_read_finish(data, response);
+    if (response !== OKAY || data !== flags_before)
+      fail($sformatf("FLAGS read in the first AXI cycle after the reset gave %h with response %b, expected %h as before the reset",
+                     data, response, flags_before));
+    first_axi_edge("the FLAGS write and read", aw_cycle, w_cycle, ar_cycle);
+    expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after the clear in the first AXI cycle");
+    check_counters("after the second AXI reset");
+  endtask
+
+  // AWREADY, WREADY and ARREADY rise at the third rising axi_aclk edge after axi_aresetn rises,
+  // which starts cycle axi_release_cycle + 6. Requests that waited through the reset are taken
+  // at the next edge, which starts cycle axi_release_cycle + 8.
+  task automatic first_axi_edge(input string what, input longint address_cycle, input longint data_cycle, input longint read_cycle);
+    longint first;
+    first = axi_release_cycle + 8;
+    if (address_cycle != first || data_cycle != first || read_cycle != first)
+      fail($sformatf("%s after the AXI reset were taken at the edges of cycles %0d, %0d and %0d, expected all at %0d, %0d cycles after axi_aresetn rose",
+                     what, address_cycle, data_cycle, read_cycle, first, first - axi_release_cycle));
+  endtask
+
+  // End of a BIST run whose cycle R is bist_effect_cycle - 1
+  // STATUS is polled every 256 cycles and then read in the cycle probe cycles before BIST_DONE
+  // must be set and four cycles later, which fall on either side of it.
+  task automatic finish_bist(input logic [17:0] expected_fail, input longint probe);
+    logic [31:0] status;
+    logic [31:0] data;
+    longint start;
+    longint done_cycle;
+    string macro_name;
+
+    start = bist_effect_cycle - 1;
+    done_cycle = start + BIST_DONE_CYCLES;
+    read_register(REG_STATUS, status);
+    while (status[STATUS_BIST_DONE] !== 1'b1 && cycle < done_cycle - probe - 300) begin
+      if (status[STATUS_BIST_BUSY] === 1'b1) begin
+        bist_open_from = ar_cycle;
+        if (bist_first_upd_cycle < ar_cycle)
+          fail($sformatf("upd_ready rose in cycle %0d while STATUS still shows BIST busy", bist_first_upd_cycle));
+      end
+      wait_cycles(256);
+      read_register(REG_STATUS, status);
+    end
+    if (status[STATUS_BIST_DONE] === 1'b1)
+      fail($sformatf("STATUS shows BIST_DONE in cycle R + %0d, before R + %0d", ar_cycle - 1 - start, BIST_DONE_CYCLES));
+
+    // Either side of the edge that sets BIST_DONE
+    read_status_at(done_cycle - probe, status);
+    if (status[STATUS_BIST_BUSY] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b0 || status[STATUS_BIST_FAIL] !== 1'b0)
+      fail($sformatf("STATUS in cycle R + %0d: %h, expected BIST_BUSY 1, BIST_DONE 0 and BIST_FAIL 0", BIST_DONE_CYCLES - probe, status));
+    if (bist_first_upd_cycle < ar_cycle)
+      fail($sformatf("upd_ready rose in cycle %0d while STATUS still shows BIST busy", bist_first_upd_cycle));
+    bist_open_from = ar_cycle;
+    read_status_at(done_cycle - probe + 4, status);
+    if (status[STATUS_BIST_DONE] !== 1'b1) begin
+      fail($sformatf("STATUS in cycle R + %0d: %h, BIST not done", BIST_DONE_CYCLES - probe + 4, status));
+      return;
+    end
+    note($sformatf("BIST done after about %0d cycles", read_done_cycle - start));
+
+    // upd_ready rises one edge after BIST_DONE
+    if (bist_first_upd_cycle == NEVER)
+      fail("upd_ready did not rise after BIST");
+    else begin
+      if (ar_cycle < bist_first_upd_cycle)
+        fail($sformatf("STATUS shows BIST_DONE in cycle %0d, before upd_ready rose in cycle %0d", ar_cycle - 1, bist_first_upd_cycle));
+      note($sformatf("BIST_DONE set %0d cycles after cycle R of BIST_START", bist_first_upd_cycle - 1 - start));
+      if (bist_first_upd_cycle != done_cycle + 1)
+        fail($sformatf("upd_ready rose in cycle R + %0d, expected R + %0d", bist_first_upd_cycle - start, BIST_DONE_CYCLES + 1));
+    end
+    bist_model = 1'b0;
+    bist_open_until = ar_cycle;
+    bist_watch = 1'b0;
+    zero_memories(bist_effect_cycle);
+
+    if (status[STATUS_BIST_BUSY] !== 1'b0 || status[STATUS_BIST_FAIL] !== |expected_fail)
+      fail($sformatf("STATUS after BIST: %h", status));
+    if (status[STATUS_QUEUE_EMPTY] !== 1'b1 || status[24:16] !== 9'd0 || status[STATUS_WRITES_IDLE] !== 1'b1)
+      fail($sformatf("queue not empty after BIST: STATUS %h", status));
+    read_register(REG_BIST_FAIL, data);
+    for (int partition = 0; partition < 4; partition++)
+      for (int macro = 0; macro < 4; macro++) begin
+        macro_name = macro == 3 ? "u_base" : $sformatf("u_delta%0d", macro);
+        $display("BIST u_part%0d.%s %s", partition, macro_name, data[4*partition + macro] ? "fail" : "pass");
+      end
+    $display("BIST u_update.u_stage_data %s", data[16] ? "fail" : "pass");
+    $display("BIST u_update.u_stage_addr %s", data[17] ? "fail" : "pass");
+    if (data !== {14'h0, expected_fail})
+      fail($sformatf("BIST_FAIL reads %h, expected %h", data, expected_fail));
   endtask
 
   // BIST started under traffic
   task automatic run_bist();
     logic [31:0] status;
-    logic [31:0] data;
-    longint start;
     longint accepted_before;
-    longint duration;
-    string macro_name;
 
     start_engine(64);
     push_tones(40, min_spacing);
@@ -293,7 +478,6 @@
     // Start with tones and queued words in flight. Tones and words keep coming:
     // the tones are dropped and the words wait for BIST to end.
     control_write(REG_COMMAND, COMMAND_BIST_START, ACTION_COMMAND);
-    start = cycle;
     note("BIST started");
     wait_tones_idle();
     read_register(REG_STATUS, status);
@@ -301,52 +485,9 @@
       fail($sformatf("STATUS during BIST: %h", status));
     control_write(REG_COMMAND, COMMAND_BIST_START, ACTION_COMMAND);
 
-    read_register(REG_STATUS, status);
-    while (status[STATUS_BIST_DONE] !== 1'b1 && cycle < start + 300000) begin
-      if (status[STATUS_BIST_BUSY] === 1'b1) begin
-        bist_open_from = ar_cycle;
-        if (bist_first_upd_cycle < ar_cycle)
-          fail($sformatf("upd_ready rose in cycle %0d while STATUS still shows BIST busy", bist_first_upd_cycle));
-      end
-      wait_cycles(256);
-      read_register(REG_STATUS, status);
-    end
-    if (status[STATUS_BIST_DONE] !== 1'b1) begin
-      fail("BIST did not finish");
-      return;
-    end
-    note($sformatf("BIST done after about %0d cycles", read_done_cycle - start));
-
-    // BIST length, from upd_ready rising one edge after BIST_DONE
-    if (bist_first_upd_cycle == NEVER)
-      fail("upd_ready did not rise after BIST");
-    else begin
-      if (ar_cycle < bist_first_upd_cycle)
-        fail($sformatf("STATUS shows BIST_DONE in cycle %0d, before upd_ready rose in cycle %0d", ar_cycle - 1, bist_first_upd_cycle));
-      duration = bist_first_upd_cycle - bist_effect_cycle;
-      note($sformatf("BIST_DONE set %0d cycles after cycle R of BIST_START", duration));
-      if (duration < BIST_SHORTEST || duration > BIST_LONGEST)
-        fail($sformatf("BIST_DONE set %0d cycles after cycle R, expected %0d to %0d", duration, BIST_SHORTEST, BIST_LONGEST));
-    end
-    bist_model = 1'b0;
-    bist_open_until = ar_cycle;
-    bist_watch = 1'b0;
-    zero_memories(bist_effect_cycle);
-
-    if (status[STATUS_BIST_BUSY] !== 1'b0 || status[STATUS_BIST_FAIL] !== 1'b0)
-      fail($sformatf("STATUS after BIST: %h", status));
-    if (status[STATUS_QUEUE_EMPTY] !== 1'b1 || status[24:16] !== 9'd0 || status[STATUS_WRITES_IDLE] !== 1'b1)
-      fail($sformatf("queue not empty after BIST: STATUS %h", status));
-    read_register(REG_BIST_FAIL, data);
-    for (int partition = 0; partition < 4; partition++)
-      for (int macro = 0; macro < 4; macro++) begin
-        macro_name = macro == 3 ? "u_base" : $sformatf("u_delta%0d", macro);
-        $display("BIST u_part%0d.%s %s", partition, macro_name, data[4*partition + macro] ? "fail" : "pass");
-      end
-    $display("BIST u_update.u_stage_data %s", data[16] ? "fail" : "pass");
-    $display("BIST u_update.u_stage_addr %s", data[17] ? "fail" : "pass");
-    if (data !== 32'h0)
-      fail($sformatf("BIST_FAIL reads %h", data));
+    // The words still waiting are taken one edge after BIST_DONE, so the second read comes no
+    // later than the cycle in which it is set.
+    finish_bist(18'h0, 4);
 
     // Zero coefficients until new ones are written
     wait_cycles(20);
@@ -357,6 +498,137 @@
     push_tones(70, min_spacing);
     wait_tones_idle();
     check_counters("at the end");
+  endtask
+
+  // Fail bits that March C- must give in BIST run number run for the faults of tb/NAME.txt
+  // Stuck and coupling faults are all found. A held read is found only at the first and the last
+  // word, because elsewhere every read follows a read with the same expected value.
+  function automatic logic [17:0] faults_found(string list, int run);
+    logic [17:0] found;
+    string names[18];
+    string line;
+    string name;
+    string kind;
+    int handle;
+    int fields;
+    int word;
+    int bit_number;
+    int source_word;
+    int source_bit;
+    int first;
+    int last;
+    int macro;
+    int last_word;
+
+    for (int partition = 0; partition < 4; partition++)
+      for (int bank = 0; bank < 4; bank++)
+        names[4*partition + bank] = $sformatf("u_part%0d.%s.u_macro", partition, bank == 3 ? "u_base" : $sformatf("u_delta%0d", bank));
+    names[16] = "u_update.u_stage_data.u_macro";
+    names[17] = "u_update.u_stage_addr.u_macro";
+
+    found = '0;
+    handle = $fopen({"tb/", list, ".txt"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read tb/%s.txt", list));
+      return found;
+    end
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      fields = $sscanf(line, "%s %s %d %d %d %d %d %d", name, kind, word, bit_number, source_word, source_bit, first, last);
+      if (fields <= 0)
+        continue;
+      macro = -1;
+      foreach (names[index])
+        if (names[index] == name)
+          macro = index;
+      last_word = macro >= 16 ? 255 : 1023;
+      if (fields != 8 || macro < 0 || word > last_word || source_word > last_word || bit_number > 63 || source_bit > 63) begin
+        fail($sformatf("bench: fault line not understood: %s", line));
+        continue;
+      end
+      if (run < first || run > last)
+        continue;
+      if (kind != "hold" || word == 0 || word == last_word)
+        found[macro] = 1'b1;
+    end
+    $fclose(handle);
+    return found;
+  endfunction
+
+  // BIST with faults in the macro models
+  // The fault list holds faults of the first and of the second BIST run. Each run must fail
+  // exactly the macros whose faults March C- finds, so the second run also shows that a start
+  // clears the first run's fail bits. The first run starts while a base word waits in its
+  // partition behind base reads, with tones in flight.
+  task automatic run_bist_faults();
+    string list;
+    logic [17:0] wanted_fail[2];
+    longint tone_cycle;
+    longint start;
+
+    if (!$value$plusargs("sram_faults=%s", list)) begin
+      fail("bist_faults runs with +sram_faults=NAME");
+      return;
+    end
+    for (int run = 0; run < 2; run++) begin
+      wanted_fail[run] = faults_found(list, run + 1);
+      note($sformatf("BIST run %0d with the faults of tb/%s.txt must give BIST_FAIL %h", run + 1, list, wanted_fail[run]));
+    end
+
+    start_engine(33);
+    hold_word_behind_base_reads(2, 5, tone_cycle);
+    wait_until_cycle(tone_cycle + 8);
+    control_write(REG_COMMAND, COMMAND_BIST_START, ACTION_COMMAND);
+    start = bvalid_cycle;
+    note($sformatf("BIST started with cycle R at t + %0d, while the base word waits for cycle t + 19", start - tone_cycle));
+    if (start < tone_cycle + min_spacing + 1 || start > tone_cycle + 18)
+      fail($sformatf("bench: cycle R of BIST_START is t + %0d, outside t + 9 to t + 18", start - tone_cycle));
+    wait_tones_idle();
+    finish_bist(wanted_fail[0], 4);
+
+    wait_cycles(100);
+    control_write(REG_COMMAND, COMMAND_BIST_START, ACTION_COMMAND);
+    note("second BIST started");
+    finish_bist(wanted_fail[1], 2);
+
+    // Zero coefficients, then new ones
+    wait_cycles(20);
+    push_tones(40, min_spacing);
+    wait_tones_idle();
+    check_counters("after the second BIST");
+    load_coefficients(33);
+    push_tones(70, min_spacing);
+    wait_tones_idle();
+    check_counters("at the end");
+  endtask
+
+  // A base word held in its partition behind base reads
+  // With N = 33 tone 32 is a group of its own, and tone 0 follows it 8 cycles later, so group 0's
+  // column 0 read waits a cycle and the base tables are read in every cycle from t + 4 to t + 18,
+  // where t is the cycle of tone 32 at the port. A base word of group 1 taken at the update port in
+  // cycle t - 2 reaches its partition in cycle t + 3 or t + 4 and cannot be written before cycle
+  // t + 19. Tones 1 to 31 follow one a cycle and are dropped.
+  task automatic hold_word_behind_base_reads(input int partition, input int column, output longint tone_cycle);
+    set_tone_count(33);
+    restart();
+    skip_to_index(32);
+    wait_writes_idle();
+    tone_cycle = cycle + 30;
+    exact_allowed = 1'b0;
+    push_tone(random_tone(), 0, tone_cycle);
+    push_tone(random_tone(), 0, tone_cycle + min_spacing);
+    schedule_tones(31, tone_cycle + min_spacing + 1, 1);
+    push_update(base_address(partition, 8 + column), random_base(), tone_cycle - 2);
+    wait_until_cycle(tone_cycle);
+    exact_allowed = 1'b1;
+    if (last_update_cycle != tone_cycle - 2)
+      fail($sformatf("bench: the held base word was taken in cycle t + %0d, not t - 2", last_update_cycle - tone_cycle));
+    else
+      // Tone 32 in cycle t reads the old word, as it would with the partitions idle
+      pending[pending.size() - 1].lo = tone_cycle + 1;
+    note($sformatf("base word %0d of partition %0d taken in cycle t - 2 = %0d, tones 32 and 0 in cycles t and t + 8: the base tables are read from t + 4 to t + 18, so the word is written in t + 19 at the earliest",
+                   8 + column, partition, tone_cycle - 2));
   endtask
 
   // Coefficient words of the tones first_index to first_index + count - 1, all partitions
@@ -505,6 +777,47 @@
     check_counters("after the batch released into tones");
   endtask
 
+  // WRITES_IDLE while a word is held in its partition
+  // STATUS is read every four cycles from t + 4 until WRITES_IDLE is 1. Every read of a cycle up
+  // to t + 18 must show 0, and tone 32 of the next symbol, the first tone after that read to read
+  // the word, must use it.
+  task automatic writes_idle_behind_base_reads();
+    logic [31:0] status;
+    longint tone_cycle;
+    longint idle_cycle;
+    longint idle_seen;
+    string samples;
+
+    hold_word_behind_base_reads(2, 5, tone_cycle);
+    wait_until_cycle(tone_cycle + 3);
+    idle_cycle = NEVER;
+    idle_seen = NEVER;
+    samples = "";
+    while (idle_cycle == NEVER && cycle < tone_cycle + 400) begin
+      read_status_next(status);
+      samples = {samples, $sformatf(" t+%0d:%b", ar_cycle - 1 - tone_cycle, status[STATUS_WRITES_IDLE])};
+      if (status[STATUS_WRITES_IDLE] === 1'b1) begin
+        idle_cycle = ar_cycle - 1;
+        idle_seen = read_done_cycle;
+        writes_seen_idle(read_done_cycle);
+      end
+      if (status[STATUS_QUEUE_EMPTY] !== 1'b1)
+        fail($sformatf("STATUS in cycle t + %0d shows the queue not empty: %h", ar_cycle - 1 - tone_cycle, status));
+    end
+    note($sformatf("WRITES_IDLE in the cycles of the reads:%s", samples));
+    if (idle_cycle == NEVER)
+      fail("WRITES_IDLE did not return to 1 after the held base word");
+    else if (idle_cycle <= tone_cycle + 18)
+      fail($sformatf("WRITES_IDLE is 1 in cycle t + %0d, while the base word taken in cycle t - 2 cannot be written before t + 19", idle_cycle - tone_cycle));
+
+    push_tone(random_tone(), min_spacing, 0);
+    push_tones(8, min_spacing);
+    wait_tones_idle();
+    if (last_processed_cycle - 8 * min_spacing <= idle_seen)
+      fail("bench: tone 32 of the next symbol came before WRITES_IDLE was read as 1");
+    check_counters("after the word held behind base reads");
+  endtask
+
   // Update queue: hold, full, release index and updates that meet a tone's reads
   task automatic run_queue();
     logic [31:0] status;
@@ -595,6 +908,7 @@
     words_against_group_start();
     words_against_banks();
     batch_into_tones();
+    writes_idle_behind_base_reads();
     check_counters("at the end");
   endtask
 

@@ -50,12 +50,12 @@ module housefly_vce_tb;
   localparam int ACTION_RELEASE = 6;
 
   // BIST length from cycle R of BIST_START
-  // The drain and the partition collars' four macros are exact. We allow 16 cycles for the
-  // handshakes, which the specification only calls a few.
+  // The start is registered, the drain runs, the partitions' pin register and the collar's
+  // launch follow, then the four macros in turn, the collar's done into the pin register and the
+  // controller's done. BIST_DONE is set from cycle R + 41,021 and upd_ready rises one edge later.
   localparam longint BIST_DRAIN_CYCLES = 24;
   localparam longint BIST_MACRO_CYCLES = 10248;
-  localparam longint BIST_SHORTEST = BIST_DRAIN_CYCLES + 4 * BIST_MACRO_CYCLES;
-  localparam longint BIST_LONGEST = BIST_SHORTEST + 16;
+  localparam longint BIST_DONE_CYCLES = 1 + BIST_DRAIN_CYCLES + 1 + 1 + 4 * BIST_MACRO_CYCLES + 1 + 1;
 
   localparam int GROUP = 32;
   localparam int QUEUE_DEPTH = 256;
@@ -230,6 +230,7 @@ module housefly_vce_tb;
   longint            bist_open_from;
   longint            bist_open_until;
   longint            axi_reset_effect_cycle;
+  longint            axi_release_cycle;
   logic [3:0]        flags_must;
   logic [3:0]        flags_may;
   longint            drop_count;
@@ -253,6 +254,8 @@ module housefly_vce_tb;
   bit                memory_known[16384];
   pending_t          pending[$];
   longint            last_landing;
+  bit                exact_allowed;
+  longint            last_update_cycle;
 
   // Model case
   bit                case_active;
@@ -771,8 +774,9 @@ module housefly_vce_tb;
     entry.lo = NEVER;
     entry.hi = NEVER;
     pending.push_back(entry);
+    last_update_cycle = at_cycle;
     if (!hold_model && !armed_model) begin
-      if (lanes == 2 && !bist_model && last_landing <= at_cycle)
+      if (lanes == 2 && !bist_model && exact_allowed && last_landing <= at_cycle)
         make_exact(pending.size() - 1, at_cycle, address);
       else
         make_drainable(pending.size() - 1, at_cycle);
@@ -1012,6 +1016,7 @@ module housefly_vce_tb;
       axi_release_request = 1'b0;
       axi_aresetn = 1'b1;
       axi_high_samples = 0;
+      axi_release_cycle = cycle;
     end
   endfunction
 
@@ -1364,6 +1369,23 @@ module housefly_vce_tb;
       fail($sformatf("STATUS bit %0d did not become %b within %0d cycles (STATUS %h)", bit_number, value, timeout, status));
   endtask
 
+  // STATUS read whose AR handshake meets the next axi_aclk edge that a read can meet. It returns
+  // the value of the clk cycle that ends at that edge, ar_cycle - 1.
+  task automatic read_status_next(output logic [31:0] status);
+    while (read_busy || axi_aclk !== 1'b1)
+      @(posedge clk);
+    read_register(REG_STATUS, status);
+  endtask
+
+  task automatic read_status_at(input longint sample, output logic [31:0] status);
+    if (cycle > sample - 1)
+      fail($sformatf("bench: a STATUS read of cycle %0d is asked for too late", sample));
+    wait_until_cycle(sample - 1);
+    read_status_next(status);
+    if (ar_cycle - 1 != sample)
+      fail($sformatf("bench: the STATUS read meant for cycle %0d read cycle %0d", sample, ar_cycle - 1));
+  endtask
+
   task automatic wait_writes_idle();
     logic [31:0] status;
     wait_updates_sent();
@@ -1585,7 +1607,7 @@ module housefly_vce_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (seed * 64'h0000_0100_0000_01b3);
-    cycle_limit = test_name == "bist" ? 400000 : 150000;
+    cycle_limit = test_name == "bist" || test_name == "bist_faults" ? 400000 : 150000;
 
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
@@ -1634,6 +1656,7 @@ module housefly_vce_tb;
     bist_open_from = NEVER;
     bist_open_until = -1;
     axi_reset_effect_cycle = NEVER;
+    axi_release_cycle = NEVER;
     flags_must = '0;
     flags_may = '0;
     drop_count = 0;
@@ -1659,6 +1682,8 @@ module housefly_vce_tb;
       memory_known[word] = 1'b0;
     end
     last_landing = 0;
+    exact_allowed = 1'b1;
+    last_update_cycle = NEVER;
     case_active = 1'b0;
     case_tone = 0;
     upd_block_expected = 1'b0;
@@ -1697,6 +1722,7 @@ module housefly_vce_tb;
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "bist": run_bist();
+      "bist_faults": run_bist_faults();
       "queue": run_queue();
       "registers": run_registers();
       "one_lane": run_one_lane();
