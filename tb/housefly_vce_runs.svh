@@ -500,7 +500,7 @@
     check_counters("at the end");
   endtask
 
-  // Fail bits that March C- must give in BIST run number run for the faults of tb/NAME.txt
+  // Fail bits that March C- must give in BIST run number run for the faults of tests/cases/NAME.txt
   // Stuck and coupling faults are all found. A held read is found only at the first and the last
   // word, because elsewhere every read follows a read with the same expected value.
   function automatic logic [17:0] faults_found(string list, int run);
@@ -527,9 +527,9 @@
     names[17] = "u_update.u_stage_addr.u_macro";
 
     found = '0;
-    handle = $fopen({"tb/", list, ".txt"}, "r");
+    handle = $fopen({"tests/cases/", list, ".txt"}, "r");
     if (handle == 0) begin
-      fail($sformatf("cannot read tb/%s.txt", list));
+      fail($sformatf("cannot read tests/cases/%s.txt", list));
       return found;
     end
     while ($fgets(line, handle) > 0) begin
@@ -573,7 +573,7 @@
     end
     for (int run = 0; run < 2; run++) begin
       wanted_fail[run] = faults_found(list, run + 1);
-      note($sformatf("BIST run %0d with the faults of tb/%s.txt must give BIST_FAIL %h", run + 1, list, wanted_fail[run]));
+      note($sformatf("BIST run %0d with the faults of tests/cases/%s.txt must give BIST_FAIL %h", run + 1, list, wanted_fail[run]));
     end
 
     start_engine(33);

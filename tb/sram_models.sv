@@ -3,7 +3,7 @@
 // The models follow the datasheet. A_BIST_EN selects the BIST port. An enabled write stores the
 // bits whose mask bit is set and, with its read enable also high, shows the stored word on
 // A_DOUT. An enabled read puts the word on A_DOUT, which holds its value otherwise. With
-// +sram_faults=NAME every instance takes the faults of the lines of tb/NAME.txt whose first
+// +sram_faults=NAME every instance takes the faults of the lines of tests/cases/NAME.txt whose first
 // field matches the end of its %m path.
 
 module RM_IHPSG13_1P_1024x64_c2_bm_bist (
@@ -225,9 +225,9 @@ module vce_sram_model #(
           macro_path = macro_path.substr(0, position - 1);
           break;
         end
-      handle = $fopen({"tb/", list, ".txt"}, "r");
+      handle = $fopen({"tests/cases/", list, ".txt"}, "r");
       if (handle == 0)
-        $error("%s: cannot read tb/%s.txt", macro_path, list);
+        $error("%s: cannot read tests/cases/%s.txt", macro_path, list);
       else begin
         while ($fgets(line, handle) > 0) begin
           if (line.len() < 2 || line.substr(0, 1) == "//")
