@@ -210,6 +210,7 @@ result "derates $label" [expr {abs($derate_ratio - 1.05 / 0.95) < 0.002}] \
 
 if {$check eq "clock"} {
   source $root/checks/clock_report.tcl
+  source $root/checks/budgets.tcl
   finish
 }
 

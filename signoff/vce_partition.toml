@@ -24,7 +24,7 @@ sdc = ["constraints/vce_partition/shift.sdc"]
 [[timing.port]]
 name = ["tone_in_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 5.19]                 # 55% to the broadcast across the strip
+input_ns = [-0.1, 5.19]                # 55% to the broadcast across the strip; early by up to 0.1 ns
 
 [[timing.port]]
 name = ["tone_out_*"]

@@ -1,4 +1,4 @@
-# housefly_vce, hold margins for the layout's repairs
+# housefly_vce, margins and budgets for the layout's repairs
 
 # Partition boundary
 # The partition's constraints ask no hold margin at its pins, and its budget
@@ -43,3 +43,16 @@ set_input_delay {*}$axi_reference -min 0.0 [get_ports {s_axi_awvalid s_axi_awadd
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set_output_delay {*}$axi_reference -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
   s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+
+# Partition budgets
+# The partition's constraints leave the top 55% of the period on the
+# broadcast and 50% on the write port, from the partition's mean clock
+# arrival, but its views ask far less, so the repair alone let the wires to
+# the eastern partitions take up to 6.4 ns. These bounds hold the top's part
+# of each path, from its register's clock pin, to the budget less 0.1 ns. The
+# tone input registers are clocked 0.3 ns early at the slow corner, which the
+# broadcast's bound gives back.
+set_max_delay -ignore_clock_latency 5.39 -to [get_pins -of_objects [get_cells u_part*] -filter "name =~ tone_in_*"]
+set_max_delay -ignore_clock_latency 4.62 -to [get_pins -of_objects [get_cells u_part*] \
+  -filter "name =~ coef_wr_valid || name =~ coef_wr_addr* || name =~ coef_wr_data* || name == mbist_start || name == rst_n"]
+

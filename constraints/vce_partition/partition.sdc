@@ -33,7 +33,7 @@ set outside [at_mean_arrival clk]
 # Tone broadcast
 set tone_inputs [get_ports {tone_in_valid tone_in_index[*] tone_in_data[*]}]
 set_input_delay {*}$outside -max $tone_budget $tone_inputs
-set_input_delay {*}$outside -min 0.0 $tone_inputs
+set_input_delay {*}$outside -min $tone_hold $tone_inputs
 
 # Precoded output
 set tone_outputs [get_ports {tone_out_valid tone_out_data[*]}]

@@ -14,5 +14,6 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 set tone_budget [expr {0.4 * $period}]
 set write_budget [expr {0.4 * $period}]
 set test_budget [expr {0.4 * $period}]
+set tone_hold 0.0
 
 source constraints/vce_partition/partition.sdc

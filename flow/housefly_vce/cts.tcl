@@ -378,7 +378,7 @@ proc pad_branch {buffer_name pins clock targets} {
 # would cost more than the ports gain.
 set branch_offsets {
   u_tone_in.u_input_gate.u_cell {-0.30 -0.15}
-  u_gather.u_output_gate.u_cell {0.13 0.08}
+  u_gather.u_output_gate.u_cell {0.12 0.07}
 }
 
 set pads 0
