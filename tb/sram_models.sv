@@ -172,6 +172,10 @@ module vce_sram_model #(
       else if (path[position] != "\\" && path[position] != " ")
         result = {result, path.substr(position, position)};
     end
+    // Flattened netlists put a second u_ in front of an escaped instance name.
+    for (int position = 0; position + 4 <= result.len(); position++)
+      if ((position == 0 || result[position - 1] == ".") && result.substr(position, position + 3) == "u_u_")
+        result = {result.substr(0, position + 1), result.substr(position + 4, result.len() - 1)};
     return result;
   endfunction
 
@@ -216,7 +220,7 @@ module vce_sram_model #(
   initial begin
     fault_count = 0;
     bist_runs = 0;
-    bist_before = 1'b0;
+    bist_before = 1'b1;
     if ($value$plusargs("sram_faults=%s", list)) begin
       // The path of the macro, one level above this array
       macro_path = plain_path($sformatf("%m"));
@@ -283,7 +287,8 @@ module vce_sram_model #(
     return 1'b0;
   endfunction
 
-  // BIST runs, counted from the first edge with A_BIST_EN high
+  // BIST runs, counted at each rise of A_BIST_EN. It starts as if high, so
+  // that a netlist whose BIST enable powers up high before reset counts no run.
   always @(posedge port_clk) begin
     bist_before <= bist;
     if (bist && !bist_before)
