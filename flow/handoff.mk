@@ -93,11 +93,13 @@ endef
 handoff_files_vce_partition := $(PART_DIR)/final.gds $(PART_DIR)/vce_partition.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(PART_DIR)/vce_partition_$(corner).lib) \
   $(SIGNOFF_DIR)/vce_partition/layout/final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/vce_partition/parasitics/$(handoff_corner_$(corner)).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/vce_partition/parasitics/$(handoff_corner_$(corner)).spef) \
+  $(PART_DIR)/scan_chains.txt
 handoff_files_housefly_vce := $(TOP_DIR)/final.gds $(TOP_DIR)/housefly_vce.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/housefly_vce_$(corner).lib) \
   $(SIGNOFF_DIR)/housefly_vce/layout/final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/housefly_vce/parasitics/$(handoff_corner_$(corner)).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/housefly_vce/parasitics/$(handoff_corner_$(corner)).spef) \
+  $(TOP_DIR)/scan_chains.tsv
 HANDOFF_CLOCK := $(foreach corner,slow fast,$(FLAT_DIR)/clock_$(corner).rpt $(FLAT_DIR)/clock_$(corner)_sinks.tsv)
 
 handoff:
