@@ -1,4 +1,4 @@
-# Antenna ECO of the routed housefly_vce
+# ECO of the routed housefly_vce: slew on the test nets and antennas at the partition pins
 
 source flow/housefly_vce/setup.tcl
 read_db $build/10_route.odb
@@ -17,17 +17,73 @@ set pins [lsearch -all -inline -not [split [read $channel] "\n"] {}]
 close $channel
 puts "antenna ECO: [llength $pins] partition pins"
 
+# Slew on the test nets
+# The placement estimate gave some nets of the scan enable tree no wire at all,
+# so their repair left a small buffer driving up to 2.7 mm, which only the
+# extracted wires show. With the test ports' case analysis lifted, every net
+# with a pin over its slew limit gets two buffers, at a third and two thirds
+# of the way from its driver to the middle of its loads.
+read_spef $build/10_route.spef
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode [lindex $modes 0]
+set slew_nets {}
+with_output_to_variable text { report_check_types -max_slew -violators }
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {[llength $net] && [get_full_name $net] ni $slew_nets} { lappend slew_nets [get_full_name $net] }
+}
+puts "slew ECO: [llength $slew_nets] nets"
+foreach mode $modes {
+  set_mode $mode
+  read_sdc -mode $mode $sdc_dir/$mode.sdc
+}
+set_mode [lindex $modes 0]
+
 # Buffers at the partition pins
 # Each listed pin gets a buffer just below it in the strip's top row, so that
 # the wire from the buffer to the pin stays short and the long wire ends on
 # the buffer's input, which the diode protects. The old net's wires are taken
 # out, since their end moved, and the two nets are routed again.
-if {[llength $pins]} {
+if {[llength $pins] || [llength $slew_nets]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set strip_top [expr {[[$block getCoreArea] yMax] / double($dbu) - 6.0}]
   remove_fillers
   global_route -start_incremental
+  set index 0
+  foreach net_name $slew_nets {
+    set net [$block findNet $net_name]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {[$iterm isOutputSignal]} {
+        set driver [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        continue
+      }
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend xs [expr {[$box xCenter] / double($dbu)}]
+      lappend ys [expr {[$box yCenter] / double($dbu)}]
+    }
+    lassign $driver driver_x driver_y
+    set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set far_pins [get_pins $loads]
+    foreach share {0.667 0.333} {
+      set x [expr {$driver_x + $share * ($load_x - $driver_x)}]
+      set y [expr {$driver_y + $share * ($load_y - $driver_y)}]
+      insert_buffer -load_pins $far_pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name slew_buffer_$index -net_name slew_net_$index
+      set far_pins [get_pins slew_buffer_$index/A]
+      incr index
+    }
+  }
   set index 0
   foreach pin $pins {
     lassign [split $pin /] inst_name term_name
@@ -63,3 +119,11 @@ set report $build/reports/11_eco_timing.rpt
 file delete $report
 report_scene_slacks $report
 tee -file $report -append {report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew}}
+
+# Slew with the test ports free, as sign-off judges it
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode [lindex $modes 0]
+report_check_types -max_slew -violators > $build/reports/11_eco_slew.rpt
