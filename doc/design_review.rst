@@ -112,24 +112,27 @@ row below changed the design as its fix says.
      - medium
      - Boundary hold is fixed on the top side, and the top's registers hang
        from the trunk leaf of their nearest partition. The top's flow times
-       its own share of the variation, so its repair adds only the 5% on the
-       partition's internal clock and an allowance for its wire estimate,
-       0.21 ns in all (an earlier 0.72 ns counted the top's share twice).
+       its own share of the variation. Its repair adds 0.08 ns on paths into
+       a partition, the largest error of the partition's views and of the
+       top's wire estimate that the flat run measured, and nothing on paths
+       out of a partition, which the flat run reads better than the views
+       (earlier 0.72 ns and then 0.21 ns, which padded most of the top's
+       ports).
      - runs/r05 for the partition's side; ``make check-flat``, flat timing
        across both levels with extracted parasitics in every mode at the
        slow and fast corners, which lists the boundary paths of each
-       placement (runs/r10, r11 and r13)
+       placement (runs/r10, r11, r13 and r14)
    * - R10
      - March C- on all 18 macros at once draws about 215 mW of macro power at
        the typical corner, about 28 times what the workload puts into the
        macro rows, and the drop was analyzed only with the workload.
      - medium
-     - Each collar tests its macros one after another (12.5 mW per
-       partition), and the static IR analysis is repeated with BIST
-       activity.
+     - Each collar tests its macros one after another (14.67 mW per
+       partition by the Liberty), and the static IR analysis is repeated
+       with BIST activity.
      - ``make check-ir-bist``, the partition's static drop with each macro
-       under BIST in turn, at most 0.25% of 1.20 V against the partition's
-       1.5% (an estimate on the typical corner, runs/r13)
+       under BIST in turn, at most 0.077% of 1.20 V against the partition's
+       1.5% (an estimate on the typical corner, runs/r14)
    * - S1
      - Tone 40 arrives 7 cycles after tone 39 and is dropped. Its deltas are
        never added, so tones 41 to 63 run on coefficients that miss them, and
@@ -180,3 +183,14 @@ row below changed the design as its fix says.
        Framers send tone 0 only once it is high.
      - ``core_reset`` (a tone in the first cycle that ``tone_in_ready`` is
        high)
+   * - S6
+     - A word taken by a partition waits in its write register while tones
+       read the same macro. STATUS.WRITES_IDLE did not count it, so software
+       could poll WRITES_IDLE = 1, send a tone, and the tone read the old
+       coefficient.
+     - medium
+     - The top counts a word as held from the cycle the partition takes it
+       until the partition's ``coef_wr_ready`` is high again, which it
+       raises only after the write. WRITES_IDLE includes it.
+     - ``queue`` (a word stalled behind base reads, WRITES_IDLE polled, the
+       next tone checked)

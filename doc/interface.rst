@@ -382,9 +382,11 @@ Writes idle
 STATUS.WRITES_IDLE is 1 when the queue is empty and no update word is on its
 way to a partition or held in one. A partition takes one word at a time and
 keeps it in its write register until a cycle in which no tone reads the same
-macro. The top counts a word as held from the cycle in which the partition
-takes it until the partition's ``coef_wr_ready`` is high again, which is the
-cycle after the word is written into its macro. So every tone that enters the
+macro. The top counts a word as held from the cycle after the partition
+takes it up to and including the first later cycle in which the partition's
+``coef_wr_ready`` is high, and the partition raises it only in the cycle after
+the word is written into its macro. WRITES_IDLE therefore rises two cycles
+after the write at the earliest. So every tone that enters the
 tone port after a read of STATUS returned WRITES_IDLE = 1 uses every word
 pushed before that read.
 

@@ -509,20 +509,29 @@ Neither ``A_MEN`` nor ``A_BIST_MEN`` is high in the cycle before or after an
 the expected value at edge E+2 (the wrapper's read register takes it at
 E+1), and a mismatch sets that macro's fail bit at edge E+3.
 
-==================================  ============
-Step                                Clock cycles
-==================================  ============
-one 1024x64 macro, entry and exit   10,248
-partition collar, four macros       40,992
-staging collar, two 256x64 macros   5,136
-BIST_START to BIST_DONE             about 41,020
-==================================  ============
+BIST_DONE and BIST_FAIL are set from cycle R + 41,021, where R is the cycle
+of the BIST_START write (see *Register port* in the interface document), and
+``upd_ready`` rises at the start of cycle R + 41,022. The count holds under
+any tone and update traffic, because WRITES_IDLE is set by the end of the
+drain:
 
-The whole run takes about 0.387 ms. The last figure is 24 cycles of drain, the
-partition collars and a few cycles of handshakes between the controller, the
-partitions' pin registers and the collars. The staging pair finishes well
-within the partitions' run. The bench's ``bist`` run reads BIST_DONE about
-41,150 cycles after the start, polling STATUS every 256 cycles.
+==========================================  ============
+Step                                        Clock cycles
+==========================================  ============
+start registered in the controller          1
+drain                                       24
+partitions' ``mbist_start`` pin register    1
+collar launch                               1
+four 1024x64 macros, each 10,240 accesses   40,992
+and 8 cycles of entry and exit
+collar done into the partition's pin        1
+register
+controller done                             1
+BIST_START to BIST_DONE                     41,021
+==========================================  ============
+
+The staging pair takes 5,136 cycles and finishes within the partitions' run.
+The whole run takes 0.387 ms.
 
 STATUS.BIST_DONE is set when every collar has finished and returned its
 macros to functional mode. The result is one fail bit per macro in the
@@ -654,7 +663,7 @@ the abstract in agreement. Capture is timed by ``func``.
 
 The placed partition holds 2,631 flops in chains of 329 and 328, and the
 placed top 980 core-clock flops in chains of 327, 327 and 326 and 90 AXI-clock
-flops (``make check-floorplan check-floorplan-top``, run r13).
+flops (``make check-floorplan check-floorplan-top``, run r16).
 
 
 Floorplan
@@ -682,6 +691,17 @@ near the middle (x = 385 to 387 um), and supply pins as Metal4 stripes. They
 obstruct Metal1 to Metal4, and signals may cross them only on Metal5 and
 above. Each macro has a halo of at least 20 um in the partition and 10 um at
 the top.
+
+The plan asked for 20 um round the staging macros too, and the top keeps
+10 um. The halo keeps cells off the macro's edge so that the router can reach
+its pins, and at the top its pins face the register band, whose read and
+write registers must stay within 100 um of them. With 10 um every pin was
+reached, the global route ended with 2 gcell edges one track over the
+adjusted capacity, which the detailed router absorbed, and the routed top has
+no DRC violation. The hold buffers into the macros sit in the band right at
+the pins. A
+20 um halo would take another 10 um of rows from each side of the band and
+move those registers and buffers away from the pins, for no gain in routing.
 
 
 Partition outline
@@ -719,9 +739,9 @@ site, which is 1,226.4 um of core and 1,245.6 um of outline. With the
 448.98 um strip the die would be 5,113.8 x 2,559.3 um, 2:1 within 0.1%, and
 the top's floorplan makes it exactly 2:1 (see Die and strip).
 
-At this outline the routed partition holds 317,373 um2 of cells and the
-macros over 2,535,778 um2 of core, which is 54.15%, with no router DRC marker
-and no antenna violation, and passes sign-off (runs r09 and r13).
+At this outline the routed partition holds 317,502 um2 of cells and the
+macros over 2,535,778 um2 of core, which is 54.16%, with no router DRC marker
+and no antenna violation, and passes sign-off (runs r09, r13 and r16).
 
 
 Inside the partition
@@ -762,8 +782,8 @@ macros above it (192 bits), the shared write data and BIST write data (128),
 two addresses (20) and about 20 controls, about 360 wires in all. The columns
 offer about 1,670 Metal2 and Metal4 tracks. Data read from ``u_base`` travels
 about 1.4 mm to the decompressor within the one cycle of its coefficient step.
-At the frozen outline the routed partition meets setup with 1.061 ns to
-spare at sign-off (run r13).
+At the frozen outline the routed partition meets setup with 1.059 ns to
+spare at sign-off (run r16).
 
 
 Partition pins
@@ -892,21 +912,44 @@ add, so the limit is split 1.5% (18 mV at 1.20 V) for the partition, from its
 TopMetal1 pins to any cell or macro pin, and 1.5% for the top, from its
 supply pins to the partitions' pins and its own cells. The drop is analyzed at
 the typical corner with the power of the sustained workload. The sign-off
-command measures 0.047% in the partition and 0.055% in the top with the
-workload's activity.
+command measures 0.046% in the partition and 0.055% in the top with the
+workload's activity (run r16).
 
 BIST puts more current into the macro rows than the workload does. The
-datasheet gives 118.1 uW/MHz for a 1024x64 access at the typical corner, so a
-macro accessed in each cycle draws about 12.5 mW. The workload reads 1.25
-words per tone (one delta word plus eight base words per 32 tones), which is
-about 2.0 mW per partition. Running all four macros of a partition at once
-would draw about 50 mW. Testing them one after another keeps BIST at about
-12.5 mW per partition. These power figures are estimates from the datasheet.
+typical-corner view of the 1024x64 macro
+(RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib) gives the energy of its
+BIST clock pin per access. The wrapper drives ``A_BIST_REN`` as the inverse of
+``A_BIST_WEN``, so every cycle is a pure write (110.92 pJ) or a pure read
+(91.83 pJ), and March C- has five of each in its ten accesses per word. The
+datasheet's 118.1 uW/MHz is the state with read and write enabled at once,
+which the wrapper never drives.
+
+=======================================  =============  ========
+Pin, per cycle of the march              pJ per cycle   mW
+=======================================  =============  ========
+``A_BIST_CLK``, half writes, half reads  101.37         10.74
+``A_BIST_DIN``, 64 bits, 0.8 changes     8.54           0.91
+each per cycle
+``A_CLK`` (port idle), address, enables  0.45           0.05
+and leakage
+macro under test                         110.37         11.70
+=======================================  =============  ========
+
+So the macro under test draws 11.70 mW at 105.984 MHz, and each of the three
+idle macros of the partition 0.99 mW for the shared BIST data bus and its
+clock pins, 14.67 mW in all. The workload reads 1.25 words per tone (one delta
+word plus eight base words per 32 tones), about 2.0 mW per partition. Running
+all four macros at once would draw about 47 mW, which is why each collar tests
+its macros one after another.
+
 Our own power-grid run (``make check-ir-bist``) repeats the static analysis of
 the routed partition with each macro in turn accessed in every cycle through
-its BIST port. The macro under test draws 12.1 mW by its Liberty, and the
-worst drop is 0.158% on VDD and 0.253% on VSS, against the partition's 1.5%.
-These rest on the typical views alone and are estimates.
+its BIST port. It takes the layer resistances from the kit's technology LEF,
+and fails if the SPEF leaves a loaded net out or a supply pin does not touch
+the grid. The timer treats the BIST read enable as free and prices half the
+cycles at the datasheet's state, so it puts the macro at 12.08 mW, 3% high.
+The worst drop is 0.077% on VDD and 0.050% on VSS, against the partition's
+1.5%. These rest on the typical views alone and are estimates.
 
 
 Clock distribution
@@ -942,31 +985,63 @@ buffers out and hangs the pins on the net above, which puts them about
 mean latency up towards the budget, as many as keep it within 2.0 ns, which
 is one.
 
+Two branches of the top are padded off the target on purpose. The tone
+input registers, behind their clock gate, hang 0.30 ns early at the slow
+corner and 0.15 ns at the fast one, and the gather's output registers 0.13 ns
+and 0.08 ns late. The ports' minimum delays of 0.0 ns count from the mean
+clock arrival, and with the 5% derates a register at the mean needs about
+0.1 ns of delay in every data bit at the fast corner, which took 1,231 delay
+cells and buffers on the 480 tone port bits. The offsets stay well inside
+the 0.5 ns from the mean that sign-off allows port registers, and the
+broadcast and the gather give up the same time from their hold slack into
+and out of the partitions, which had 0.3 ns to spare. The slow offsets follow
+from the fast ones, since a mix of padding cells cannot change the ratio of
+slow to fast delay by much. The update inputs stay at the target, because
+their registers feed the staging macros, whose hold an early launch would
+cost more than the ports gain.
+
 The figures below come from the flat clock report of both levels on their
-sign-off parasitics (``make check-clock``, slow corner, midway between early
-and late arrival), in the build of the README's table.
+sign-off parasitics (``make check-clock``, midway between early and late
+arrival), in the build of the README's table.
 
-===============================  =============  ===============================
-Item, slow corner                Budget         As built
-===============================  =============  ===============================
-top clock port to each           1.8 ns, the    1.391 to 1.414 ns, within
-partition ``clk`` pin            four within    0.023 ns
-                                 0.1 ns
-partition ``clk`` pin to its     2.0 ns,        mean 1.922 to 1.925 ns, spread
-flops and macro clock pins       spread 0.3 ns  0.315 ns
-insertion to any flop or macro   about 3.8 ns,  3.577 ns (latest late arrival)
-clock pin, flat                  limit 5.1 ns
-skew over all core-clock sinks   0.6 ns         0.495 ns
+===============================  ===============  ===============================
+Item                             Budget, slow     As built, slow / fast
+===============================  ===============  ===============================
+top clock port to each           1.8 ns, the      1.380 to 1.404 ns (spread
+partition ``clk`` pin            four within      0.024) / 0.659 to 0.675 ns
+                                 0.1 ns           (0.017)
+partition ``clk`` pin to its     2.0 ns mean,     mean 1.935 to 1.937 ns, spread
+flops and macro clock pins       spread 0.32 ns   0.298 / 0.797 to 0.798 ns,
+                                                  0.140
+insertion to any flop or macro   limit 5.1 ns     3.592 / 1.599 ns
+clock pin, flat
+skew over all core-clock sinks   0.6 ns           0.524 / 0.235 ns
 of both levels
-===============================  =============  ===============================
+===============================  ===============  ===============================
 
-The window runs from the staging macros' clock pins at 2.912 ns to the latest
-partition flop at 3.407 ns. The partitions' flops lie at 3.235 to 3.407 ns,
-their macro clock pins at 3.067 to 3.146 ns and the top's flops at 3.198 to
-3.296 ns. The spread inside the partition misses its budget by 15 ps because
-the macro clock pins sit early by design; the flops alone spread over
-0.15 ns. At the fast corner the window is 0.236 ns and the entry 0.664 to
-0.679 ns.
+The window is shared between the levels as below. The partition's own spread
+runs from its macro clock pins, which the flow hangs early on purpose, to its
+latest flops. The top's share is what is left of the window once the widest
+partition's spread is taken out: the spread of the four entries and the top's
+own sinks that lie beyond the partitions' range, which are the staging macros'
+clock pins (padded early, to the partitions' shortest clock path) and the
+early tone input registers. A macro samples its inputs well after its clock
+pin, but that internal delay is in the timing arcs of its Liberty, so the
+window counts the pin itself and gives the macro no share.
+
+===============================  ===========  ===========  ===========
+Share of the 0.6 ns window       Budget       Slow         Fast
+===============================  ===========  ===========  ===========
+partition's own spread, pin to   0.32 ns      0.298 ns     0.140 ns
+its sinks
+top's share                      0.23 ns      0.226 ns     0.095 ns
+kept free                        0.05 ns      0.076 ns     0.365 ns
+===============================  ===========  ===========  ===========
+
+Every budget holds at both corners, and the window keeps at least 0.05 ns free
+at each. The slow corner's window runs from the staging SRAMs' clock pins at
+2.897 ns to the latest partition flop at 3.421 ns. The earlier split gave the partition 0.3 ns, which its early macro
+clock pins missed by 15 ps while the window had 0.1 ns to spare.
 
 
 Partition budgets
@@ -990,7 +1065,9 @@ both       16 ns       40%    ``scan_in``, ``scan_en``, ``test_mode`` and
 =========  ==========  =====  =================================================
 
 The delay is the top's share of the period, and the min delay at each
-partition pin is 0.0 ns. In ``func`` and ``bist`` the test ports get 40% of
+partition pin is 0.0 ns, except on the broadcast, which may change up to
+0.1 ns before the mean, because the top clocks its tone input registers
+early (see Clock distribution). In ``func`` and ``bist`` the test ports get 40% of
 the core period.
 
 The broadcast and the gather give the top 55% of the period because they
@@ -1005,33 +1082,37 @@ pin to the partition's registers and macro clock pins, with a spread of
 
 Hold on boundary paths is fixed on the top side, so the partition stays the
 same in all placements. Between a top register and a partition register the
-trunk and the padded branches leave about 3.7 ns of clock path unshared (the
-3.8 ns insertion less the common root), and on-chip variation of 5% makes the
-launch clock early and the capture clock late by 5% of that each, 0.37 ns in
-all. Most of it is visible to the top's flow, which times its own clock with
-propagated latency and the 5% derates, while the partition's timing view gives
-each pin the hold of the register behind it. The top's layout repair therefore
-adds only what neither shows:
+trunk and the padded branches leave about 3.7 ns of clock path unshared, and
+on-chip variation of 5% makes the launch clock early and the capture clock
+late by 5% of that each. The top's flow sees its own share of that, since it
+times its clock with propagated latency and the 5% derates, and the
+partition's timing view gives each pin the hold of the register behind it.
+What neither shows was measured on the signed-off layouts of the earlier
+build (runs/r13), by timing the same boundary bits flat and with the views:
 
-==============================================================  ===========
-Term                                                            Slow corner
-==============================================================  ===========
-hold uncertainty                                                0.05 ns
-OCV on the partition's internal clock, 5% x 2.1 ns              0.11 ns
-top's estimated wires against extracted ones                    0.05 ns
-total                                                           0.21 ns
-==============================================================  ===========
+================================================  ==========  ==========
+Term, fast corner (slow has more slack)           Into a      Out of a
+                                                  partition   partition
+================================================  ==========  ==========
+flat run worse than the views, worst bit          0.03 ns     none, flat
+                                                              reads 7 ps
+                                                              better
+top's global-route estimate better than           0.05 ns     none
+extraction
+margin in the top's repair, beyond the clock's    0.08 ns     0.0 ns
+0.05 ns of hold uncertainty
+================================================  ==========  ==========
 
-It does so as a minimum delay of 0.16 ns on every path into a partition input
-and from a partition's outputs into the top's registers, which with the
-clock's own 0.05 ns of uncertainty gives the 0.21 ns. An earlier margin of
-0.72 ns also counted the top's share of the variation and half the skew
-window, which the flow already sees, and cost 18% of the top's cell area in
-hold buffers. The sign-off constraints hold only the 0.0 ns, and the flat run
-across both levels with extracted parasitics checks the budget at both
-corners. The top's clock report
-lists each partition's entry latency, which is held against the 1.8 ns
-budget.
+The margin is a minimum delay on the paths into the partition inputs, in a
+file that only the top's layout repair reads. The sign-off constraints hold
+only the 0.0 ns, and the flat run across both levels with extracted
+parasitics checks every boundary path in all four placements at both corners.
+Earlier margins of 0.72 ns and then 0.21 ns counted variation that the flow
+already sees, and padded the ports and the gather with hold cells that the
+flat run showed were not needed.
+
+The budgets and the measured figures of every port group, placement and
+corner are in *Housefly-VCE integration notes*, section Budgets.
 
 
 Sizes
@@ -1041,10 +1122,10 @@ Sizes
 Level                              Cells, estimate  Cells, as built           Macros
 =================================  ===============  ========================  ===========
 ``vce_partition``                  17,000           12,132 synthesized,       4 x 1024x64
-                                                    16,686 placed and routed
-``housefly_vce``, own logic        11,000           2,230 synthesized,        2 x 256x64
-                                                    9,085 placed and routed
-flat, as placed                    79,000           75,829                    18
+                                                    16,643 placed and routed
+``housefly_vce``, own logic        11,000           2,241 synthesized,        2 x 256x64
+                                                    8,449 placed and routed
+flat, as placed                    79,000           75,021                    18
 =================================  ===============  ========================  ===========
 
 The counts are the sign-off command's, from the clean build of the README's
@@ -1053,11 +1134,11 @@ buffers, but no fill. Both levels come out below the plan's estimates, which
 were written before any RTL. Every unit of the plan is in the RTL, and no
 logic is added to reach the estimates.
 
-Hold buffers take 1.82% of the partition's standard-cell area and 10.83% of
-the top's own, 2.72% over the whole design (``make check-area``). Most of the
-top's buffers pad its ports, whose minimum delays of 0.0 ns count from the mean
-clock arrival, so that 5% of variation on the clock at the port registers has
-to be made up in the data path.
+Hold buffers, counted as the repair's own buffers and every delay cell off
+the clock nets, take 3.20% of the partition's standard-cell area and
+8.44% of the top's own, 3.70% over the whole design (``make check-area``). The top's share was
+17.3% before its ports were given their own clock offsets and the boundary
+margins were taken from the flat run (runs/r14).
 
 
 Verification
@@ -1091,14 +1172,23 @@ Run                      Covers
                          first tone
 ``core_reset``           ``rst_n`` alone in mid-traffic with words queued and in
                          flight, a tone in the first cycle that
-                         ``tone_in_ready`` is high, and resets in test mode
-``axi_reset``            ``axi_aresetn`` alone in mid-traffic, and a write and a
-                         read in the first AXI cycle after it ends
-``bist``                 BIST started with tones and updates in flight, results
-                         and zeroed macros
-``queue``                queue full and empty, hold, UPD_RELEASE, and updates
-                         against tones on the same word, at N = 32 and at
-                         N = 3,072
+                         ``tone_in_ready`` is high, an update word in the first
+                         cycle of ``upd_ready``, FLAGS writes during and just
+                         after the reset, and resets in test mode
+``axi_reset``            ``axi_aresetn`` alone in mid-traffic, a write and a
+                         read in the first AXI cycle after it ends, and a FLAGS
+                         clear there of flags set before the reset
+``bist``                 BIST started with tones and updates in flight, results,
+                         zeroed macros and the exact length of 41,021 cycles
+``bist_faults``          two BIST runs with faults in the bench's own SRAM
+                         models (stuck cells, a coupling fault that only the
+                         descending element finds, a stuck staging macro, a
+                         held read): each must fail exactly the faulty
+                         macros
+``queue``                queue full and empty, hold, UPD_RELEASE, updates
+                         against tones on the same word at N = 32 and at
+                         N = 3,072, and a word stalled in a partition behind
+                         base reads while WRITES_IDLE is polled
 ``registers``            each register and field, responses, strobes,
                          TONE_COUNT limits, lowering N while tones run, and a
                          read with a write of the same register
