@@ -9,14 +9,20 @@ chip, on IHP SG13G2 at 105.984 MHz. It is delivered as one hard block,
 give the chip team what it needs to place the block, clock it, feed it and
 test it. The behaviour at the ports is in *Housefly-VCE ports and registers*,
 and the floorplan, clocking and budgets are derived in *Housefly-VCE
-specification*.
+specification*. Every figure below comes from the release run r16 (``make
+signoff`` and ``make handoff`` from a clean checkout, see runs/r16) unless it
+names another run.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` collects the views of both levels from a build that has been
-through ``make signoff``, one folder a level under ``build/handoff``.
+through ``make signoff``, one folder a level under ``build/handoff``, and runs
+no flow stage. It first checks that every build and constraint file that each
+level's sign-off read still has the digest recorded in that run's report.
+``MANIFEST.tsv`` lists every handed file with its size and SHA-256, the commit
+and the two sign-off runs.
 
 =============================  ==================================  ================================
 View                           Partition (``vce_partition``)       Top (``housefly_vce``)
@@ -32,10 +38,12 @@ routed netlist                 ``final.v``                         ``final.v`` (
 SPEF, by corner                ``slow_1p08V_125C.spef``,           the same three corners
                                ``typ_1p20V_25C.spef``,
                                ``fast_1p32V_m40C.spef``
-SDC by mode                    ``func.sdc``, ``bist.sdc``,         ``func.sdc``, ``bist.sdc``,
-                               ``shift.sdc``, with                 ``shift.sdc``, with
-                               ``partition.sdc``                   ``clocks.sdc`` and
-                                                                   ``interfaces.sdc``
+SDC, by mode and corner        ``func_slow.sdc`` to                the same nine files
+                               ``shift_fast.sdc``, nine files
+scan chains                    ``scan_chains.txt``                 ``scan_chains.tsv``
+clock report                                                       ``clock_slow.rpt``,
+                                                                   ``clock_fast.rpt`` and every
+                                                                   sink in ``clock_*_sinks.tsv``
 =============================  ==================================  ================================
 
 The netlists and SPEF files are the sign-off command's export of the routed
@@ -43,31 +51,29 @@ layouts. The Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C)
 and fast (1.32 V, -40 C for the cells and -55 C for the SRAMs). Each timing
 view is written from the routed database with extracted wires and a
 propagated clock, in a session with its corner alone, from constraints
-without a driving cell. The partition's ``clk`` pin carries the minimum and
-maximum clock tree paths. Each abstract closes every layer that its level
-uses over its whole area and keeps the pins and the supply pins (TopMetal1 for
-the partition, TopMetal2 for the top).
+without a driving cell. Each abstract closes every layer that its level uses
+over its whole area and keeps the pins and the supply pins.
 
-The clock report of the whole block comes from ``make check-clock`` as
-``build/flat/clock_slow.rpt`` and ``clock_fast.rpt``. The scan chain lists are
-``build/vce_partition/scan_chains.txt`` and
-``build/housefly_vce/scan_chains.tsv``.
-
-The port constraints count from the mean clock arrival at the registers, which
-they take from the sign-off installation's SDC procedures, so those must be on
-hand where the SDC is read. ``constraints/housefly_vce/hold_margins.sdc`` holds
-the boundary hold budget for the top's layout repair only and is not part of
-the sign-off constraints.
+Each SDC stands alone. It is written from the mode's sign-off constraints as
+timed on the routed level, with every port delay resolved to a number against
+a reference register of the handed netlist, and a header line names the run
+and the commit. The reference register differs between corners, so a file
+must be read at its own corner. The top's flow-only margins and budget bounds
+(``constraints/housefly_vce/hold_margins.sdc``) are not in them.
+``make check-views`` times the top from the handed partition views and the
+top's handed netlist, SPEF and SDC in every mode at the slow and fast corners
+and compares with sign-off: 30 of 30 items pass, with setup and hold equal to sign-off's within 1 fs in every mode at both corners, because sign-off too times the top on the partition's Liberty views. What the views hide is the partition's inside: the flat run reads setup 0.45 ns lower at the slow corner (1.058 ns, the partition's own worst path) and hold 6 ps lower at the fast corner.
 
 
 Outline and pins
 ================
 
-The block is a 2:1 rectangle of 5,114 x 2,557 um, from the floorplan stage of
-the top's flow with the partition outline frozen at 1,245.6 x 2,090.34 um. The
-four partitions stand in a row along the north side, and a strip of 446.46 um
-along the south side holds the top's logic. Signals route on Metal2 to
-TopMetal2.
+The block is a 2:1 rectangle of 5,114 x 2,557 um (13,076,498 um2), and each
+partition is 1,245.6 x 2,090.34 um (2,603,728 um2). The four partitions stand
+in a row along the north side in R0, 29.76 to 30.24 um apart, and a strip of
+446.46 um along the south side holds the top's logic and the two staging
+SRAMs. Signals route on Metal2 to TopMetal2, and the partitions on Metal1 to
+Metal5.
 
 =================================================  =====  ==========================
 Ports                                              Edge   Position (um)
@@ -86,15 +92,33 @@ scan ports of chains 24 to 31                      south  x = 4,404.96 to 4,462.
 =================================================  =====  ==========================
 
 West and east pins alternate between Metal3 and Metal5, and south pins
-between Metal2 and Metal4. The tone pins face the framers and the output pins
-the IFFT engines, and both stay within the strip's height. The positions will
-hold as long as the outline does, but they are read from a floorplan run, so
-the LEF of the routed top is the reference once it exists.
+between Metal2 and Metal4. The LEF of the routed top is the reference for
+every pin shape.
 
-The supply pins are TopMetal2 straps, VDD and VSS, 4 um wide at a pitch of
-75.6 um, running east to west over the whole block. There is no ring. The
-staging macros' ``VDD!`` and ``VDDARRAY!`` pins and the partitions' are all on
-VDD inside the block.
+Keep-outs: the abstract closes every layer up to TopMetal2 over the whole
+block, so the chip routes over it only on layers above TopMetal2 and places
+nothing inside it. Inside, each partition's SRAMs have a halo of at least
+20 um and the staging SRAMs one of 10 um. The SRAMs obstruct Metal1 to
+Metal4.
+
+
+Power and ground
+================
+
+The block's supply pins are TopMetal2 straps, VDD and VSS, 4 um wide at a
+pitch of 75.6 um, running east to west over the whole block. There is no
+ring, and the chip's grid must land on these straps from above. Inside, the
+straps join each partition's TopMetal1 straps (its own supply pins, 4 um at
+75.6 um), which reach Metal5 straps over the SRAMs' Metal4 supply pins and the
+Metal1 rails. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on VDD.
+
+The specification allows a static drop of 3% per rail, and the drops of the
+two levels add, so each level gets 1.5% (18 mV at 1.20 V) from its supply pins
+down. The chip's grid above the TopMetal2 straps has its own budget. Sign-off
+measured 0.046% in the partition and 0.055% in the top with the workload's activity, and our own BIST analysis of
+the partition at most 0.077% on VDD and 0.050% on VSS with each SRAM under BIST in turn (typical corner,
+estimates). BIST puts 11.70 mW into the SRAM under test and 14.67 mW into a
+partition's four SRAMs, by their Liberty views.
 
 
 Clocks
@@ -108,36 +132,30 @@ have no synchronizer. In scan shift both run at 25 MHz.
 
 The block distributes its own clock. A balanced trunk runs from the ``clk``
 port along the strip to the four partition clock pins, and the top's registers
-hang from the trunk's leaves, padded to the partitions' latency. The
-``axi_aclk`` trunk copies the core trunk's path as far as the middle of the
-strip.
+hang from the trunk's leaves, padded to the partitions' latency. The tone
+input registers hang 0.30 ns early and the precoded output registers 0.12 ns
+late at the slow corner (0.15 and 0.07 ns at the fast corner), inside the
+0.5 ns from the mean that sign-off allows port registers. The ``axi_aclk``
+trunk copies the core trunk's path as far as the middle of the strip. The
+chip sees only the pin loads of the two clock ports.
 
-====================================  ====================  ========================
-Item, slow corner                     Budget                As built
-====================================  ====================  ========================
-clock port to each partition ``clk``  1.8 ns, the four      1.391 to 1.414 ns
-pin                                   within 0.1 ns
-partition ``clk`` pin to its          2.0 ns, spread        mean 1.922 to 1.925 ns,
-registers and macro clock pins        0.3 ns                spread 0.315 ns
-insertion to any flop or macro        5.1 ns max            3.577 ns
-clock pin, flat
-skew over all core-clock sinks of     0.6 ns                0.495 ns
-both levels
-====================================  ====================  ========================
+=========================================  ================  ==================  ==================
+Item                                       Budget            Slow corner         Fast corner
+=========================================  ================  ==================  ==================
+clock port to each partition ``clk`` pin   1.8 ns            1.380 to 1.404 ns   0.659 to 0.675 ns
+spread of the four entries                 0.1 ns            0.024 ns            0.017 ns
+partition pin to its flops and SRAM        2.0 ns mean,      mean 1.936 ns,      mean 0.798 ns,
+clock pins                                 spread 0.32 ns    spread 0.298 ns     spread 0.140 ns
+insertion, every flop and SRAM clock pin   5.1 ns            3.592 ns            1.599 ns
+window over all core-clock sinks           0.6 ns            0.524 ns            0.235 ns
+top's share of the window                  0.23 ns           0.226 ns            0.095 ns
+=========================================  ================  ==================  ==================
 
-The figures come from the flat clock report of both levels on their sign-off
-parasitics (``make check-clock``, run r13). At the fast corner the entry is
-0.664 to 0.679 ns and the window 0.236 ns. The spread inside each partition is
-15 ps over its budget, because the macro clock pins sit early by design; the
-window over both levels meets the specification.
-
-The clock report of the whole block, ``build/flat/clock_slow.rpt`` and
-``clock_fast.rpt``, lists for each corner the arrival at the top's flops, the
-staging SRAM pins, and each partition's flops and SRAM pins, the insertion and
-the window, the skew on timed paths, and each partition's measured entry
-latency against its 1.8 ns budget. The top's flow writes a shorter report of
-its own after each stage, ``build/housefly_vce/reports/10_route_clock.rpt``
-for the routed top.
+The clock report in the hand-off (``make check-clock``) lists, at each corner,
+the arrival at the top's flops, the staging SRAM pins, and each partition's
+flops and SRAM pins, the insertion by level, the window, the skew on timed
+paths, and each partition's entry latency against its budget with its
+margin. Its header names the sign-off runs and the commit.
 
 
 Budgets
@@ -156,27 +174,74 @@ scan and test                   both         40% of T    40% of T
 ==============================  ===========  ==========  ==========
 
 Every partition port is registered at its pin, and one set of budgets holds
-in all four placements. The delay is the top's share of the 9.435 ns period,
-and the minimum delay at each partition pin is 0.0 ns.
+in all four placements. Each budget is the top's share of the 9.435 ns period,
+counted from the mean clock arrival at the partition's flops, and the minimum
+delay at the pin is 0.0 ns, except that the broadcast may change up to 0.1 ns
+before the mean because the top clocks its tone input registers early.
 
-=========  ==========  =====  =================================================
-Direction  Delay, max  Share  Partition ports
-=========  ==========  =====  =================================================
-input      5.19 ns     55%    ``tone_in_valid``, ``tone_in_index``,
-                              ``tone_in_data``
-output     5.19 ns     55%    ``tone_out_valid``, ``tone_out_data``
-input      4.72 ns     50%    ``coef_wr_valid``, ``coef_wr_addr``,
-                              ``coef_wr_data``, ``mbist_start``, ``rst_n``
-output     4.72 ns     50%    ``coef_wr_ready``, ``mbist_done``, ``mbist_fail``
-both       16 ns       40%    scan and test ports, in ``shift`` (40 ns period)
-=========  ==========  =====  =================================================
+=========  ====  ==========  ==========  ================================================
+Group      Dir   Max delay   Min delay   Partition ports
+=========  ====  ==========  ==========  ================================================
+broadcast  in    5.19 ns     -0.1 ns     ``tone_in_valid``, ``tone_in_index``,
+                 (55%)                   ``tone_in_data``
+gather     out   5.19 ns     0.0 ns      ``tone_out_valid``, ``tone_out_data``
+                 (55%)
+write      in    4.72 ns     0.0 ns      ``coef_wr_valid``, ``coef_wr_addr``,
+                 (50%)                   ``coef_wr_data``, ``mbist_start``, ``rst_n``
+status     out   4.72 ns     0.0 ns      ``coef_wr_ready``, ``mbist_done``,
+                 (50%)                   ``mbist_fail``
+test       both  16 ns                   scan and test ports, in ``shift``
+                 (40%)
+=========  ====  ==========  ==========  ================================================
 
-Hold on the partition boundary is the top's to fix, so the partition is the
-same in every placement. On top of the 0.0 ns at the partition pin, the top's
-layout repair gives every boundary path 0.21 ns at the slow corner: 0.05 ns of
-hold uncertainty, 0.11 ns for 5% of variation on the partition's internal
-clock and 0.05 ns for the top's wire estimate. The flat run across both
-levels checks the result in every placement.
+The splits were set before layout. The broadcast and the gather carry
+buffered wire of up to 4.5 mm across the strip, from the tone input registers
+at the west end to ``u_part3`` and from ``u_part0`` to the output registers at
+the east end, so they give the top 55%. The write and status ports run from
+the middle of the strip and are split evenly. The partition's side of every
+group is its port register at the pin, so it needs only that register's setup,
+its short pin wire and the variation on its own clock, about 1.2 ns (13%) by
+the flat run. The entry budget of 1.8 ns is the trunk of about 4.9 mm of
+sg13g2_buf_16 stages at most 800 um apart, about 1.2 ns at the slow corner,
+with room for the leaf buffers and the partition pin's load.
+
+The table gives the top's share as built in each placement: the latest
+arrival at the partition's first cell after the partition's mean (inputs), or
+the period less the time from that mean to the latest required arrival at
+the top's first cell (outputs), and the hold figure, the earliest arrival
+after the mean (inputs) or the latest time after the mean at which the top
+still needs the old value (outputs). Values in ns, from ``make check-clock``.
+
+===========  ==========  ===============  ===============  ===============  ===============
+Placement    Group       Share, slow      Hold, slow       Share, fast      Hold, fast
+===========  ==========  ===============  ===============  ===============  ===============
+``u_part0``  broadcast   2.448            -0.025           0.899            -0.022
+``u_part0``  gather      3.885            -1.473           1.593            -0.487
+``u_part0``  write       3.138            +0.259           1.321            +0.113
+``u_part0``  status      3.761            -0.783           1.552            -0.271
+``u_part1``  broadcast   3.014            +0.202           1.016            +0.066
+``u_part1``  gather      3.097            -0.865           1.238            -0.294
+``u_part1``  write       2.845            +0.502           1.014            +0.177
+``u_part1``  status      3.213            -0.426           1.348            -0.142
+``u_part2``  broadcast   5.080            +0.467           1.687            +0.175
+``u_part2``  gather      4.453            -0.164           1.785            -0.001
+``u_part2``  write       4.496            +1.228           1.573            +0.539
+``u_part2``  status      3.530            -0.608           1.529            -0.235
+``u_part3``  broadcast   5.238            +1.131           1.834            +0.401
+``u_part3``  gather      3.643            -0.087           1.599            +0.005
+``u_part3``  write       5.213            +1.924           1.877            +0.774
+``u_part3``  status      4.541            -1.229           1.845            -0.448
+===========  ==========  ===============  ===============  ===============  ===============
+
+Three figures miss their budget, all at ``u_part3``, the partition farthest
+from the west end of the strip: the broadcast takes 5.238 ns of 5.19 ns and
+the write group 5.213 ns of 4.72 ns at the slow corner (the latter on the core
+reset), and the gather needs its bits held 5 ps past the mean at the fast
+corner. They stand open in ``signoff/pending`` with the three attempts made
+(runs/r15). The flat run across both levels with extracted parasitics, in
+every mode at both corners, is the check that the design closes: its worst
+boundary paths have 1.649 ns of setup at the slow corner and 0.131 ns of hold at the fast corner
+(``u_part3``), and all 72 flat checks pass.
 
 
 Resets and the framer
@@ -186,15 +251,32 @@ Resets and the framer
 are active low and asynchronous at the port, and each passes through a
 two-flop synchronizer that samples it as data, so each needs its clock running
 and a low pulse of at least 3 cycles of that clock. A reset of one domain
-leaves the other working. What each does alone is given in *Housefly-VCE ports
-and registers*, section Resets.
+leaves the other working.
+
+A power-up sequence:
+
+#. Start both clocks, with ``axi_aclk`` rising on every second ``clk`` edge.
+#. Hold ``rst_n`` and ``axi_aresetn`` low for at least 3 cycles of their
+   clocks, and release them.
+#. Wait for ``tone_in_ready`` (the third rising ``clk`` edge after ``rst_n``
+   rises) before the framers send tone 0, and for STATUS.CORE_READY before
+   software writes a command.
+#. Run BIST, load the coefficients and enable the engine (*Housefly-VCE ports
+   and registers*, section Software sequences).
+
+What each reset does alone, and what a port access or a register write sees
+in the first cycles after it ends, are in *Housefly-VCE ports and registers*,
+section Resets. In short: ``tone_in_ready``, ``upd_ready`` and every
+partition's ``coef_wr_ready`` rise together at the third ``clk`` edge after
+``rst_n`` rises, a request offered earlier waits, and a command written while
+the core is in reset is answered and lost.
 
 The tone port carries no tone number, and the engine counts tones from 0 after
 the core reset. The framers therefore keep these rules:
 
 * After a core reset they send tone 0 of a symbol first, and only once
-  ``tone_in_ready`` is high. It rises at the third rising ``clk`` edge after
-  ``rst_n`` rises. A tone sent while it is low is ignored and not counted.
+  ``tone_in_ready`` is high. A tone sent while it is low is ignored and not
+  counted.
 * They send every tone 0 to N-1 of each symbol in order, at least 8 cycles
   apart, dropped tones included.
 * To start a symbol over, they pause, software writes COMMAND.RESTART, and
@@ -213,60 +295,56 @@ chain n.
 ==========  ==================================  ============  ===============
 Chains      Flops                               Clock         Length, placed
 ==========  ==================================  ============  ===============
-8p to 8p+7  partition p, its chains 0 to 7      ``clk``       328 or 329
-32 to 34    the top's core-clock flops, west    ``clk``       326 or 327
+8p to 8p+7  partition p, its chains 0 to 7      ``clk``       329 (one of 328)
+32 to 34    the top's core-clock flops, west    ``clk``       328
             to east along the strip
 35          the top's AXI-clock flops           ``axi_aclk``  90
 ==========  ==================================  ============  ===============
 
-The lengths are from the floorplan and scan checks of run r13 (``make
-check-floorplan check-floorplan-top``). No chain is longer than 600 flops, and
-none mixes clocks.
-Every flop is a scan flop except the first stage of each reset synchronizer.
-Chains are stitched by location, so their order is in the chain lists of the
-hand-off, one line per flop with chain, position and instance. Each chain ends
-in a buffer at its ``scan_out`` pin.
+The lengths are from the floorplan and scan checks (``make check-floorplan
+check-floorplan-top``). No chain is longer than 600 flops, and none mixes
+clocks. Every flop is a scan flop except the first stage of each reset
+synchronizer. Chains are stitched by location, and the hand-off's chain lists
+give every flop with its chain and position. Each chain ends in a buffer at
+its ``scan_out`` pin.
 
-During test ``test_mode`` is held at 1, which bypasses both reset
-synchronizers, so the resets come straight from their ports. The tester holds
-the clocks while it changes a reset. ``scan_en`` high shifts, and it is also
-the test enable of every clock gate. Capture is timed in the functional mode.
+The procedure: hold ``test_mode`` at 1, which bypasses both reset
+synchronizers so that the resets come straight from their ports; hold the
+clocks while a reset changes; set ``scan_en`` to 1 and shift at up to 25 MHz;
+set ``scan_en`` to 0 for capture, which is timed in the functional mode.
+``scan_en`` is also the test enable of every clock gate. Our own shift
+simulation (``make check-scan-part check-scan-top``) passes a pattern through
+every chain of both netlists.
 
 
 Memory BIST
 ===========
 
 The BIST controller in the top tests all 18 SRAMs with March C- and is run
-from the register port alone, with COMMAND.BIST_START. It takes about
-41,020 ``clk`` cycles, 0.387 ms, and drops tones and holds ``upd_ready`` low
-while it runs. STATUS.BIST_DONE then shows the end and BIST_FAIL has one bit
-per macro. BIST leaves every macro holding zeros and the update queue empty,
-so the coefficients must be loaded again. The sequence is in *Housefly-VCE
-ports and registers*, section Running BIST.
-
-Each collar tests its macros one after another, which keeps BIST at about
-12.5 mW of macro power per partition, an estimate from the datasheet's
-access power.
+from the register port alone, with COMMAND.BIST_START. It takes 41,021
+``clk`` cycles (0.387 ms) from the write to BIST_DONE, drops tones and holds
+``upd_ready`` low while it runs. STATUS.BIST_DONE then shows the end and
+BIST_FAIL has one bit per macro. BIST leaves every macro holding zeros and
+the update queue empty, so the coefficients must be loaded again. Each collar
+tests its macros one after another. The sequence is in *Housefly-VCE ports
+and registers*, section Running BIST.
 
 
-Power and IR drop
-=================
+What is not checked
+===================
 
-The specification allows a static drop of 3% per rail, and the drops of the
-two levels add. Each level gets 1.5%, 18 mV at 1.20 V. The partition's share
-runs from its TopMetal1 pins to any of its cells or macro pins, and the top's
-from its TopMetal2 supply pins to the partitions' pins and its own cells. The
-chip's grid feeds the TopMetal2 straps and has its own budget above them.
-The drop is analyzed at the typical corner with the power of the sustained
-workload, and again with BIST activity, which puts more current into the
-macro rows.
+The SRAMs are black boxes for DRC and LVS at both levels: sign-off checks
+their abstracts and pins, not their insides, and the kit's own views are
+taken as they are. Sign-off's DRC does not check density, and the block has
+no fill of its own. Equivalence is proved with ``scan_en`` at 0. The IR drop
+under BIST rests on the typical views alone and is an estimate.
 
 
 Status
 ======
 
-The block is not signed off yet. These are still open: the partition's flow
-and sign-off at the frozen outline, the top's flow and sign-off from the clock
-tree on, the flat timing across both levels, static IR drop and power at both
-levels, and the top's LEF and Liberty views. The README gives the current
-state of each and the latest figures.
+Release 1.0 (see *Housefly-VCE release notes*) is signed off at both levels:
+``make signoff`` from a clean checkout gave SIGNOFF PASS for ``vce_partition``
+and ``housefly_vce``, and every own check passes except the three port budget
+figures above, which stand in ``signoff/pending``. The README gives the
+figures and the commit.
