@@ -181,10 +181,61 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - \-
      - 1,409,682 um2 in all
      - flat
+   * - r14
+     - top
+     - routed, sign-off slack and clocks
+     - +1.512
+     - 0
+     - +0.044
+     - 2
+     - 0
+     - 132,099 um2, hold share 8.44%
+     - sign-off (``--only``)
+   * - r15
+     - partition
+     - routed, sign-off slack and clocks
+     - +1.059
+     - 0
+     - +0.038
+     - 1
+     - 0
+     - 317,502 um2
+     - sign-off (``--only``)
+   * - r16
+     - partition
+     - whole sign-off, PASS
+     - +1.059
+     - 0
+     - +0.038
+     - 1
+     - 0
+     - 317,502 um2
+     - sign-off
+   * - r16
+     - top
+     - slew ECO, whole sign-off, PASS
+     - +1.512
+     - 0
+     - +0.044
+     - 2
+     - 0
+     - 132,123 um2
+     - sign-off
+   * - r16
+     - flat
+     - flat timing, 72 of 72
+     - +1.058
+     - 0
+     - +0.038
+     - \-
+     - \-
+     - 1,402,130 um2 in all
+     - flat
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
-``u_base``), the top at +1.433 ns (``make part-place top-place``, commit efc4a3d).
+``u_base``), the top at +1.433 ns (``make part-place top-place``, commit efc4a3d). In run r16 the partition is
+unchanged at placement and the top ends at +0.797 ns (commit 6d942ff).
 
 ``runs/signoff.csv`` holds the figures that the last sign-off run of each level wrote with
-``--record``, those of run r13.
+``--record``, those of run r16.
