@@ -1,0 +1,89 @@
+===============================
+Housefly-VCE release notes
+===============================
+
+Release 1.0
+===========
+
+Release 1.0 is the downstream vectoring precoder engine ``housefly_vce`` on
+IHP SG13G2 at 105.984 MHz: four placements of the hardened partition
+``vce_partition`` (two victim lines and four 1024x64 SRAMs each) over a strip
+with the tone broadcast, the output gather, the update queue with two 256x64
+SRAMs, the AXI4-Lite registers and the memory BIST controller. It is tagged
+``v1.0``. Its build inputs are those of commit 6d942ff, on which the release
+run r16 was made; the tagged commit adds only documents, run records,
+pictures and the tools README.
+
+Contents
+--------
+
+* RTL at full size (two lanes), frozen at commit e1d8bc7 with one later change:
+  STATUS.WRITES_IDLE counts a word held in a partition's write register.
+* The self-checking testbench with nine runs, including a BIST run against
+  faults in its own SRAM models, and the reference model.
+* Constraints in three modes at both levels, and the flows from synthesis to
+  GDS with scan, clock trees, routing and the ECO stage.
+* Hand-off views of both levels from ``make handoff``: GDS, LEF, Liberty at
+  slow, typical and fast, routed netlists, SPEF at three corners, one
+  stand-alone SDC per mode and corner, the scan chain lists, the clock report
+  and a manifest with the digest of every file. *Housefly-VCE integration
+  notes* describe them.
+
+Figures of run r16
+------------------
+
+============================================  ==================  ==================
+Figure                                        ``vce_partition``   ``housefly_vce``
+============================================  ==================  ==================
+sign-off verdict                              PASS (29)           PASS (30)
+setup slack, slow corner                      +1.059 ns           +1.512 ns
+hold slack, fast corner                       +0.038 ns           +0.044 ns
+placed cells                                  16,643              8,449 (75,021
+                                                                  flat)
+hold buffers and delay cells, cell area       3.20%               8.44% (3.70%
+                                                                  whole design)
+static IR drop, workload                      0.046%              0.055%
+============================================  ==================  ==================
+
+Flat timing across both levels passes in every mode at both corners (setup
++1.058 ns, hold +0.038 ns). Insertion is 3.592 ns against 5.1 ns, and the
+window over all core-clock sinks of both levels 0.524 ns (slow) and 0.235 ns
+(fast) against 0.6 ns. The tone interval is 8 cycles and the latency 20
+cycles in every run. BIST takes exactly 41,021 cycles.
+
+Changes since the first signed-off build (run r13)
+--------------------------------------------------
+
+* The top's hold cells fell from 17.3% to 8.44% of its cell area: its tone
+  port registers are clocked off the mean, the boundary margins come from the
+  flat run, and the repairs time the ports from a flop (runs/r14).
+* The clock window is split between the levels (partition 0.32 ns, top
+  0.23 ns, 0.05 ns free), and the clock check measures every partition port
+  budget in every placement (runs/r15).
+* WRITES_IDLE counts a word held in a partition, and the interface document
+  gives the first cycles after each reset and the exact BIST length.
+* The testbench kills the BIST mutants that survived r13, except one that no
+  port can see.
+* The BIST IR check reads the kit's layer resistances and fails on an
+  unannotated net or a pin off the grid. The BIST power of a 1024x64 SRAM is
+  11.70 mW by its Liberty view, not the 12.5 mW of the datasheet's access
+  power.
+* The ECO stage mends slew on the routed top.
+
+Open
+----
+
+``signoff/pending`` holds one row, ``partition_port_budgets``: at ``u_part3``
+the top's share of the broadcast is 5.238 ns of 5.19 ns and of the write
+group 5.213 ns of 4.72 ns at the slow corner, and the gather needs its bits
+held 5 ps past the partition's mean at the fast corner. The flat run closes
+these paths with at least 1.6 ns of setup and 0.13 ns of hold. Three attempts
+are recorded in runs/r15.
+
+Not run
+-------
+
+Sign-off's DRC does not check density, and no fill is added. The SRAMs are
+black boxes for DRC and LVS. Equivalence is proved with ``scan_en`` at 0. The
+IR drop under BIST rests on the typical views alone and is an estimate.
+Glitch power is not counted. No silicon exists.

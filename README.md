@@ -14,73 +14,75 @@ registers and the memory BIST controller.
 
 ## Status
 
-Both levels are routed to GDS, and one run of `make signoff` from a clean
-checkout of commit efc4a3d gave SIGNOFF PASS for `vce_partition` and for
-`housefly_vce`. Our own checks passed except the two items in
-`signoff/pending`, which are listed under Open below. The RTL was frozen at
-commit e1d8bc7, with the partition outline of 1,245.6 x 2,090.34 um and the
-top die of 5,114 x 2,557 um; since then only a comment in
-`rtl/vce_coef_fetch.v` has changed.
+Release 1.0 is signed off at both levels. One run of `make signoff` from a
+clean checkout of commit 6d942ff with an empty build folder (8 threads, run
+r16) gave SIGNOFF PASS for `vce_partition` (29 passed) and for `housefly_vce`
+(30 passed), and `make handoff` and `make check-views` passed on it. Our own
+checks passed except three port budget figures of the partition farthest from
+the strip's west end, which stand in `signoff/pending` (see Open below). The
+commits after 6d942ff change only documents, run records, pictures and
+`tools/README.rst`. The RTL was frozen at commit e1d8bc7; since then the top's
+update unit counts a word held in a partition in STATUS.WRITES_IDLE (commit
+8448499). The outline is the frozen one: 1,245.6 x 2,090.34 um for the
+partition and 5,114 x 2,557 um for the top.
 
-The figures below come from that run (build folder started empty, 8 threads)
-unless the row says otherwise.
+The figures below come from run r16 unless the row says otherwise.
 
 | Target | Specification | `vce_partition` | `housefly_vce` / flat |
 |---|---|---|---|
-| Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +1.061 ns | +1.537 ns / +1.061 ns |
-| Hold slack, slow and fast corners | >= 0 | +0.051 ns | +0.003 ns / +0.027 ns |
-| Setup slack at placement (slow, ideal clock) | -0.47 ns or better | -0.197 ns | +1.433 ns |
+| Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +1.059 ns | +1.512 ns / +1.058 ns |
+| Hold slack, slow and fast corners | >= 0 | +0.038 ns | +0.044 ns / +0.038 ns |
+| Setup slack at placement (slow, ideal clock) | -0.47 ns or better | -0.197 ns | +0.797 ns |
 | Tone interval, sustained workload | 8 cycles | 8 | 8 |
 | Tone rate | 13.24 M tones/s | | 13.25 M tones/s |
 | Latency, port to port | 12 cycles + interval, fixed | 20 in every run | 20 in every run |
-| Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.577 ns |
-| Skew over all core-clock sinks, both levels | 0.6 ns | | 0.495 ns |
-| Partition clock entry, each placement | 1.8 ns budget | | 1.391 to 1.414 ns |
-| Hold buffers, share of cell area | under 10% | 1.82% | 10.83% top alone, 2.72% whole design |
-| Partition utilization | 54% | 54.15% | |
-| Static IR drop per rail (1.5% each level) | 3% | 0.047% (workload), 0.253% under BIST, estimate | 0.055% |
+| Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.592 ns |
+| Skew over all core-clock sinks, both levels | 0.6 ns | | 0.524 ns (slow), 0.235 ns (fast) |
+| Partition clock entry, each placement | 1.8 ns budget | | 1.380 to 1.404 ns |
+| Hold buffers and delay cells, share of cell area | under 10% | 3.20% | 8.44% top alone, 3.70% whole design |
+| Partition utilization | 54% | 54.16% | |
+| Static IR drop per rail (1.5% each level) | 3% | 0.046% (workload), 0.077% under BIST, estimate | 0.055% |
 | Outline | 2:1 | 1,245.6 x 2,090.34 um | 5,114 x 2,557 um |
 | Plain channels between partitions | 40 um | | 29.76 to 30.24 um |
-| Cells, placed | about 79,000 flat | 16,686 | 9,085 own, 75,829 flat |
+| Cells, placed | about 79,000 flat | 16,643 | 8,449 own, 75,021 flat |
 | SRAMs | 18 | 4 | 2 (18 flat) |
 | DRC, LVS, antennas | clean | clean | clean |
-| Coverage, lines and branches | 90% | 99.7%, 99.3% | 99.8%, 98.9% |
-| Mutants killed | sign-off's bar | 93.3% | 93.3% |
+| Coverage, lines and branches | 90% | 99.7%, 99.3% | 99.9%, 98.9% |
+| Mutants caught | sign-off's bar | 96.7% | 100% |
 
-Sign-off figures are from `signoff run` at both levels; flat, clock, area and
-BIST IR figures from our own scripts in `checks/` (`make check-flat`,
-`check-clock`, `check-area`, `check-ir-bist`). The placement slack is from the
-flows' own timing at placement (`make part-place top-place`). The IR drop
-under BIST rests on the typical corner only and is an estimate. The cell
-estimates of the plan (17,000 per partition, 11,000 of the top's own) were
-written before the RTL; the design is not padded to reach them, and
-runs/r01_first_synthesis.rst records the counts.
+Sign-off figures are from `signoff run` at both levels; flat, clock, budget,
+area and BIST IR figures from our own scripts in `checks/` (`make
+check-flat`, `check-clock`, `check-area`, `check-ir-bist`). The placement slack
+is from the flows' own timing at placement. The IR drop under BIST rests on
+the typical corner only and is an estimate. The cell estimates of the plan
+(17,000 per partition, 11,000 of the top's own) were written before the RTL;
+the design is not padded to reach them, and runs/r01_first_synthesis.rst
+records the counts.
 
 ## Closed and open
 
 Closed: the specification, reference model and test vectors; the RTL at full
-size; the self-checking testbench (8 runs, coverage, mutants); constraints in
-three modes at both levels; both flows from synthesis through scan, clock
-trees, routing and GDS; the views for the top and for chip integration; the
-whole sign-off run at both levels; flat timing with extracted parasitics in
-every mode at both corners; the clock report against the budgets; scan shift
-and four-state reset simulations on the netlists.
+size; the self-checking testbench (9 runs, coverage, mutants, its own SRAM
+models with injected faults for BIST); constraints in three modes at both
+levels; both flows from synthesis through scan, clock trees, routing, the ECO
+stage and GDS; the whole sign-off run at both levels; flat timing with
+extracted parasitics in every mode at both corners; the clock report against
+the budgets; scan shift and four-state reset simulations on the netlists; the
+IR drop under BIST; the hand-off views with stand-alone SDC, their manifest
+and their test.
 
-Open, each in `signoff/pending` with its figure:
+Open, in `signoff/pending` with its figures and the three attempts made:
 
-* The top's own hold buffers take 10.83% of its cell area, over our
-  own per-level reading of the 10% limit. The whole design, which the
-  specification's flat limit reads, is at 2.72%. Most of the top's
-  buffers pad its port registers, whose minimum delays count from the mean
-  clock arrival.
-* The partition's clock reaches its sinks over 0.315 ns from its pin,
-  against the 0.3 ns of the plan's budget. The macro clock pins sit early by
-  design, and the window over both levels meets the specification.
+* The top's share of the partition port budgets at `u_part3`, the partition
+  farthest from the west end of the strip: the broadcast takes 5.238 ns of
+  5.19 ns and the write group 5.213 ns of 4.72 ns at the slow corner, and the
+  gather needs its bits held 5 ps past the partition's mean at the fast
+  corner. The flat run closes these paths with at least 1.6 ns of setup and
+  0.13 ns of hold, because the partition's side of each port is a register at
+  its pin.
 
-Five mutants in the BIST logic survive the bench; runs/r13_release_signoff.rst
-lists them with their reasons. None changes what the ports show with the
-kit's SRAM models, which never fail, but one of them (a staging collar that
-makes no access and still reports a pass) is a weakness of the test.
+One mutant in the partition's BIST collar (14, a mismatch flag without reset)
+survives; no test at the ports can see it (runs/r16_release_1_0.rst).
 
 ## Building
 
@@ -92,7 +94,8 @@ makes no access and still reports a pass) is a weakness of the test.
 |---|---|
 | `bash .ci/run` | the test command: CI, which calls `make ci` (about 5 minutes) |
 | `make signoff` | both levels from RTL to GDS, both sign-off runs, and our own checks (about an hour) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the clock reports, in `build/handoff` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC and scan chains of both levels, the clock reports and a manifest, in `build/handoff` |
+| `make check-views` | after `make handoff`: the top timed from the handed views, against sign-off |
 | `make bench`, `make bench-one-lane` | the testbench on RTL, and the one-lane build's run |
 | `make part-route`, `make top-route` | one level's flow, stage by stage |
 | `make pictures` | the layout pictures in `doc/images` |
@@ -119,4 +122,5 @@ platform for it are read from `$PDK_ROOT` and `$FLOW_HOME`.
 * `doc/interface.rst`: ports and registers
 * `doc/integration.rst`: notes for chip integration
 * `doc/design_review.rst`: the design review table
+* `doc/release_notes.rst`: what release 1.0 contains
 * `runs/`: the run table and a record of each run that decided something
