@@ -26,45 +26,70 @@ check-floorplan-top: $(TOP_DIR)/7_placed.odb
 	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/floorplan_top.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/floorplan_top.log; exit $$status
 
+# Handed netlists
+# Scan shift and reset run on the routed netlists that sign-off exports and
+# the hand-off carries. The top's run takes the partition's netlist for its
+# four instances. The chain lists are those that the flows write when they
+# stitch the chains, which no later stage reorders, and the shift run checks
+# every listed flop at its place in the netlist.
+CHECK_PART_NETLIST ?= $(SIGNOFF_DIR)/vce_partition/layout/final.v
+CHECK_TOP_NETLIST ?= $(SIGNOFF_DIR)/housefly_vce/layout/final.v
+CHECK_PART_CHAINS ?= $(PART_DIR)/scan_chains.txt
+CHECK_TOP_CHAINS ?= $(TOP_DIR)/scan_chains.tsv
+CHECK_LAYOUTS = $(SIGNOFF_DIR)/housefly_vce/layout/final.def $(SIGNOFF_DIR)/vce_partition/layout/final.def
+
+# $(call check_export,LEVEL) fails unless sign-off's export of LEVEL is there
+# and was written from the routed DEF that the flow holds now.
+check_export = python3 -c 'import json, sys; \
+  [print(digest, path, sep="  ") for path, digest in json.load(open(sys.argv[1]))["inputs"].items() if path.endswith(".def")]' \
+  $(SIGNOFF_DIR)/$(1)/report.json | sed 's|  build/|  $(BUILD)/|' | sha256sum --quiet --strict -c \
+  || { echo "FAIL $(1): no sign-off export of the layout as the flow holds it now, in $(SIGNOFF_DIR)/$(1)"; exit 1; }
+
+# $(call check_models,NETLISTS,LAYOUTS,LOG) fails on a cell without a model
+# and counts the cells that only the layout holds.
+check_models = for file in $(1); do test -s $$file || { echo "FAIL $$file is missing or empty"; exit 1; }; done; \
+  python3 checks/netlist_models.py $(foreach file,$(1),--netlist $(file)) \
+  $(foreach file,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),--model $(file)) $(foreach file,$(2),--layout $(file)) \
+  > $(3) 2>&1; status=$$?; cat $(3); exit $$status
+
+# A time-out ends the simulation with status 124.
+check_timed_out = [ $$status -ne 124 ] || echo "FAIL the simulation ran past the time-out"
+
 # Scan shift, partition
 CHECK_SCAN_PART := $(CHECKS_DIR)/scan_part
 
-check-scan-part: $(PART_DIR)/6_place.odb
+check-scan-part:
 	rm -rf $(CHECK_SCAN_PART) && mkdir -p $(CHECK_SCAN_PART)
-	printf '%s\n' checks/scan_shift_tb.sv $(PART_DIR)/6_place.v $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) \
-	  > $(CHECK_SCAN_PART)/files.f
+	@$(call check_export,vce_partition)
+	@$(call check_models,$(CHECK_PART_NETLIST),$(SIGNOFF_DIR)/vce_partition/layout/final.def,$(CHECK_SCAN_PART)/models.log)
+	python3 checks/scan_chains.py --out $(CHECK_SCAN_PART)/chains.tsv --probes $(CHECK_SCAN_PART)/scan_probes.svh \
+	  $(CHECK_PART_CHAINS)
+	printf '%s\n' +incdir+$(CHECK_SCAN_PART) checks/scan_shift_tb.sv $(CHECK_PART_NETLIST) $(CHECK_CELL_MODELS) \
+	  $(CHECK_SRAM_MODELS) > $(CHECK_SCAN_PART)/files.f
 	$(CHECK_TIMEOUT) $(call sim_run,scan_shift_tb,$(CHECK_SCAN_PART)/files.f,$(CHECK_DEFINES),SCAN_WIDTH=8) \
-	  +chains=$(PART_DIR)/scan_chains.txt > $(CHECK_SCAN_PART)/run.log 2>&1; \
-	  status=$$?; tail -n 12 $(CHECK_SCAN_PART)/run.log; exit $$status
+	  +chains=$(CHECK_SCAN_PART)/chains.tsv > $(CHECK_SCAN_PART)/run.log 2>&1; \
+	  status=$$?; tail -n 12 $(CHECK_SCAN_PART)/run.log; $(check_timed_out); exit $$status
 
 # Scan shift, top
-# The top's placed netlist is written from its DEF. The partitions run from
-# their own placed netlist, so chains 0 to 31 are those of the partition's
-# list, renumbered 8p + c for partition p.
+# Chains 0 to 31 are those of the partition's list, renumbered 8p + c for
+# partition p.
 CHECK_SCAN_TOP := $(CHECKS_DIR)/scan_top
-CHECK_TOP_NETLIST ?= $(CHECK_SCAN_TOP)/housefly_vce.v
 
-$(CHECK_SCAN_TOP)/housefly_vce.v: $(TOP_DIR)/7_placed.odb
-	mkdir -p $(@D)
-	CHECK_LEFS="$(TOP_LEFS)" CHECK_DEF=$(TOP_DIR)/7_placed.def CHECK_NETLIST=$@.tmp \
-	  $(CHECK_OPENROAD) checks/def_netlist.tcl > $(@D)/netlist.log 2>&1
-	mv -f $@.tmp $@
-
-check-scan-top: $(CHECK_TOP_NETLIST) $(PART_DIR)/6_place.odb
-	rm -rf $(CHECK_SCAN_TOP)/run && mkdir -p $(CHECK_SCAN_TOP)/run
-	{ grep -v '^#' $(TOP_DIR)/scan_chains.tsv; \
-	  for partition in 0 1 2 3; do \
-	    awk -v p=$$partition -F '\t' '!/^#/ { print 8 * p + $$1 "\t" $$2 "\tu_part" p "/" $$3 }' $(PART_DIR)/scan_chains.txt; \
-	  done; } > $(CHECK_SCAN_TOP)/run/chains.tsv
-	printf '%s\n' checks/scan_shift_tb.sv $(CHECK_TOP_NETLIST) $(PART_DIR)/6_place.v $(CHECK_CELL_MODELS) \
-	  $(CHECK_SRAM_MODELS) > $(CHECK_SCAN_TOP)/run/files.f
-	$(CHECK_TIMEOUT) $(call sim_run,scan_shift_tb,$(CHECK_SCAN_TOP)/run/files.f,$(CHECK_DEFINES) TOP_LEVEL,SCAN_WIDTH=36) \
-	  +chains=$(CHECK_SCAN_TOP)/run/chains.tsv > $(CHECK_SCAN_TOP)/run/run.log 2>&1; \
-	  status=$$?; tail -n 40 $(CHECK_SCAN_TOP)/run/run.log; exit $$status
+check-scan-top:
+	rm -rf $(CHECK_SCAN_TOP) && mkdir -p $(CHECK_SCAN_TOP)
+	@$(call check_export,vce_partition)
+	@$(call check_export,housefly_vce)
+	@$(call check_models,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST),$(CHECK_LAYOUTS),$(CHECK_SCAN_TOP)/models.log)
+	python3 checks/scan_chains.py --out $(CHECK_SCAN_TOP)/chains.tsv --probes $(CHECK_SCAN_TOP)/scan_probes.svh \
+	  $(CHECK_TOP_CHAINS) $(foreach placement,0:0 1:8 2:16 3:24,$(CHECK_PART_CHAINS):u_part$(placement))
+	printf '%s\n' +incdir+$(CHECK_SCAN_TOP) checks/scan_shift_tb.sv $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) \
+	  $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) > $(CHECK_SCAN_TOP)/files.f
+	$(CHECK_TIMEOUT) $(call sim_run,scan_shift_tb,$(CHECK_SCAN_TOP)/files.f,$(CHECK_DEFINES) TOP_LEVEL,SCAN_WIDTH=36) \
+	  +chains=$(CHECK_SCAN_TOP)/chains.tsv > $(CHECK_SCAN_TOP)/run.log 2>&1; \
+	  status=$$?; tail -n 40 $(CHECK_SCAN_TOP)/run.log; $(check_timed_out); exit $$status
 
 # Four-state reset
-# The synthesized top holds the partitions as instances of the partition's
-# own synthesized netlist. The same testbench runs on the RTL first.
+# The same testbench runs on the RTL first.
 CHECK_RESET := $(CHECKS_DIR)/reset_x
 
 check-reset-x-rtl:
@@ -74,11 +99,15 @@ check-reset-x-rtl:
 	$(CHECK_TIMEOUT) $(call sim_run,reset_x_tb,$(CHECK_RESET)/rtl/files.f,$(CHECK_DEFINES),) \
 	  > $(CHECK_RESET)/rtl/run.log 2>&1; status=$$?; tail -n 23 $(CHECK_RESET)/rtl/run.log; exit $$status
 
-check-reset-x: check-reset-x-rtl $(TOP_DIR)/1_synth.v $(PART_DIR)/1_synth.v
+check-reset-x: check-reset-x-rtl
 	rm -rf $(CHECK_RESET)/netlist && mkdir -p $(CHECK_RESET)/netlist
-	printf '%s\n' checks/reset_x_tb.sv $(TOP_DIR)/1_synth.v $(PART_DIR)/1_synth.v $(CHECK_CELL_MODELS) \
+	@$(call check_export,vce_partition)
+	@$(call check_export,housefly_vce)
+	@$(call check_models,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST),$(CHECK_LAYOUTS),$(CHECK_RESET)/netlist/models.log)
+	printf '%s\n' checks/reset_x_tb.sv $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_CELL_MODELS) \
 	  $(CHECK_SRAM_MODELS) > $(CHECK_RESET)/netlist/files.f
 	$(CHECK_TIMEOUT) $(call sim_run,reset_x_tb,$(CHECK_RESET)/netlist/files.f,$(CHECK_DEFINES),) \
-	  > $(CHECK_RESET)/netlist/run.log 2>&1; status=$$?; tail -n 23 $(CHECK_RESET)/netlist/run.log; exit $$status
+	  > $(CHECK_RESET)/netlist/run.log 2>&1; status=$$?; tail -n 23 $(CHECK_RESET)/netlist/run.log; \
+	  $(check_timed_out); exit $$status
 
 .PHONY: check-floorplan check-floorplan-top check-scan-part check-scan-top check-reset-x-rtl check-reset-x

@@ -30,10 +30,19 @@ module scan_shift_tb;
 
   always #HALF_PERIOD clk = ~clk;
 
+  // Flop probes
+  // The make rule writes one continuous assignment for each listed flop, from
+  // its Q pin to scan_probe[chain][position], so a flop listed at the wrong
+  // place, or missing from the netlist, fails here.
+`include "scan_probes.svh"
+
   int length [SCAN_WIDTH];
   int longest;
   int errors [SCAN_WIDTH];
+  int misplaced [SCAN_WIDTH];
   bit stream [SCAN_WIDTH][$];
+  string flop_name [SCAN_WIDTH][$];
+  bit flop_failed [SCAN_WIDTH][PROBE_DEPTH];
 
   // Chain list
   // Rows are "chain position instance", positions counted from scan_in.
@@ -57,6 +66,7 @@ module scan_shift_tb;
       if (position != length[chain])
         $fatal(1, "%s:%0d: chain %0d position %0d out of order", file, row, chain, position);
       length[chain]++;
+      flop_name[chain].push_back(flop);
     end
     $fclose(handle);
   endtask
@@ -77,21 +87,28 @@ module scan_shift_tb;
 
   initial begin
     string file;
+    int listed;
     int failed;
 
     if (!$value$plusargs("chains=%s", file)) $fatal(1, "no +chains=FILE");
     void'($urandom(SEED));
     read_chains(file);
     longest = 0;
+    listed = 0;
     for (int chain = 0; chain < SCAN_WIDTH; chain++) begin
       if (length[chain] == 0) $fatal(1, "scan_out[%0d] has no chain in %s", chain, file);
       if (length[chain] > longest) longest = length[chain];
+      listed += length[chain];
     end
+    if (listed != PROBED_FLOPS || longest != PROBE_DEPTH)
+      $fatal(1, "%s lists %0d flops, longest chain %0d, and the probes %0d, longest %0d", file, listed,
+             longest, PROBED_FLOPS, PROBE_DEPTH);
     make_streams();
 
     // Shift
     // Data change on the falling edge. At falling edge k, scan_out shows the
-    // bit that went in at falling edge k - length.
+    // bit that went in at falling edge k - length, and the flop at position p
+    // holds the bit of falling edge k - 1 - p.
     for (int cycle = 0; cycle < stream[0].size(); cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < SCAN_WIDTH; chain++) begin
@@ -101,15 +118,26 @@ module scan_shift_tb;
                      scan_out[chain], stream[chain][cycle - length[chain]]);
           errors[chain]++;
         end
+        for (int position = 0; position < length[chain] && position < cycle; position++) begin
+          if (!flop_failed[chain][position] &&
+              scan_probe[chain][position] !== stream[chain][cycle - 1 - position]) begin
+            if (misplaced[chain] < SHOWN_ERRORS)
+              $display("chain %0d position %0d cycle %0d: %s holds %b, expected %b", chain, position, cycle,
+                       flop_name[chain][position], scan_probe[chain][position],
+                       stream[chain][cycle - 1 - position]);
+            flop_failed[chain][position] = 1'b1;
+            misplaced[chain]++;
+          end
+        end
         scan_in[chain] = stream[chain][cycle];
       end
     end
 
     failed = 0;
     for (int chain = 0; chain < SCAN_WIDTH; chain++) begin
-      $display("chain %0d: %0d flops, %0d bits compared, %0d errors", chain, length[chain],
-               stream[chain].size() - length[chain], errors[chain]);
-      if (errors[chain] != 0) failed++;
+      $display("chain %0d: %0d flops, %0d bits compared, %0d errors, %0d flops off their listed place", chain,
+               length[chain], stream[chain].size() - length[chain], errors[chain], misplaced[chain]);
+      if (errors[chain] != 0 || misplaced[chain] != 0) failed++;
     end
     $display("%0d passed, %0d failed", SCAN_WIDTH - failed, failed);
     if (failed != 0) $error("scan shift failed on %0d chains", failed);

@@ -313,8 +313,13 @@ synchronizers so that the resets come straight from their ports; hold the
 clocks while a reset changes; set ``scan_en`` to 1 and shift at up to 25 MHz;
 set ``scan_en`` to 0 for capture, which is timed in the functional mode.
 ``scan_en`` is also the test enable of every clock gate. Our own shift
-simulation (``make check-scan-part check-scan-top``) passes a pattern through
-every chain of both netlists.
+simulation (``make check-scan-part check-scan-top``) runs on the handed
+netlists of both levels with the handed chain lists. It passes a pattern
+through every chain and checks that every listed flop holds its bit at its
+listed position, so a chain list that does not match the netlist fails. The
+four-state reset simulation (``make check-reset-x``) runs on the same
+netlists. Fill and decap cells have no signal pins and are not in the
+netlists, and the antenna diodes are simulated by the kit's empty models.
 
 
 Memory BIST

@@ -67,9 +67,9 @@ models with injected faults for BIST); constraints in three modes at both
 levels; both flows from synthesis through scan, clock trees, routing, the ECO
 stage and GDS; the whole sign-off run at both levels; flat timing with
 extracted parasitics in every mode at both corners; the clock report against
-the budgets; scan shift and four-state reset simulations on the netlists; the
-IR drop under BIST; the hand-off views with stand-alone SDC, their manifest
-and their test.
+the budgets; scan shift and four-state reset simulations on the routed
+netlists; the IR drop under BIST; the hand-off views with stand-alone SDC,
+their manifest and their test.
 
 Open, in `signoff/pending` with its figures and the three attempts made:
 
