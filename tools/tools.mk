@@ -71,6 +71,16 @@ endef
 # checker refuses a path through a symbolic link. Only exit 0 is a pass.
 equiv_run = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml
 
+# Writers' own lines
+# The router heads every file that it writes with a stamp that names it, and
+# adds notes of its own: the libraries read, at the head of an SDC, and where a
+# Liberty view keeps its early times. TOOL_LINES matches those lines and
+# TOOL_NAMES any line that names one of the tools, both as extended regular
+# expressions. tool_lines_drop filters the TOOL_LINES out of a file.
+TOOL_LINES := generated-by: ($(SYNTH)|$(PNR)|$(SIM)|$(EQUIV))|^\# libraries: |Early times stand in the groups with an sdf_cond
+TOOL_NAMES := generated-by|$(SYNTH)|$(PNR)|$(SIM)|$(EQUIV)
+tool_lines_drop = sed -E '/$(TOOL_LINES)/d'
+
 # Content stamps
 # $(call content_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the contents
 # of FILES or the WORDS change. A stage depends on its stamp, whose rule runs
