@@ -24,6 +24,15 @@ level's sign-off read still has the digest recorded in that run's report.
 ``MANIFEST.tsv`` lists every handed file with its size and SHA-256, the commit
 and the two sign-off runs.
 
+Every handed text file begins with one header line, a comment in its own
+format, which names the level, the sign-off run with its verdict and date, and
+the commit. The lines that the tools add to the files they write are left
+out. The GDS files are the judged ones with the level's name as the library
+name. The hand-off ends by checking every handed file, the GDS strings
+included, for a tool's line and every text file for the header with the
+manifest's commit. ``make check-handoff-headers VIEWS_DIR=FOLDER`` runs the
+same check on another hand-off folder.
+
 =============================  ==================================  ================================
 View                           Partition (``vce_partition``)       Top (``housefly_vce``)
 =============================  ==================================  ================================
@@ -51,8 +60,9 @@ layouts. The Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C)
 and fast (1.32 V, -40 C for the cells and -55 C for the SRAMs). Each timing
 view is written from the routed database with extracted wires and a
 propagated clock, in a session with its corner alone, from constraints
-without a driving cell. Each abstract closes every layer that its level uses
-over its whole area and keeps the pins and the supply pins.
+without a driving cell. An output arc comes twice, and the timing group with
+an ``sdf_cond`` holds its early times. Each abstract closes every layer that
+its level uses over its whole area and keeps the pins and the supply pins.
 
 Each SDC stands alone. It is written from the mode's sign-off constraints as
 timed on the routed level, with every port delay resolved to a number against

@@ -5,7 +5,9 @@
 # still have the content recorded there. The top's hold margins serve its
 # layout repair alone and stay behind, and the flat clock reports come from
 # make signoff (check-clock). The views of each level must come from the
-# database that its flow saved with the DEF that sign-off read.
+# database that its flow saved with the DEF that sign-off read. The copies
+# carry the project's header, and the GDS files differ from the judged ones in
+# their library name alone.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/checks/handoff
 HANDOFF_LEVELS := vce_partition housefly_vce
@@ -44,6 +46,7 @@ handoff_verdict = $(shell python3 -c 'import json, sys; print(json.load(open(sys
   $(SIGNOFF_DIR)/$(1)/report.json 2>/dev/null)
 handoff_date = $(shell date -u -r $(SIGNOFF_DIR)/$(1)/report.json '+%Y-%m-%d %H:%M UTC' 2>/dev/null)
 handoff_run = sign-off run signoff/$(1) (report.json $(call handoff_verdict,$(1)) of $(call handoff_date,$(1)))
+handoff_header = $(1), from $(call handoff_run,$(1)) at commit $(handoff_commit) $(handoff_tree)
 
 # $(call handoff_judged,LEVEL) checks the build and constraint files that the
 # level's sign-off read against the digests in its report.json.
@@ -57,7 +60,7 @@ handoff_judged = python3 -c 'import json, sys; \
 handoff_sdc_session = SDC_STEP=$(1) SDC_LEVEL=$(2) SDC_MODE=$(3) SDC_CORNER=$(4) \
   SDC_LIBS="$(call handoff_libs,$(2),$(4))" SDC_NETLIST=$(HANDOFF_DIR)/$(2)/final.v \
   SDC_SPEF=$(HANDOFF_DIR)/$(2)/$(handoff_corner_$(4)).spef SDC_FILES="$(call handoff_mode_sdc,$(2),$(3))" \
-  SDC_OUT=$(HANDOFF_DIR)/$(2)/$(3)_$(4).sdc SDC_WORK=$(HANDOFF_WORK)/$(2) SDC_BUILD=$(BUILD) \
+  SDC_OUT=$(HANDOFF_DIR)/$(2)/$(3)_$(4).sdc SDC_WORK=$(HANDOFF_WORK)/$(2) SDC_BUILD=$(BUILD) SDC_DROP='$(TOOL_LINES)' \
   SDC_HEADER="$(2), mode $(3), corner $(handoff_corner_$(4)), from $(call handoff_run,$(2)) at commit $(handoff_commit) $(handoff_tree)" \
   $(HANDOFF_TIMEOUT) $(PNR_RUN) flow/common/write_sdc.tcl > $(HANDOFF_WORK)/$(2)_$(3)_$(4).$(1).log 2>&1
 
@@ -102,17 +105,52 @@ handoff_files_housefly_vce := $(TOP_DIR)/final.gds $(TOP_DIR)/housefly_vce.lef \
   $(TOP_DIR)/scan_chains.tsv
 HANDOFF_CLOCK := $(foreach corner,slow fast,$(FLAT_DIR)/clock_$(corner).rpt $(FLAT_DIR)/clock_$(corner)_sinks.tsv)
 
+# Headers
+# $(call handoff_copy,FILE,LEVEL) copies FILE into the level's folder. A text
+# file loses the lines that its writer adds and starts with the project's
+# header, as a comment of its format. A GDS takes the level's name as its
+# library name.
+handoff_comment.lib := /* % */
+handoff_comment.v := // %
+handoff_comment.spef := // %
+handoff_comment.other := \# %
+handoff_comment = $(subst %,$(call handoff_header,$(2)),$(or $(handoff_comment$(suffix $(1))),$(handoff_comment.other)))
+handoff_copy = $(if $(filter %.gds,$(1)),python3 flow/common/gds_libname.py $(1) $(HANDOFF_DIR)/$(2)/$(notdir $(1)) $(2),\
+  { echo '$(call handoff_comment,$(1),$(2))' && $(tool_lines_drop) $(1); } > $(HANDOFF_DIR)/$(2)/$(notdir $(1)))
+
+# $(call handoff_clean,FOLDER) fails on a handed file that holds a line of a
+# tool, the GDS's strings included, or a text file whose first three lines do
+# not name the commit of the folder's manifest.
+define handoff_clean
+commit=$$(sed -n 's/^# commit\t\([0-9a-f]*\)\t.*/\1/p' $(1)/MANIFEST.tsv 2>/dev/null); \
+[ -n "$$commit" ] || { echo "FAIL $(1)/MANIFEST.tsv names no commit"; exit 1; }; \
+passed=0; failed=0; \
+for file in $$(cd $(1) && find . -type f | sed 's|^\./||' | sort); do \
+  lines=$$(grep -a -c -i -E '$(TOOL_NAMES)|$(TOOL_LINES)' $(1)/$$file); \
+  if [ "$$lines" != 0 ]; then \
+    echo "FAIL $$file: lines naming a tool: $$lines, the first with: $$(grep -a -m 1 -o -i -E '[[:print:]]{0,30}($(TOOL_NAMES)|$(TOOL_LINES))[[:print:]]{0,30}' $(1)/$$file | head -n 1)"; \
+    failed=$$((failed + 1)); \
+  elif [ "$${file%.gds}" = "$$file" ] && ! head -n 3 $(1)/$$file | grep -q -E "commit[[:space:]]+$$commit"; then \
+    echo "FAIL $$file: no header with commit $$commit"; failed=$$((failed + 1)); \
+  else \
+    passed=$$((passed + 1)); \
+  fi; \
+done; \
+echo "handed files: $$passed passed, $$failed failed"; \
+[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+endef
+
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level) $(HANDOFF_WORK)/$(level))
 	$(foreach level,$(HANDOFF_LEVELS),test "$(call handoff_verdict,$(level))" = PASS && $(call handoff_judged,$(level)) && ) true
 	grep -q "$$(sha256sum < $(TOP_DIR)/11_eco.odb | cut -d ' ' -f 1)  " $(TOP_DIR)/views.sum
 	grep -q "$$(sha256sum < $(PART_DIR)/9_route.odb | cut -d ' ' -f 1)  " $(PART_DIR)/views.sum
-	$(foreach level,$(HANDOFF_LEVELS),cp $(handoff_files_$(level)) $(HANDOFF_DIR)/$(level)/ && ) true
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(handoff_files_$(level)),echo "copy $(file)" && $(call handoff_copy,$(file),$(level)) && )) true
 	for report in $(filter %.rpt,$(HANDOFF_CLOCK)); do \
 	  tail -n 1 $$report | grep -qE '^[0-9]+ passed, [0-9]+ failed$$' && [ $$report -nt $(SIGNOFF_DIR)/housefly_vce/report.json ] \
 	  || { echo "$$report is missing, unfinished or older than the top's sign-off run"; exit 1; }; \
 	done
-	cp $(HANDOFF_CLOCK) $(HANDOFF_DIR)/housefly_vce/
+	@$(foreach file,$(HANDOFF_CLOCK),echo "copy $(file)" && $(call handoff_copy,$(file),housefly_vce) && ) true
 	@$(foreach name,$(handoff_sdc_names),$(call handoff_sdc,$(name))) true
 	@$(handoff_sdc_verdict)
 	cd $(HANDOFF_DIR) && { \
@@ -125,6 +163,13 @@ handoff:
 	    printf '%s\t%s\t%s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum < "$$file" | cut -d ' ' -f 1)"; \
 	  done; } > MANIFEST.tsv
 	cat $(HANDOFF_DIR)/MANIFEST.tsv
+	@$(call handoff_clean,$(HANDOFF_DIR))
+
+# Header test
+# No file of a hand-off folder may hold a tool's line, and every text file
+# must begin with the project's header.
+check-handoff-headers:
+	@$(call handoff_clean,$(VIEWS_DIR))
 
 # Views test
 # The partition's handed views, with the top's handed netlist, parasitics and
@@ -170,4 +215,4 @@ check-views:
 	  $(call views_session,$(firstword $(subst _, ,$(name))),$(lastword $(subst _, ,$(name))));) true
 	@{ $(views_verdict); } > $(VIEWS_OUT)/views_test.rpt; status=$$?; cat $(VIEWS_OUT)/views_test.rpt; exit $$status
 
-.PHONY: handoff check-views
+.PHONY: handoff check-views check-handoff-headers

@@ -161,10 +161,11 @@ if {$step eq "write"} {
   write_lines $work/$name.original.records [lsort -unique $records]
   write_lines $work/$name.original.slack [list [worst max] [worst min]]
 
+  # The writer's own lines (SDC_DROP) give way to the project's header.
   write_sdc $handed.tmp
   set lines [concat [list "# $::env(SDC_HEADER)" \
     "# Port delays count from the clock arrival at the register pin that -reference_pin names, the register nearest the mean arrival at this corner."] \
-    [read_lines $handed.tmp]]
+    [lsearch -all -inline -not -regexp [read_lines $handed.tmp] $::env(SDC_DROP)]]
   write_lines $handed $lines
   file delete $handed.tmp
   exit
@@ -192,10 +193,11 @@ set header [lindex [split $text \n] 0]
 result "$label header" [expr {[string match "# *sign-off run*commit *" $header]}] $header
 set strays {}
 if {[regexp -line {^\s*source\M} $text]} { lappend strays "a source command" }
+if {[regexp -line -- $::env(SDC_DROP) $text]} { lappend strays "a line of the writer's own" }
 foreach pattern [list /opt/signoff $root [file normalize $::env(SDC_BUILD)] {(^|[\s\{\["])/[A-Za-z]}] {
   if {[regexp -line -- [expr {[string match /* $pattern] ? "***=$pattern" : $pattern}] $text]} { lappend strays "'$pattern'" }
 }
-result "$label stands alone" [expr {![llength $strays]}] [expr {[llength $strays] ? "found [join $strays {, }]" : "no source, no installation or build path"}]
+result "$label stands alone" [expr {![llength $strays]}] [expr {[llength $strays] ? "found [join $strays {, }]" : "no source, no writer's line, no installation or build path"}]
 
 # Constraints
 set original [read_lines $work/$name.original.records]
