@@ -10,6 +10,7 @@
     "rtl/vce_mac_lane.v",
     "rtl/vce_partition.v",
     "rtl/vce_reset_sync.v",
+    "rtl/vce_reset_stage.v",
     "rtl/vce_sram_256x64.v",
     "rtl/vce_tone_in.v",
     "rtl/vce_gather.v",

@@ -98,8 +98,9 @@ Each partition input and output is a register at the pin, except ``clk``,
 Port                Dir  Width  Description
 ==================  ===  =====  ===============================================
 ``clk``             in   1      core clock
-``rst_n``           in   1      core reset from the top's synchronizer, asserted
-                                and released on a clock edge
+``rst_n``           in   1      core reset from the top's retiming register at
+                                this pin, asserted and released on a clock edge,
+                                one cycle after the top's own logic
 ``tone_in_valid``   in   1      a processed tone (the top drops the others)
 ``tone_in_index``   in   12     tone index t
 ``tone_in_data``    in   224    x, as at the top
@@ -513,8 +514,10 @@ Resets
 Each reset needs its clock running and a low pulse of at least 3 cycles of
 that clock. With ``test_mode`` low it takes effect at the second rising edge
 of its clock after the port falls, and ends at the second rising edge after the
-port rises. No port accepts a transfer while the logic behind it is in reset,
-and a request offered then simply waits.
+port rises. The core reset reaches the four partitions through a retiming
+register each, so they enter and leave reset together, one edge after the
+top's own core logic. No port accepts a transfer while the logic behind it is
+in reset, and a request offered then simply waits.
 
 ========================  =====================================================
 Reset                     What is seen at the ports
@@ -555,12 +558,16 @@ ready and is then handled normally. In detail:
 First cycles after        What a port access or register write sees
 ========================  =====================================================
 ``rst_n``                 ``tone_in_ready`` and ``upd_ready`` rise at the third
-                          rising ``clk`` edge after ``rst_n`` rises, and every
-                          partition's ``coef_wr_ready`` is high first in that
-                          same cycle and then in every second cycle while
-                          idle. A word offered on ``upd_*`` in the first cycle
-                          with ``upd_ready`` high is taken, written into its
-                          partition and used as in *Writes idle*. The drop
+                          rising ``clk`` edge after ``rst_n`` rises. The
+                          partitions leave reset one edge later, so every
+                          partition's ``coef_wr_ready`` is high first in the
+                          cycle after that and then in every second cycle
+                          while idle. A word offered on ``upd_*`` in the first
+                          cycle U with ``upd_ready`` high is taken at its
+                          partition in cycle U + 5. For a delta word, tone 0
+                          at the tone port in cycle U + 4 or earlier uses the
+                          old word and in cycle U + 5 or later the new one,
+                          as in *Writes idle*. The drop
                           flags and GATHER_MISMATCH are 0 from the reset until
                           a tone is processed. A FLAGS write whose cycle R
                           falls while the core is in reset or before

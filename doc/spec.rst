@@ -232,27 +232,30 @@ wrapper also asserts in simulation that no access falls next to a change of
 Top
 ===
 
-==================  ================  =========================================
-Unit                Instance          Job
-==================  ================  =========================================
-``vce_tone_in``     ``u_tone_in``     input register, tone index, acceptance
-                                      decision, drop flags and count, and the
-                                      broadcast of {valid, index[11:0],
-                                      data[223:0]}
-``vce_gather``      ``u_gather``      output register for the four partitions'
-                                      64-bit results, and the check that their
-                                      valids agree
-``vce_update``      ``u_update``      update stream slave, 256-entry queue in
-                                      ``u_stage_data`` and ``u_stage_addr``,
-                                      and the drain into the partitions' write
-                                      ports
-``vce_axi_regs``    ``u_regs``        AXI4-Lite slave and register file on
-                                      ``axi_aclk``
-``vce_mbist_ctrl``  ``u_mbist``       BIST controller for all 18 macros, and
-                                      the collar of the two staging macros
-``vce_reset_sync``  ``u_core_reset``  reset synchronizers with a test-mode
-                    ``u_axi_reset``   bypass
-==================  ================  =========================================
+===================  =================  =========================================
+Unit                 Instance           Job
+===================  =================  =========================================
+``vce_tone_in``      ``u_tone_in``      input register, tone index, acceptance
+                                        decision, drop flags and count, and the
+                                        broadcast of {valid, index[11:0],
+                                        data[223:0]}
+``vce_gather``       ``u_gather``       output register for the four partitions'
+                                        64-bit results, and the check that their
+                                        valids agree
+``vce_update``       ``u_update``       update stream slave, 256-entry queue in
+                                        ``u_stage_data`` and ``u_stage_addr``,
+                                        and the drain into the partitions' write
+                                        ports
+``vce_axi_regs``     ``u_regs``         AXI4-Lite slave and register file on
+                                        ``axi_aclk``
+``vce_mbist_ctrl``   ``u_mbist``        BIST controller for all 18 macros, and
+                                        the collar of the two staging macros
+``vce_reset_sync``   ``u_core_reset``   reset synchronizers with a test-mode
+                     ``u_axi_reset``    bypass
+``vce_reset_stage``  ``u_reset_part0``  retiming register of the core reset at
+                     to                 each partition's reset pin, with a
+                     ``u_reset_part3``  test-mode bypass
+===================  =================  =========================================
 
 Clock gates are used only through ``vce_clock_gate``, which wraps
 sg13g2_slgcp_1 with ``scan_en`` on its test enable. We gate wide register
@@ -559,8 +562,18 @@ arbitrary moment could change a macro's address or data inside its 1.05 ns
 input hold window and corrupt a write, and a register read by the other domain
 could change at a moment that no timing check covers.
 
-The partitions take ``rst_n`` from ``u_core_reset`` as a timed signal, and all
-four leave reset in the same cycle.
+The core reset reaches each partition through its own retiming register
+(``vce_reset_stage``), which stands in the strip at the partition's ``rst_n``
+pin. The synchronizer's output then has a whole cycle to cross the strip, on
+the same net that resets the top's own flops, and each partition's reset pin
+sees a short net from a register clocked with the partition. All four
+retiming registers sample the same synchronizer output, so the partitions
+enter and leave reset in the same cycle, one cycle after the top's own core
+logic. Nothing that the top sends a partition in that cycle is lost: the top
+takes its first tone at the edge after its own reset ends, and the partition
+captures the broadcast one edge later, when it is out of reset too. The top
+offers no update word before a partition's ``coef_wr_ready`` rises. In test
+mode the retiming register is bypassed like the synchronizer.
 
 =====================  ========================================================
 Reset                  Effect

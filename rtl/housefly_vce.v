@@ -62,6 +62,39 @@ module housefly_vce #(
     .rst_out_n (axi_rst_n)
   );
 
+  // One retiming register per partition, placed at its reset pin, so that the
+  // long wire from the synchronizer has a whole cycle. All four partitions
+  // leave reset together, one cycle after the top's own logic.
+  wire [3:0] part_rst_n;
+
+  vce_reset_stage u_reset_part0 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (part_rst_n[0])
+  );
+
+  vce_reset_stage u_reset_part1 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (part_rst_n[1])
+  );
+
+  vce_reset_stage u_reset_part2 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (part_rst_n[2])
+  );
+
+  vce_reset_stage u_reset_part3 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (part_rst_n[3])
+  );
+
   // register file
   wire        engine_enable;
   wire        update_hold;
@@ -256,7 +289,7 @@ module housefly_vce #(
 
   vce_partition u_part0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[0]),
     .tone_in_valid  (broadcast_valid),
     .tone_in_index  (broadcast_index),
     .tone_in_data   (broadcast_data),
@@ -277,7 +310,7 @@ module housefly_vce #(
 
   vce_partition u_part1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[1]),
     .tone_in_valid  (broadcast_valid),
     .tone_in_index  (broadcast_index),
     .tone_in_data   (broadcast_data),
@@ -298,7 +331,7 @@ module housefly_vce #(
 
   vce_partition u_part2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[2]),
     .tone_in_valid  (broadcast_valid),
     .tone_in_index  (broadcast_index),
     .tone_in_data   (broadcast_data),
@@ -319,7 +352,7 @@ module housefly_vce #(
 
   vce_partition u_part3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[3]),
     .tone_in_valid  (broadcast_valid),
     .tone_in_index  (broadcast_index),
     .tone_in_data   (broadcast_data),

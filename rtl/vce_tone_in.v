@@ -1,4 +1,4 @@
-// Tone input register at the west edge. Every tone (valid with ready) takes
+// Tone input register and the broadcast source. Every tone (valid with ready) takes
 // the current index, and the index then advances or wraps at N_work-1. The
 // decision to process or drop a tone is made in front of the input register
 // from the port valid and registered state only, so the broadcast leaves the
