@@ -40,12 +40,17 @@ $(BENCH_DIR)/files.f: design.json tb/bench.mk
 $(BENCH_DIR)/files_one_lane.f: $(BENCH_DIR)/files.f
 	{ echo '+define+ONE_LANE'; cat $<; } > $@
 
+# RTL runs also watch the partitions' pins. The sign-off bench may not reach
+# inside the design, so bench-verilator leaves these checks out as sign-off does.
+$(BENCH_DIR)/files_pins.f: $(BENCH_DIR)/files.f
+	{ echo '+define+PARTITION_PINS'; cat $<; } > $@
+
 # Every run of design.json on the RTL with the simulator
-bench: $(BENCH_DIR)/files.f
+bench: $(BENCH_DIR)/files_pins.f
 	@for entry in $(BENCH_ENTRIES); do \
 	  plusargs="$$(echo $$entry | tr @ ' ')"; run="$${plusargs%% *}"; run="$${run#+test=}"; \
 	  echo "run $$run"; \
-	  $(call SIM_RUN,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_DIR)/sim_cache,$$plusargs +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(call SIM_RUN,$(BENCH_DIR)/files_pins.f,$(BENCH_TOP),$(BENCH_DIR)/sim_cache,$$plusargs +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/$$run.log 2>&1; \
 	done
 	$(call bench_verdict,$(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS))))
 
@@ -67,7 +72,7 @@ bench-one-lane: $(BENCH_DIR)/files_one_lane.f
 	$(call bench_verdict,$(BENCH_DIR)/one_lane.log)
 
 # Lint of the bench with every warning on; findings in the RTL are shown but only the bench's fail here
-bench-lint: $(BENCH_DIR)/files.f
+bench-lint: $(BENCH_DIR)/files_pins.f
 	$(VERILATOR) --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps --top-module $(BENCH_TOP) tb/bench_lint.vlt -f $< > $(BENCH_DIR)/lint.log 2>&1
 	@grep -E '^%(Warning|Error)' $(BENCH_DIR)/lint.log || true
 	@! grep -qE '^%Error|^%Warning-[A-Z]+: tb/' $(BENCH_DIR)/lint.log

@@ -226,22 +226,25 @@
     push_tones(70, min_spacing);
     wait_tones_idle();
     for (int partition = 0; partition < 4; partition++) begin
-      reset_with_first_word(partition, 5, 1 + partition % 2);
-      reset_with_first_word(partition, 6, 2 - partition % 2);
+      reset_with_first_word(partition, 4, 1 + partition % 2);
+      reset_with_first_word(partition, 5, 2 - partition % 2);
     end
     check_counters("at the end");
   endtask
 
   // A core reset with a word and a tone in its first cycles
-  // Each partition's write port is ready in the cycle U in which upd_ready rises and in every
-  // second cycle after it, so a delta word taken in cycle U reaches its partition in cycle U + 6.
-  // Tone 0 in cycle U + 5 therefore reads the old word and in cycle U + 6 the new one. A FLAGS
-  // write whose cycle R falls in the reset, and one whose cycle R falls flags_offset cycles
-  // after rst_n rises (1 or 2, so still before U), are answered OKAY and change nothing.
+  // The partitions leave reset one edge after the top's own logic, so every partition's write
+  // port is ready first in cycle U + 1, where U is the first cycle of upd_ready, and then in
+  // every second cycle. A delta word taken in cycle U is offered to its partition from cycle
+  // U + 5 and taken there in that cycle. Tone 0 in cycle U + 4 therefore reads the old word and
+  // in cycle U + 5 the new one. A FLAGS write whose cycle R falls in the reset, and one whose
+  // cycle R falls flags_offset cycles after rst_n rises (1 or 2, so still before U), are answered
+  // OKAY and change nothing.
   task automatic reset_with_first_word(input int partition, input longint tone_offset, input int flags_offset);
     logic [1:0] response;
     longint released;
     longint first_ready;
+    longint word_at_partition;
 
     set_ctrl(CTRL_ENABLE);
     wait_writes_idle();
@@ -270,6 +273,7 @@
     core_release_request = 1'b1;
     released = cycle;
     first_ready = released + 3;
+    word_at_partition = first_ready + 5;
     push_tone(random_tone(), 0, first_ready + tone_offset);
     axi_write_finish(response);
     if (response !== OKAY)
@@ -287,12 +291,26 @@
       fail($sformatf("the word offered through the core reset was taken %0d cycles after rst_n rose, not in the first cycle of upd_ready, 3 cycles after",
                      last_update_cycle - released));
     else begin
+      // A tone at the port in cycle t is at the partitions in cycle t + 1
       pending[pending.size() - 1].exact = 1'b1;
-      pending[pending.size() - 1].lo = first_ready + 6;
-      pending[pending.size() - 1].hi = first_ready + 5;
+      pending[pending.size() - 1].lo = word_at_partition;
+      pending[pending.size() - 1].hi = word_at_partition - 1;
     end
     note($sformatf("FLAGS write with cycle R = U - %0d, word of partition %0d taken in cycle U = %0d, and tone 0 in cycle U + %0d, which must use the %s word",
-                   3 - flags_offset, partition, first_ready, tone_offset, tone_offset < 6 ? "old" : "new"));
+                   3 - flags_offset, partition, first_ready, tone_offset, tone_offset < 5 ? "old" : "new"));
+
+`ifdef PARTITION_PINS
+    wait_until_cycle(word_at_partition + 1);
+    for (int other = 0; other < 4; other++)
+      if (write_ready_first[other] != first_ready + 1)
+        fail($sformatf("coef_wr_ready of partition %0d was first high after the core reset %s, not in cycle U + 1 = %0d", other,
+                       write_ready_first[other] == NEVER ? "in no cycle so far" : $sformatf("in cycle %0d", write_ready_first[other]),
+                       first_ready + 1));
+    if (write_taken_cycle[partition] != word_at_partition)
+      fail($sformatf("partition %0d took the word offered through the core reset %s, not in cycle U + 5 = %0d", partition,
+                     write_taken_cycle[partition] == NEVER ? "in no cycle so far" : $sformatf("in cycle %0d", write_taken_cycle[partition]),
+                     word_at_partition));
+`endif
 
     // Tone 0 of the next symbol uses the new word in either case
     push_tones(64, min_spacing);

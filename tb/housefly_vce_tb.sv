@@ -143,6 +143,19 @@ module housefly_vce_tb;
     .scan_out      (scan_out)
   );
 
+  // Partition pins, watched only in RTL runs
+  // The sign-off bench must not reach inside the design, and a netlist has no u_core_reset, so
+  // these probes and their checks stand behind PARTITION_PINS, which the sign-off build leaves
+  // undefined.
+`ifdef PARTITION_PINS
+  wire [3:0] partition_reset = {dut.u_part3.rst_n, dut.u_part2.rst_n, dut.u_part1.rst_n, dut.u_part0.rst_n};
+  wire [3:0] partition_write_valid = {dut.u_part3.coef_wr_valid, dut.u_part2.coef_wr_valid, dut.u_part1.coef_wr_valid,
+                                      dut.u_part0.coef_wr_valid};
+  wire [3:0] partition_write_ready = {dut.u_part3.coef_wr_ready, dut.u_part2.coef_wr_ready, dut.u_part1.coef_wr_ready,
+                                      dut.u_part0.coef_wr_ready};
+  wire       core_reset_synchronized = dut.u_core_reset.rst_out_n;
+`endif
+
   // Bench types
   // Running values of one partition: 16 coefficients of {exponent, im, re}, lane 1 above lane 0
   typedef logic [447:0] state_t;
@@ -307,6 +320,13 @@ module housefly_vce_tb;
   logic [1:0]        read_response;
   longint            read_done_cycle;
   int                read_age;
+
+`ifdef PARTITION_PINS
+  // Partition pins since the last core reset release
+  logic              core_reset_before;
+  longint            write_ready_first[4];
+  longint            write_taken_cycle[4];
+`endif
 
   // Reporting
   function automatic void fail(string message);
@@ -871,6 +891,27 @@ module housefly_vce_tb;
       bist_first_upd_cycle = cycle;
   endfunction
 
+`ifdef PARTITION_PINS
+  // The four partition reset pins must agree in every cycle, and with test_mode low they must
+  // equal the core reset synchronizer's output of the cycle before, because each pin is driven
+  // by its own retiming register.
+  function automatic void watch_partition_pins();
+    if (monitor_on)
+      level_rule(3'd7, $isunknown(partition_reset) || partition_reset !== {4{partition_reset[0]}} ||
+                       (test_mode === 1'b0 && partition_reset !== {4{core_reset_before}}),
+                 $sformatf("partition rst_n pins %b (3 to 0), the core reset synchronizer gave %b in the cycle before",
+                           partition_reset, core_reset_before));
+    core_reset_before = core_reset_synchronized;
+
+    for (int partition = 0; partition < 4; partition++) begin
+      if (partition_write_ready[partition] === 1'b1 && write_ready_first[partition] == NEVER)
+        write_ready_first[partition] = cycle;
+      if (partition_write_valid[partition] === 1'b1 && partition_write_ready[partition] === 1'b1)
+        write_taken_cycle[partition] = cycle;
+    end
+  endfunction
+`endif
+
   // Register writes as the core sees them
   function automatic void apply_write(longint at_cycle, logic [1:0] response);
     case (write_action)
@@ -1106,6 +1147,9 @@ module housefly_vce_tb;
     end
 
     check_levels();
+`ifdef PARTITION_PINS
+    watch_partition_pins();
+`endif
     if (monitor_on)
       monitor_outputs();
     if (cycle == axi_reset_effect_cycle)
@@ -1133,6 +1177,12 @@ module housefly_vce_tb;
       core_reset_active = 1'b0;
       working_count = register_count;
       first_ready_cycle = NEVER;
+`ifdef PARTITION_PINS
+      for (int partition = 0; partition < 4; partition++) begin
+        write_ready_first[partition] = NEVER;
+        write_taken_cycle[partition] = NEVER;
+      end
+`endif
     end
   endfunction
 
@@ -1148,6 +1198,11 @@ module housefly_vce_tb;
     if (tone_in_ready !== 1'b0 || upd_ready !== 1'b0 || tone_out_valid !== 1'b0)
       fail($sformatf("in the test-mode reset tone_in_ready %b, upd_ready %b and tone_out_valid %b are not all low",
                      tone_in_ready, upd_ready, tone_out_valid));
+`ifdef PARTITION_PINS
+    // The retiming registers are bypassed too, so the partitions are in reset without an edge
+    if (partition_reset !== 4'h0)
+      fail($sformatf("in the test-mode reset the partition rst_n pins are %b, not all low", partition_reset));
+`endif
     rst_n = 1'b1;
     #1 test_mode = 1'b0;
     #1;
@@ -1713,6 +1768,13 @@ module housefly_vce_tb;
     aw_cycle = NEVER;
     w_cycle = NEVER;
     ar_cycle = NEVER;
+`ifdef PARTITION_PINS
+    core_reset_before = 1'b0;
+    for (int partition = 0; partition < 4; partition++) begin
+      write_ready_first[partition] = NEVER;
+      write_taken_cycle[partition] = NEVER;
+    end
+`endif
 
     start_of_run();
     case (test_name)
