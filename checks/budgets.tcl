@@ -10,8 +10,8 @@
 # rise above it.
 set period 9.435
 set port_groups {
-  broadcast in  5.19 -0.1 {tone_in_valid tone_in_index* tone_in_data*}
-  gather    out 5.19 0.0 {tone_out_valid tone_out_data*}
+  broadcast in  5.19 0.0 {tone_in_valid tone_in_index* tone_in_data*}
+  gather    out 5.19 0.05 {tone_out_valid tone_out_data*}
   write     in  4.72 0.0 {coef_wr_valid coef_wr_addr* coef_wr_data* mbist_start rst_n}
   status    out 4.72 0.0 {coef_wr_ready mbist_done mbist_fail*}
 }
@@ -66,7 +66,7 @@ foreach partition $partitions {
       $share $hold [llength $shares]]
     set hold_met [expr {$direction eq "in" ? $hold >= $hold_budget : $hold <= $hold_budget}]
     result "budget $group $partition $corner" [expr {$share <= $budget && $hold_met}] \
-      [format "top share %.3f ns of %.2f ns, hold figure %+.3f ns against %+.1f ns, over %d pins" \
+      [format "top share %.3f ns of %.2f ns, hold figure %+.3f ns against %+.2f ns, over %d pins" \
         $share $budget $hold $hold_budget [llength $shares]]
   }
 }

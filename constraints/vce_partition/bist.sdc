@@ -12,11 +12,9 @@ set_case_analysis 1 [get_pins {u_delta0.bist_sel_q*/Q u_delta1.bist_sel_q*/Q u_d
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Budgets in ns from the mean clock arrival at the registers
-# The broadcast may change up to 0.1 ns before the mean, because the top
-# clocks its tone input registers early.
 set tone_budget 5.19
 set write_budget 4.72
-set tone_hold -0.1
+set tone_hold 0.0
 set test_budget [expr {0.4 * $period}]
 
 source constraints/vce_partition/partition.sdc

@@ -36,9 +36,14 @@ set_input_delay {*}$outside -max $tone_budget $tone_inputs
 set_input_delay {*}$outside -min $tone_hold $tone_inputs
 
 # Precoded output
+# Every bit leaves a register at its pin, so it cannot change until that
+# register's clock and clock-to-output delay have passed. The top may count on
+# the old value for gather_hold after the mean, which the integration notes
+# derive from the fast corner, and the partition's hold check holds it to that.
+set gather_hold 0.05
 set tone_outputs [get_ports {tone_out_valid tone_out_data[*]}]
 set_output_delay {*}$outside -max $tone_budget $tone_outputs
-set_output_delay {*}$outside -min 0.0 $tone_outputs
+set_output_delay {*}$outside -min [expr {-$gather_hold}] $tone_outputs
 
 # Coefficient writes, BIST and reset
 # rst_n comes from the top's synchronizer and is timed like the write port.
