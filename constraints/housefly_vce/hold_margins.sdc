@@ -47,12 +47,19 @@ set_output_delay {*}$axi_reference -min 0.0 [get_ports {s_axi_awready s_axi_wrea
 # Partition budgets
 # The partition's constraints leave the top 55% of the period on the
 # broadcast and 50% on the write port, from the partition's mean clock
-# arrival, but its views ask far less, so the repair alone let the wires to
-# the eastern partitions take up to 6.4 ns. These bounds hold the top's part
-# of each path, from its register's clock pin, to the budget less 0.1 ns. The
-# tone input registers are clocked 0.3 ns early at the slow corner, which the
-# broadcast's bound gives back.
-set_max_delay -ignore_clock_latency 5.39 -to [get_pins -of_objects [get_cells u_part*] -filter "name =~ tone_in_*"]
+# arrival, but its views ask far less, so the repair alone would let the wires
+# to the eastern partitions take more. These bounds hold the top's part of
+# each path, from its register's clock pin, to the budget less 0.1 ns.
+set_max_delay -ignore_clock_latency 5.09 -to [get_pins -of_objects [get_cells u_part*] -filter "name =~ tone_in_*"]
 set_max_delay -ignore_clock_latency 4.62 -to [get_pins -of_objects [get_cells u_part*] \
   -filter "name =~ coef_wr_valid || name =~ coef_wr_addr* || name =~ coef_wr_data* || name == mbist_start || name == rst_n"]
+# Out of a partition the views give each pin its real clock-to-output time,
+# so the repair saw slack of about 3 ns on the status and gather paths and left
+# 1 ns edges and weak gates on the wires from the far partitions. The pins get
+# the latest arrival that the budgets allow instead, the period less the top's
+# share from the mean clock arrival, and the repair meets the budget itself.
+set_input_delay {*}$core_reference -max [expr {9.435 - 5.19}] \
+  [get_pins -of_objects [get_cells u_part*] -filter "name == tone_out_valid || name =~ tone_out_data*"]
+set_input_delay {*}$core_reference -max [expr {9.435 - 4.72}] \
+  [get_pins -of_objects [get_cells u_part*] -filter "name == coef_wr_ready || name == mbist_done || name =~ mbist_fail*"]
 

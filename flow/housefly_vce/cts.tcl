@@ -365,20 +365,19 @@ proc pad_branch {buffer_name pins clock targets} {
 }
 
 # Port registers
-# The registers behind these gates take the tone inputs or drive the precoded
-# outputs. They hang early or late of the target by the offsets
-# below (slow, fast), so that the ports' minimum delays of 0.0 ns from the mean
-# clock arrival need no delay cells in each data bit, as the 5% derates on a
-# clock at the mean would otherwise ask. The fast corner sets the offsets, and
-# the slow ones follow the padding cells' ratio of slow to fast delay, which
-# a mix cannot change by much. Sign-off allows port registers 0.5 ns from the
-# mean, and the broadcast and the gather give up the same time from their hold
-# slack into and out of the partitions. The update inputs stay at the target,
-# since their registers feed the staging macros, whose hold an early launch
-# would cost more than the ports gain.
+# The registers behind this gate drive the precoded outputs. They hang late of
+# the target by the offsets below (slow, fast), so that the port's minimum
+# delay of 0.0 ns from the mean clock arrival needs no delay cells in each
+# data bit, as the 5% derates on a clock at the mean would otherwise ask. The
+# fast corner sets the offsets, and the slow ones follow the padding cells'
+# ratio of slow to fast delay, which a mix cannot change by much. Sign-off
+# allows port registers 0.5 ns from the mean, and the gather gives up the same
+# time from its hold slack out of the partitions. The tone input registers
+# need no offset, since they stand 2 mm from their pins, and the update inputs
+# stay at the target, since their registers feed the staging macros, whose
+# hold an early launch would cost more than the ports gain.
 set branch_offsets {
-  u_tone_in.u_input_gate.u_cell {-0.30 -0.15}
-  u_gather.u_output_gate.u_cell {0.12 0.07}
+  u_gather.u_output_gate.u_cell {0.08 0.05}
 }
 
 set pads 0
