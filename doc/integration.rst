@@ -142,10 +142,9 @@ have no synchronizer. In scan shift both run at 25 MHz.
 
 The block distributes its own clock. A balanced trunk runs from the ``clk``
 port along the strip to the four partition clock pins, and the top's registers
-hang from the trunk's leaves, padded to the partitions' latency. The tone
-input registers hang 0.30 ns early and the precoded output registers 0.12 ns
-late at the slow corner (0.15 and 0.07 ns at the fast corner), inside the
-0.5 ns from the mean that sign-off allows port registers. The ``axi_aclk``
+hang from the trunk's leaves, padded to the partitions' latency. The precoded
+output registers hang 0.08 ns late at the slow corner and 0.05 ns at the fast
+corner, inside the 0.5 ns from the mean that sign-off allows port registers. The ``axi_aclk``
 trunk copies the core trunk's path as far as the middle of the strip. The
 chip sees only the pin loads of the two clock ports.
 
@@ -185,16 +184,16 @@ scan and test                   both         40% of T    40% of T
 
 Every partition port is registered at its pin, and one set of budgets holds
 in all four placements. Each budget is the top's share of the 9.435 ns period,
-counted from the mean clock arrival at the partition's flops, and the minimum
-delay at the pin is 0.0 ns, except that the broadcast may change up to 0.1 ns
-before the mean because the top clocks its tone input registers early.
+counted from the mean clock arrival at the partition's flops. An input may
+change at the mean (minimum delay 0.0 ns). An output keeps its old value until
+the mean, and a gather output until 0.05 ns after it (derived below).
 
 =========  ====  ==========  ==========  ================================================
 Group      Dir   Max delay   Min delay   Partition ports
 =========  ====  ==========  ==========  ================================================
-broadcast  in    5.19 ns     -0.1 ns     ``tone_in_valid``, ``tone_in_index``,
+broadcast  in    5.19 ns     0.0 ns      ``tone_in_valid``, ``tone_in_index``,
                  (55%)                   ``tone_in_data``
-gather     out   5.19 ns     0.0 ns      ``tone_out_valid``, ``tone_out_data``
+gather     out   5.19 ns     -0.05 ns    ``tone_out_valid``, ``tone_out_data``
                  (55%)
 write      in    4.72 ns     0.0 ns      ``coef_wr_valid``, ``coef_wr_addr``,
                  (50%)                   ``coef_wr_data``, ``mbist_start``, ``rst_n``
@@ -204,16 +203,31 @@ test       both  16 ns                   scan and test ports, in ``shift``
                  (40%)
 =========  ====  ==========  ==========  ================================================
 
-The splits were set before layout. The broadcast and the gather carry
-buffered wire of up to 4.5 mm across the strip, from the tone input registers
-at the west end to ``u_part3`` and from ``u_part0`` to the output registers at
-the east end, so they give the top 55%. The write and status ports run from
-the middle of the strip and are split evenly. The partition's side of every
+The splits were set before layout. The broadcast and the gather carry the
+longest buffered wires, about 2.1 mm from the tone input registers in the
+middle of the strip to the farthest tone pin and up to 4.5 mm from ``u_part0``
+to the output registers at the east end, so they give the top 55%. The write
+and status ports run from the write register, which also stands in the middle
+of the strip, and are split evenly. The core reset reaches each partition's
+``rst_n`` from a retiming register right under the pin. The partition's side of every
 group is its port register at the pin, so it needs only that register's setup,
 its short pin wire and the variation on its own clock, about 1.2 ns (13%) by
 the flat run. The entry budget of 1.8 ns is the trunk of about 4.9 mm of
 sg13g2_buf_16 stages at most 800 um apart, about 1.2 ns at the slow corner,
 with room for the leaf buffers and the partition pin's load.
+
+The gather's hold budget comes from the register behind each gather pin.
+Every bit leaves an sg13g2_sdfrbp_1 at the pin through an output buffer, so it
+cannot change before that register's clock, its clock-to-output delay and the
+buffer have passed. On the routed partition at the fast corner (run r16,
+``u_part3``, flat timing), the output registers' clock arrives 0.072 ns before
+the mean of the partition's flops, the clock-to-output delay is 0.131 ns and
+the buffer's 0.044 ns, so the earliest change is 0.103 ns after the mean. The
+partition's own hold check adds the 0.05 ns hold uncertainty, which leaves
+0.053 ns, and the budget is 0.05 ns. The partition's constraints give the
+gather outputs a minimum output delay of -0.05 ns, so its sign-off fails if a
+bit changes earlier, and ``make check-clock`` fails if the top needs a bit held
+longer. The slow corner's delays are about three times larger.
 
 The table gives the top's share as built in each placement: the latest
 arrival at the partition's first cell after the partition's mean (inputs), or
@@ -276,10 +290,10 @@ A power-up sequence:
 
 What each reset does alone, and what a port access or a register write sees
 in the first cycles after it ends, are in *Housefly-VCE ports and registers*,
-section Resets. In short: ``tone_in_ready``, ``upd_ready`` and every
-partition's ``coef_wr_ready`` rise together at the third ``clk`` edge after
-``rst_n`` rises, a request offered earlier waits, and a command written while
-the core is in reset is answered and lost.
+section Resets. In short: ``tone_in_ready`` and ``upd_ready`` rise at the third
+``clk`` edge after ``rst_n`` rises, the partitions leave reset one edge later,
+a request offered earlier waits, and a command written while the core is in
+reset is answered and lost.
 
 The tone port carries no tone number, and the engine counts tones from 0 after
 the core reset. The framers therefore keep these rules:

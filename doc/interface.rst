@@ -567,7 +567,7 @@ First cycles after        What a port access or register write sees
                           partition in cycle U + 5. For a delta word, tone 0
                           at the tone port in cycle U + 4 or earlier uses the
                           old word and in cycle U + 5 or later the new one,
-                          as in *Writes idle*. The drop
+                          as in *Update against tone*. The drop
                           flags and GATHER_MISMATCH are 0 from the reset until
                           a tone is processed. A FLAGS write whose cycle R
                           falls while the core is in reset or before

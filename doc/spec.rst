@@ -296,8 +296,8 @@ with edge 19 (edge 27 with one lane).
    =======  ===================================================================
    Edge     Stage
    =======  ===================================================================
-   0        top input register, west end of the strip
-   1        partition input registers (the broadcast crosses the die in one
+   0        top input register, in the middle of the strip
+   1        partition input registers (the broadcast reaches all four in one
             cycle)
    2        delta bank samples its address, and at a group's first tone the
             base table samples column 0
@@ -550,9 +550,10 @@ Each clock domain has its own reset port, ``rst_n`` for the core domain and
 ``axi_aresetn`` for the AXI domain. Each passes through a two-flop
 synchronizer (``vce_reset_sync``) that samples the port as data, with no
 asynchronous clear. Assertion and release therefore both reach the domain on
-a clock edge. Each flop of the domain takes the synchronizer output on its
-asynchronous reset pin, so assertion and release are timed paths (clear arc,
-recovery and removal). The reset therefore needs a running clock, and its
+a clock edge. Each of the top's own flops in the domain takes the
+synchronizer output on its asynchronous reset pin, and each partition's flops
+take their retiming register's output (below), so assertion and release are
+timed paths (clear arc, recovery and removal). The reset therefore needs a running clock, and its
 minimum pulse is given in *Housefly-VCE ports and registers*, section Resets.
 In ``test_mode`` the synchronizers are bypassed and the resets come straight
 from the ports.
@@ -569,10 +570,12 @@ the same net that resets the top's own flops, and each partition's reset pin
 sees a short net from a register clocked with the partition. All four
 retiming registers sample the same synchronizer output, so the partitions
 enter and leave reset in the same cycle, one cycle after the top's own core
-logic. Nothing that the top sends a partition in that cycle is lost: the top
-takes its first tone at the edge after its own reset ends, and the partition
-captures the broadcast one edge later, when it is out of reset too. The top
-offers no update word before a partition's ``coef_wr_ready`` rises. In test
+logic. Nothing that the top sends a partition is lost to this: the top's
+logic leaves reset at the second ``clk`` edge after ``rst_n`` rises,
+``tone_in_ready`` rises at the third and the first tone is captured at the
+fourth at the earliest, while the partitions leave reset at the third edge and
+capture the broadcast at the fifth. The top offers no update word before a
+partition's ``coef_wr_ready`` rises. In test
 mode the retiming register is bypassed like the synchronizer.
 
 =====================  ========================================================
@@ -868,6 +871,43 @@ them in the band under the partitions' pin rows and within the share kept
 back for the detailed router (runs/r03).
 
 
+Register banks in the strip
+---------------------------
+
+Three groups of the top's registers serve all four partitions, and the flow
+places them before global placement. A net's bounding box is as long wherever
+its driver stands inside it, so the placer is free to leave a register that
+feeds four partitions wherever its other nets pull it. The tone input
+registers went next to the west pins, and the broadcast to ``u_part3`` then
+crossed 4.3 mm (runs/r17).
+
+=======================================  =====  ==============================
+Group                                    Flops  Placed
+=======================================  =====  ==============================
+tone input registers                     237    midway between the westmost
+(``u_tone_in.broadcast_*``)                     and the eastmost partition
+                                                tone pin, x = 1,925 to
+                                                2,463 um, in the middle of the
+                                                strip's height
+write register and its handshake         87     midway between the westmost
+(``u_update.coef_wr_*``,                        and the eastmost partition
+``u_update.output_*``,                          write pin, x = 2,464 to
+``u_update.partition_holding``)                 2,860 um, east of the tone
+                                                bank
+reset retiming registers                 4      in the strip's top row, under
+(``u_reset_part0`` to                           each partition's ``rst_n`` pin
+``u_reset_part3``)
+=======================================  =====  ==============================
+
+The longest broadcast wire and the wire from the west tone pins are then each
+about 2.1 mm, and the tone input's 3.8 ns leaves that wire plenty of time. The
+write data and each partition's ``coef_wr_ready`` cross at most about 2.2 mm,
+and the staging macros' read data crosses the strip to the write register in a
+whole cycle from the read register. Each bank takes every second site group of
+a row and every second row, so that the placer has room for buffers between
+its flops.
+
+
 Top pins
 --------
 
@@ -998,20 +1038,22 @@ buffers out and hangs the pins on the net above, which puts them about
 mean latency up towards the budget, as many as keep it within 2.0 ns, which
 is one.
 
-Two branches of the top are padded off the target on purpose. The tone
-input registers, behind their clock gate, hang 0.30 ns early at the slow
-corner and 0.15 ns at the fast one, and the gather's output registers 0.13 ns
-and 0.08 ns late. The ports' minimum delays of 0.0 ns count from the mean
-clock arrival, and with the 5% derates a register at the mean needs about
-0.1 ns of delay in every data bit at the fast corner, which took 1,231 delay
-cells and buffers on the 480 tone port bits. The offsets stay well inside
-the 0.5 ns from the mean that sign-off allows port registers, and the
-broadcast and the gather give up the same time from their hold slack into
-and out of the partitions, which had 0.3 ns to spare. The slow offsets follow
-from the fast ones, since a mix of padding cells cannot change the ratio of
-slow to fast delay by much. The update inputs stay at the target, because
-their registers feed the staging macros, whose hold an early launch would
-cost more than the ports gain.
+One branch of the top is padded off the target on purpose. The gather's
+output registers, behind their clock gate, hang 0.08 ns late at the slow
+corner and 0.05 ns at the fast one. The precoded output's minimum delay of
+0.0 ns counts from the mean clock arrival, and with the 5% derates a register
+at the mean next to its pin needs about 0.1 ns of delay in every data bit at
+the fast corner. The offset stays well inside the 0.5 ns from the mean that
+sign-off allows port registers, and the gather gives up the same time from
+its hold slack out of the partitions. The slow offset follows from the fast
+one, since a mix of padding cells cannot change the ratio of slow to fast
+delay by much. Release 1.0 also hung the tone input registers 0.30 ns early,
+and the gather registers 0.12 ns late, when the tone input registers stood at
+the west pins. Now that they stand about 2 mm from those pins, the wire holds
+the input and no offset is needed, and the smaller gather offset keeps the
+top's share of the window within its budget. The update inputs stay at the
+target, because their registers feed the staging macros, whose hold an early
+launch would cost more than the ports gain.
 
 The figures below come from the flat clock report of both levels on their
 sign-off parasitics (``make check-clock``, midway between early and late
@@ -1038,7 +1080,7 @@ latest flops. The top's share is what is left of the window once the widest
 partition's spread is taken out: the spread of the four entries and the top's
 own sinks that lie beyond the partitions' range, which are the staging macros'
 clock pins (padded early, to the partitions' shortest clock path) and the
-early tone input registers. A macro samples its inputs well after its clock
+late gather output registers. A macro samples its inputs well after its clock
 pin, but that internal delay is in the timing arcs of its Liberty, so the
 window counts the pin itself and gives the macro no share.
 
@@ -1077,16 +1119,28 @@ both       16 ns       40%    ``scan_in``, ``scan_en``, ``test_mode`` and
                               ``scan_out``, in ``shift`` (40 ns period)
 =========  ==========  =====  =================================================
 
-The delay is the top's share of the period, and the min delay at each
-partition pin is 0.0 ns, except on the broadcast, which may change up to
-0.1 ns before the mean, because the top clocks its tone input registers
-early (see Clock distribution). In ``func`` and ``bist`` the test ports get 40% of
-the core period.
+The delay is the top's share of the period. The min delay at each partition
+input is 0.0 ns, and each gather output keeps its old value until 0.05 ns
+after the mean, because it leaves a register at its pin (the derivation is in
+*Housefly-VCE integration notes*, section Partition budgets). The other
+outputs promise 0.0 ns. In ``func`` and ``bist`` the test ports get 40% of the
+core period.
 
 The broadcast and the gather give the top 55% of the period because they
-carry buffered wire of up to 4.5 mm, from the west end of the strip to
-``u_part3`` and from ``u_part0`` to the east end. The write and BIST ports come
-from the middle of the strip and get an even split.
+carry the longest buffered wires: about 2.1 mm from the tone input registers
+in the middle of the strip to the farthest tone pin, and up to 4.5 mm from
+``u_part0`` to the output registers at the east end. The write and BIST ports
+come from the middle of the strip and get an even split.
+
+The top's flow times the partitions through their timing views, which ask for
+far less than the budgets, since the partition's side of each port is a
+register at the pin. Its repair therefore also gets the budgets themselves,
+from constraints that only the flow reads: its part of each broadcast and
+write path is bounded to the budget less 0.1 ns, and each partition output pin
+arrives as late as its budget allows (the period less the top's share, from
+the mean). Without them the repair left the wires to the far partitions with
+1 ns edges on paths that met timing by 3 ns but missed their budgets
+(runs/r17).
 
 The clock entry budget is 1.8 ns from the top's clock port to each partition
 ``clk`` pin at the slow corner, the four within 0.1 ns, and 2.0 ns from that

@@ -231,6 +231,26 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - \-
      - 1,402,130 um2 in all
      - flat
+   * - r17
+     - partition
+     - routed, sign-off slack and clocks, six cycles
+     - +1.026
+     - 0
+     - +0.064
+     - 3
+     - \-
+     - \-
+     - sign-off (``--only``)
+   * - r17
+     - top
+     - routed, budgets 56 of 56 (cycle 6)
+     - +1.306
+     - 0
+     - +0.079
+     - 2
+     - \-
+     - \-
+     - sign-off (``--only``), flat clock check
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
