@@ -24,12 +24,12 @@ sdc = ["constraints/vce_partition/shift.sdc"]
 [[timing.port]]
 name = ["tone_in_*"]
 modes = ["func", "bist"]
-input_ns = [-0.1, 5.19]                # 55% to the broadcast across the strip; early by up to 0.1 ns
+input_ns = [0.0, 5.19]                 # 55% to the broadcast across the strip
 
 [[timing.port]]
 name = ["tone_out_*"]
 modes = ["func", "bist"]
-output_ns = [0.0, 5.19]                # 55% to the gather
+output_ns = [-0.05, 5.19]              # 55% to the gather; old value held 0.05 ns past the mean
 
 [[timing.port]]
 name = ["coef_wr_valid", "coef_wr_addr*", "coef_wr_data*", "mbist_start", "rst_n"]
