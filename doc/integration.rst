@@ -336,7 +336,11 @@ The procedure: hold ``test_mode`` at 1, which bypasses both reset
 synchronizers so that the resets come straight from their ports; hold the
 clocks while a reset changes; set ``scan_en`` to 1 and shift at up to 25 MHz;
 set ``scan_en`` to 0 for capture, which is timed in the functional mode.
-``scan_en`` is also the test enable of every clock gate. Our own shift
+``scan_en`` is also the test enable of every clock gate. Leave test mode with
+``rst_n`` and ``axi_aresetn`` low, and hold them low for at least 3 cycles of
+their clocks after ``test_mode`` falls: a scan load leaves the synchronizers
+and the partitions' reset retiming registers at any value, and the reset
+brings them back together before any partition leaves reset. Our own shift
 simulation (``make check-scan-part check-scan-top``) runs on the handed
 netlists of both levels with the handed chain lists. It passes a pattern
 through every chain and checks that every listed flop holds its bit at its

@@ -100,7 +100,9 @@ Port                Dir  Width  Description
 ``clk``             in   1      core clock
 ``rst_n``           in   1      core reset from the top's retiming register at
                                 this pin, asserted and released on a clock edge,
-                                one cycle after the top's own logic
+                                one cycle after the top's own logic (with
+                                ``test_mode`` low; in test mode the top's
+                                ``rst_n`` port)
 ``tone_in_valid``   in   1      a processed tone (the top drops the others)
 ``tone_in_index``   in   12     tone index t
 ``tone_in_data``    in   224    x, as at the top
@@ -564,7 +566,8 @@ First cycles after        What a port access or register write sees
                           cycle after that and then in every second cycle
                           while idle. A word offered on ``upd_*`` in the first
                           cycle U with ``upd_ready`` high is taken at its
-                          partition in cycle U + 5. For a delta word, tone 0
+                          partition in cycle U + 5, while CTRL.UPD_HOLD is 0,
+                          UPD_RELEASE is not armed and no BIST starts. For a delta word, tone 0
                           at the tone port in cycle U + 4 or earlier uses the
                           old word and in cycle U + 5 or later the new one,
                           as in *Update against tone*. The drop

@@ -9,10 +9,16 @@ Release 1.0 is the downstream vectoring precoder engine ``housefly_vce`` on
 IHP SG13G2 at 105.984 MHz: four placements of the hardened partition
 ``vce_partition`` (two victim lines and four 1024x64 SRAMs each) over a strip
 with the tone broadcast, the output gather, the update queue with two 256x64
-SRAMs, the AXI4-Lite registers and the memory BIST controller. It is tagged
-``v1.0``. Its build inputs are those of commit 6d942ff, on which the release
-run r16 was made; the tagged commit adds only documents, run records,
+SRAMs, the AXI4-Lite registers and the memory BIST controller. Release 1.0 is
+commit 2a63ebc. Its build inputs are those of commit 6d942ff, on which the
+release run r16 was made; commit 2a63ebc adds only documents, run records,
 pictures and the tools README.
+
+Release 1.0 is not signed off. Run r16 gave SIGNOFF PASS at both levels, but
+``make signoff`` exited 2, because the clock check (``make check-clock``)
+failed on three partition port budget figures (see Open below), and the
+specification signs a design off only when one such run gives SIGNOFF PASS at
+every level and every one of our own checks passes.
 
 Contents
 --------

@@ -591,7 +591,8 @@ Reset                  Effect
                        state, including N_work, UPD_RELEASE and the queue.
 =====================  ========================================================
 
-A core reset during BIST stops it at once, and the macro contents are then
+A core reset during BIST stops it, the staging macros' collar at once and the
+partitions' collars one cycle later, and the macro contents are then
 unknown. A word that was being written when a core reset takes effect is either
 written whole or not at all. After an AXI reset alone the engine is disabled,
 so later tones are dropped and counted while the index keeps running. Each
@@ -854,9 +855,10 @@ strip                         446.46 um high, full die width
 The staging macros stand on the strip's floor in the western part of the die,
 flipped so that their pins face up into their register band. The address
 queue is the western one, and the data queue lies nearer the update logic and
-its pins. The middle of the strip is left free, because there the broadcast
-to the eastern partitions and the gather from the western ones run side by
-side.
+its pins. The staging macros keep out of the middle of the strip, because
+there the broadcast and the gather run side by side. The register banks
+below stand there, so that the broadcast and the write port run from the
+middle towards both ends.
 
 The strip's height is set by wiring, not by area. The top's own logic is
 2,233 cells after synthesis (runs/r01), against about 1.8 mm2 of strip outside
@@ -884,15 +886,15 @@ crossed 4.3 mm (runs/r17).
 =======================================  =====  ==============================
 Group                                    Flops  Placed
 =======================================  =====  ==============================
-tone input registers                     237    midway between the westmost
-(``u_tone_in.broadcast_*``)                     and the eastmost partition
-                                                tone pin, x = 1,925 to
-                                                2,463 um, in the middle of the
-                                                strip's height
-write register and its handshake         87     midway between the westmost
-(``u_update.coef_wr_*``,                        and the eastmost partition
-``u_update.output_*``,                          write pin, x = 2,464 to
-``u_update.partition_holding``)                 2,860 um, east of the tone
+tone input registers                     237    about the middle between the
+(``u_tone_in.broadcast_*``)                     westmost and the eastmost
+                                                partition tone pin, x = 1,925
+                                                to 2,463 um, in the middle of
+                                                the strip's height
+write register and its handshake         87     about the middle between the
+(``u_update.coef_wr_*``,                        westmost and the eastmost
+``u_update.output_*``,                          partition write pin, x = 2,464
+``u_update.partition_holding``)                 to 3,001 um, east of the tone
                                                 bank
 reset retiming registers                 4      in the strip's top row, under
 (``u_reset_part0`` to                           each partition's ``rst_n`` pin
@@ -900,8 +902,10 @@ reset retiming registers                 4      in the strip's top row, under
 =======================================  =====  ==============================
 
 The longest broadcast wire and the wire from the west tone pins are then each
-about 2.1 mm, and the tone input's 3.8 ns leaves that wire plenty of time. The
-write data and each partition's ``coef_wr_ready`` cross at most about 2.2 mm,
+at most about 2.7 mm (2.4 mm along the strip from the bank's far end and up to
+0.3 mm across it), against 4.3 mm before, and the tone input's 3.8 ns leaves
+the input wire plenty of time. The write data and each partition's
+``coef_wr_ready`` cross at most about 2.5 mm,
 and the staging macros' read data crosses the strip to the write register in a
 whole cycle from the read register. Each bank takes every second site group of
 a row and every second row, so that the placer has room for buffers between
