@@ -194,3 +194,90 @@ row below changed the design as its fix says.
        raises only after the write. WRITES_IDLE includes it.
      - ``queue`` (a word stalled behind base reads, WRITES_IDLE polled, the
        next tone checked)
+
+Review of release 1.1
+=====================
+
+Release 1.1 changes the architecture in two places: the core reset reaches
+each partition through a retiming register at its pin, and the tone input
+registers and the update unit's write register stand in the middle of the
+strip. A reviewer who had no part in the change got the specification, the
+interface document and the change itself, and worked through each reset alone
+and in mid-traffic, an access in the first cycle after each reset, entry to
+and exit from BIST and scan shift, and the farthest placements at both
+corners. The first row is the failing case that started the change, the rest
+are the reviewer's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The farthest placement, ``u_part3``, at the slow corner: the
+       broadcast left registers at the west pins and took 5.238 ns of its
+       5.19 ns budget over 4.3 mm, and the core reset reached its ``rst_n``
+       through one net from the synchronizer, 5.213 ns of 4.72 ns. At the
+       fast corner the top needed the gather bits held 5 ps past the mean
+       against a budget of 0.0 ns.
+     - high
+     - A retiming register per partition at its ``rst_n`` pin; the tone
+       input and write registers placed midway between the partitions'
+       pins; the gather's hold budget derived from the register at each
+       gather pin (0.05 ns); the repair given the budgets themselves.
+     - ``make check-clock``, 56 of 56 budget figures (runs r17, r18)
+   * - C2
+     - With synthesis free to merge equal registers, the four retiming
+       registers, which share their input and clock, become one, and one
+       register drives the reset wire to all four partitions again.
+     - high
+     - None needed in the design: the synthesis script keeps every register
+       (register policy keep), and the placement stage stops unless it finds
+       exactly one retiming register for each partition.
+     - every flow run (the placement stage reports each register it places)
+   * - C3
+     - A scan load leaves one partition's retiming register at 0 and the
+       others at 1. When ``test_mode`` falls with ``rst_n`` high, that
+       partition alone is in reset for a cycle.
+     - low
+     - Test mode is left with both resets low, held for 3 cycles after
+       ``test_mode`` falls (*Housefly-VCE integration notes*, section
+       Scan). The partition's ``rst_n`` entry names the test-mode case.
+     - documents only; no test leaves test mode with ``rst_n`` high
+   * - C4
+     - "A word offered in the first cycle U is taken at its partition in
+       U + 5" fails with CTRL.UPD_HOLD set across the reset, or a BIST start
+       in U: the word is not popped.
+     - low
+     - The first-cycle table states the conditions.
+     - ``core_reset`` (the word with UPD_HOLD 0, taken in U + 5)
+   * - C5
+     - The specification said every flop of the core domain takes the
+       synchronizer output, that the first tone is taken one edge after the
+       top leaves reset (it is two), and that a core reset stops BIST at
+       once (the partitions' collars run one cycle longer).
+     - low
+     - The three sentences are corrected.
+     - documents only
+   * - C6
+     - The specification gave the write bank as ending at 2,860 um (it ends
+       at 3,001 um), the longest broadcast wire as 2.1 mm (from the bank's
+       centre; up to 2.7 mm from its far end), and the middle of the strip as
+       left free, with both banks now standing there (about 750 wires across
+       x = 1,900 um, against about 2,000 tracks).
+     - low
+     - The figures are the placed ones, and the floorplan text says what
+       stands in the middle.
+     - the top's global route (2 gcell edges one track over, run r18)
+   * - C7
+     - The clock figures in the specification were those of release 1.0:
+       with its gather registers at 3.421 ns the top's share would be
+       0.231 ns, over its 0.23 ns budget, so the smaller gather offset could
+       not be checked from the document.
+     - low
+     - Every clock figure is measured again on the release run.
+     - ``make check-clock`` (run r18)
