@@ -9,8 +9,8 @@ chip, on IHP SG13G2 at 105.984 MHz. It is delivered as one hard block,
 give the chip team what it needs to place the block, clock it, feed it and
 test it. The behaviour at the ports is in *Housefly-VCE ports and registers*,
 and the floorplan, clocking and budgets are derived in *Housefly-VCE
-specification*. Every figure below comes from the release run r16 (``make
-signoff`` and ``make handoff`` from a clean checkout, see runs/r16) unless it
+specification*. Every figure below comes from the release run r18 (``make
+signoff`` and ``make handoff`` from a clean checkout, see runs/r18) unless it
 names another run.
 
 
@@ -125,8 +125,8 @@ Metal1 rails. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on VDD.
 The specification allows a static drop of 3% per rail, and the drops of the
 two levels add, so each level gets 1.5% (18 mV at 1.20 V) from its supply pins
 down. The chip's grid above the TopMetal2 straps has its own budget. Sign-off
-measured 0.046% in the partition and 0.055% in the top with the workload's activity, and our own BIST analysis of
-the partition at most 0.077% on VDD and 0.050% on VSS with each SRAM under BIST in turn (typical corner,
+measured 0.046% in the partition and 0.062% in the top with the workload's activity, and our own BIST analysis of
+the partition at most 0.077% on VDD and 0.051% on VSS with each SRAM under BIST in turn (typical corner,
 estimates). BIST puts 11.70 mW into the SRAM under test and 14.67 mW into a
 partition's four SRAMs, by their Liberty views.
 
@@ -151,13 +151,13 @@ chip sees only the pin loads of the two clock ports.
 =========================================  ================  ==================  ==================
 Item                                       Budget            Slow corner         Fast corner
 =========================================  ================  ==================  ==================
-clock port to each partition ``clk`` pin   1.8 ns            1.380 to 1.404 ns   0.659 to 0.675 ns
-spread of the four entries                 0.1 ns            0.024 ns            0.017 ns
-partition pin to its flops and SRAM        2.0 ns mean,      mean 1.936 ns,      mean 0.798 ns,
-clock pins                                 spread 0.32 ns    spread 0.298 ns     spread 0.140 ns
-insertion, every flop and SRAM clock pin   5.1 ns            3.592 ns            1.599 ns
-window over all core-clock sinks           0.6 ns            0.524 ns            0.235 ns
-top's share of the window                  0.23 ns           0.226 ns            0.095 ns
+clock port to each partition ``clk`` pin   1.8 ns            1.370 to 1.385 ns   0.648 to 0.656 ns
+spread of the four entries                 0.1 ns            0.015 ns            0.008 ns
+partition pin to its flops and SRAM        2.0 ns mean,      mean 1.938 ns,      mean 0.799 ns,
+clock pins                                 spread 0.32 ns    spread 0.311 ns     spread 0.143 ns
+insertion, every flop and SRAM clock pin   5.1 ns            3.567 ns            1.588 ns
+window over all core-clock sinks           0.6 ns            0.493 ns            0.238 ns
+top's share of the window                  0.23 ns           0.182 ns            0.095 ns
 =========================================  ================  ==================  ==================
 
 The clock report in the hand-off (``make check-clock``) lists, at each corner,
@@ -234,38 +234,36 @@ arrival at the partition's first cell after the partition's mean (inputs), or
 the period less the time from that mean to the latest required arrival at
 the top's first cell (outputs), and the hold figure, the earliest arrival
 after the mean (inputs) or the latest time after the mean at which the top
-still needs the old value (outputs). Values in ns, from ``make check-clock``.
+still needs the old value (outputs). Values in ns, from ``make check-clock`` in run r18.
 
 ===========  ==========  ===============  ===============  ===============  ===============
 Placement    Group       Share, slow      Hold, slow       Share, fast      Hold, fast
 ===========  ==========  ===============  ===============  ===============  ===============
-``u_part0``  broadcast   2.448            -0.025           0.899            -0.022
-``u_part0``  gather      3.885            -1.473           1.593            -0.487
-``u_part0``  write       3.138            +0.259           1.321            +0.113
-``u_part0``  status      3.761            -0.783           1.552            -0.271
-``u_part1``  broadcast   3.014            +0.202           1.016            +0.066
-``u_part1``  gather      3.097            -0.865           1.238            -0.294
-``u_part1``  write       2.845            +0.502           1.014            +0.177
-``u_part1``  status      3.213            -0.426           1.348            -0.142
-``u_part2``  broadcast   5.080            +0.467           1.687            +0.175
-``u_part2``  gather      4.453            -0.164           1.785            -0.001
-``u_part2``  write       4.496            +1.228           1.573            +0.539
-``u_part2``  status      3.530            -0.608           1.529            -0.235
-``u_part3``  broadcast   5.238            +1.131           1.834            +0.401
-``u_part3``  gather      3.643            -0.087           1.599            +0.005
-``u_part3``  write       5.213            +1.924           1.877            +0.774
-``u_part3``  status      4.541            -1.229           1.845            -0.448
+``u_part0``  broadcast   3.775            +1.245           1.349            +0.464
+``u_part0``  gather      3.933            -0.532           1.543            -0.164
+``u_part0``  write       3.489            +1.284           1.222            +0.459
+``u_part0``  status      3.937            -0.744           1.732            -0.299
+``u_part1``  broadcast   2.716            +0.596           0.965            +0.215
+``u_part1``  gather      2.765            -0.565           1.239            -0.175
+``u_part1``  write       2.402            +0.620           0.838            +0.231
+``u_part1``  status      3.502            -0.401           1.450            -0.118
+``u_part2``  broadcast   2.551            +0.599           0.882            +0.204
+``u_part2``  gather      3.547            -0.216           1.596            -0.047
+``u_part2``  write       2.535            +0.619           0.884            +0.249
+``u_part2``  status      3.360            -0.582           1.404            -0.204
+``u_part3``  broadcast   3.623            +1.313           1.301            +0.458
+``u_part3``  gather      3.822            -0.208           1.654            -0.059
+``u_part3``  write       3.552            +1.272           1.292            +0.446
+``u_part3``  status      3.956            -0.918           1.768            -0.372
 ===========  ==========  ===============  ===============  ===============  ===============
 
-Three figures miss their budget, all at ``u_part3``, the partition farthest
-from the west end of the strip: the broadcast takes 5.238 ns of 5.19 ns and
-the write group 5.213 ns of 4.72 ns at the slow corner (the latter on the core
-reset), and the gather needs its bits held 5 ps past the mean at the fast
-corner. They stand open in ``signoff/pending`` with the three attempts made
-(runs/r15). The flat run across both levels with extracted parasitics, in
-every mode at both corners, is the check that the design closes: its worst
-boundary paths have 1.649 ns of setup at the slow corner and 0.131 ns of hold at the fast corner
-(``u_part3``), and all 72 flat checks pass.
+Every figure is within its budget in all four placements at both corners
+(run r18). The least margin is 0.76 ns on the status group of ``u_part3`` at
+the slow corner and 0.097 ns on the gather's hold of ``u_part2`` at the fast
+corner. The flat run across both levels with extracted parasitics, in every
+mode at both corners, checks the same paths end to end: its worst boundary
+paths have 1.865 ns of setup at the slow corner and 0.118 ns of hold at the
+fast corner (``u_part3``), and all 72 flat checks pass.
 
 
 Resets and the framer
@@ -320,7 +318,7 @@ chain n.
 Chains      Flops                               Clock         Length, placed
 ==========  ==================================  ============  ===============
 8p to 8p+7  partition p, its chains 0 to 7      ``clk``       329 (one of 328)
-32 to 34    the top's core-clock flops, west    ``clk``       328
+32 to 34    the top's core-clock flops, west    ``clk``       330 (one of 328)
             to east along the strip
 35          the top's AXI-clock flops           ``axi_aclk``  90
 ==========  ==================================  ============  ===============
@@ -376,8 +374,9 @@ under BIST rests on the typical views alone and is an estimate.
 Status
 ======
 
-Release 1.0 (see *Housefly-VCE release notes*) is signed off at both levels:
-``make signoff`` from a clean checkout gave SIGNOFF PASS for ``vce_partition``
-and ``housefly_vce``, and every own check passes except the three port budget
-figures above, which stand in ``signoff/pending``. The README gives the
-figures and the commit.
+Release 1.1 (see *Housefly-VCE release notes*) is signed off: ``make
+signoff`` from a clean checkout with an empty build folder gave SIGNOFF PASS
+for ``vce_partition`` and ``housefly_vce``, every one of our own checks passed
+and the run exited 0, and ``signoff/pending`` is empty. Release 1.0 was not
+signed off, because three port budget figures failed. The README gives the
+figures and the commit of the run.

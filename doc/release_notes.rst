@@ -2,6 +2,80 @@
 Housefly-VCE release notes
 ===============================
 
+Release 1.1
+===========
+
+Release 1.1 is signed off at both levels. ``make signoff`` from a clean
+checkout of commit 5d30dc5 with an empty build folder (run r18) gave SIGNOFF
+PASS for ``vce_partition`` (29 passed) and ``housefly_vce`` (30 passed), every
+one of our own checks passed, and the run exited 0. ``make handoff`` and
+``make check-views`` passed on it. Its build inputs are those of commit
+5d30dc5; the later commits add only documents, run records and pictures.
+
+Changes since release 1.0
+-------------------------
+
+* The core reset reaches each partition through a retiming register at its
+  ``rst_n`` pin (``vce_reset_stage``). The partitions enter and leave reset
+  together, one cycle after the top's own logic, so after a core reset every
+  partition's ``coef_wr_ready`` is first high one cycle later and a word
+  offered in the first cycle U of ``upd_ready`` is taken in U + 5
+  (*Housefly-VCE ports and registers*, section Resets).
+* The tone input registers and the update unit's write register stand as
+  banks in the middle of the strip, midway between the partitions' pins,
+  instead of by the pins that feed them. The tone input registers no longer
+  hang early in the clock tree, and the gather registers hang 0.08 ns late
+  (was 0.12 ns).
+* The gather outputs of the partition promise their old value until 0.05 ns
+  after the mean clock arrival, derived from the register at each gather pin,
+  and the partition's constraints and sign-off check it. The broadcast's
+  minimum delay is 0.0 ns again.
+* The top's repair gets the partition port budgets themselves: bounds on the
+  broadcast and write paths and arrival times on the partitions' output pins.
+* The scan shift and four-state reset simulations run on the routed netlists
+  that are handed off, at both levels. The shift simulation checks every
+  listed flop's position.
+* Every handed text file carries only the project's header (sign-off run and
+  commit), and the hand-off fails on a file that names a tool.
+* The testbench checks the first cycles after a core reset under the new
+  timing, and, in its own build, that the four partitions' resets are equal
+  and follow the synchronizer by one cycle.
+
+Figures of run r18
+------------------
+
+============================================  ==================  ==================
+Figure                                        ``vce_partition``   ``housefly_vce``
+============================================  ==================  ==================
+sign-off verdict                              PASS (29)           PASS (30)
+setup slack, slow corner                      +1.026 ns           +1.306 ns
+hold slack, fast corner                       +0.064 ns           +0.079 ns
+placed cells                                  16,577              8,258 (74,566
+                                                                  flat)
+hold buffers and delay cells, cell area       3.20%               7.17% (3.57%
+                                                                  whole design)
+static IR drop, workload                      0.046%              0.062%
+mutants caught                                96.7%               96.7%
+============================================  ==================  ==================
+
+Flat timing across both levels passes in every mode at both corners (setup
++1.051 ns, hold +0.055 ns). All 56 partition port budget figures pass in the
+four placements at both corners, the least margin 0.76 ns of setup (status,
+``u_part3``) and 0.097 ns of hold (gather, ``u_part2``). Insertion is
+3.567 ns, and the window over all core-clock sinks of both levels 0.493 ns
+(slow) and 0.238 ns (fast) against 0.6 ns. The tone interval is 8 cycles and
+the latency 20 cycles in every run.
+
+Open and not run
+----------------
+
+``signoff/pending`` is empty. Two mutants survive (one in the partition's BIST
+collar, one in the top's update unit, runs/r18). Sign-off's DRC does not check
+density, and no fill is added. The SRAMs are black boxes for DRC and LVS.
+Equivalence is proved with ``scan_en`` at 0. The IR drop under BIST rests on
+the typical views alone and is an estimate. No silicon exists.
+
+
 Release 1.0
 ===========
 

@@ -679,8 +679,8 @@ exist in the RTL from the start, with outputs tied low, to keep the RTL and
 the abstract in agreement. Capture is timed by ``func``.
 
 The placed partition holds 2,631 flops in chains of 329 and 328, and the
-placed top 980 core-clock flops in chains of 327, 327 and 326 and 90 AXI-clock
-flops (``make check-floorplan check-floorplan-top``, run r16).
+placed top 988 core-clock flops in chains of 330, 330 and 328 and 90 AXI-clock
+flops (``make check-floorplan check-floorplan-top``, run r18).
 
 
 Floorplan
@@ -756,9 +756,9 @@ site, which is 1,226.4 um of core and 1,245.6 um of outline. With the
 448.98 um strip the die would be 5,113.8 x 2,559.3 um, 2:1 within 0.1%, and
 the top's floorplan makes it exactly 2:1 (see Die and strip).
 
-At this outline the routed partition holds 317,502 um2 of cells and the
-macros over 2,535,778 um2 of core, which is 54.16%, with no router DRC marker
-and no antenna violation, and passes sign-off (runs r09, r13 and r16).
+At this outline the routed partition holds 316,988 um2 of cells and the
+macros over 2,535,778 um2 of core, which is 54.14%, with no router DRC marker
+and no antenna violation, and passes sign-off (runs r09, r13, r16 and r18).
 
 
 Inside the partition
@@ -799,8 +799,8 @@ macros above it (192 bits), the shared write data and BIST write data (128),
 two addresses (20) and about 20 controls, about 360 wires in all. The columns
 offer about 1,670 Metal2 and Metal4 tracks. Data read from ``u_base`` travels
 about 1.4 mm to the decompressor within the one cycle of its coefficient step.
-At the frozen outline the routed partition meets setup with 1.059 ns to
-spare at sign-off (run r16).
+At the frozen outline the routed partition meets setup with 1.026 ns to
+spare at sign-off (run r18).
 
 
 Partition pins
@@ -969,8 +969,8 @@ add, so the limit is split 1.5% (18 mV at 1.20 V) for the partition, from its
 TopMetal1 pins to any cell or macro pin, and 1.5% for the top, from its
 supply pins to the partitions' pins and its own cells. The drop is analyzed at
 the typical corner with the power of the sustained workload. The sign-off
-command measures 0.046% in the partition and 0.055% in the top with the
-workload's activity (run r16).
+command measures 0.046% in the partition and 0.062% in the top with the
+workload's activity (run r18).
 
 BIST puts more current into the macro rows than the workload does. The
 typical-corner view of the 1024x64 macro
@@ -1005,8 +1005,8 @@ its BIST port. It takes the layer resistances from the kit's technology LEF,
 and fails if the SPEF leaves a loaded net out or a supply pin does not touch
 the grid. The timer treats the BIST read enable as free and prices half the
 cycles at the datasheet's state, so it puts the macro at 12.08 mW, 3% high.
-The worst drop is 0.077% on VDD and 0.050% on VSS, against the partition's
-1.5%. These rest on the typical views alone and are estimates.
+The worst drop is 0.077% on VDD and 0.051% on VSS, against the partition's
+1.5% (run r18). These rest on the typical views alone and are estimates.
 
 
 Clock distribution
@@ -1066,15 +1066,14 @@ arrival), in the build of the README's table.
 ===============================  ===============  ===============================
 Item                             Budget, slow     As built, slow / fast
 ===============================  ===============  ===============================
-top clock port to each           1.8 ns, the      1.380 to 1.404 ns (spread
-partition ``clk`` pin            four within      0.024) / 0.659 to 0.675 ns
-                                 0.1 ns           (0.017)
-partition ``clk`` pin to its     2.0 ns mean,     mean 1.935 to 1.937 ns, spread
-flops and macro clock pins       spread 0.32 ns   0.298 / 0.797 to 0.798 ns,
-                                                  0.140
-insertion to any flop or macro   limit 5.1 ns     3.592 / 1.599 ns
+top clock port to each           1.8 ns, the      1.370 to 1.385 ns (spread
+partition ``clk`` pin            four within      0.015) / 0.648 to 0.656 ns
+                                 0.1 ns           (0.008)
+partition ``clk`` pin to its     2.0 ns mean,     mean 1.938 to 1.940 ns, spread
+flops and macro clock pins       spread 0.32 ns   0.311 / 0.799 ns, 0.143
+insertion to any flop or macro   limit 5.1 ns     3.567 / 1.588 ns
 clock pin, flat
-skew over all core-clock sinks   0.6 ns           0.524 / 0.235 ns
+skew over all core-clock sinks   0.6 ns           0.493 / 0.238 ns
 of both levels
 ===============================  ===============  ===============================
 
@@ -1091,15 +1090,15 @@ window counts the pin itself and gives the macro no share.
 ===============================  ===========  ===========  ===========
 Share of the 0.6 ns window       Budget       Slow         Fast
 ===============================  ===========  ===========  ===========
-partition's own spread, pin to   0.32 ns      0.298 ns     0.140 ns
+partition's own spread, pin to   0.32 ns      0.311 ns     0.143 ns
 its sinks
-top's share                      0.23 ns      0.226 ns     0.095 ns
-kept free                        0.05 ns      0.076 ns     0.365 ns
+top's share                      0.23 ns      0.182 ns     0.095 ns
+kept free                        0.05 ns      0.107 ns     0.362 ns
 ===============================  ===========  ===========  ===========
 
 Every budget holds at both corners, and the window keeps at least 0.05 ns free
 at each. The slow corner's window runs from the staging SRAMs' clock pins at
-2.897 ns to the latest partition flop at 3.421 ns. The earlier split gave the partition 0.3 ns, which its early macro
+2.904 ns to the latest partition flop at 3.397 ns (run r18). The earlier split gave the partition 0.3 ns, which its early macro
 clock pins missed by 15 ps while the window had 0.1 ns to spare.
 
 
@@ -1193,23 +1192,25 @@ Sizes
 Level                              Cells, estimate  Cells, as built           Macros
 =================================  ===============  ========================  ===========
 ``vce_partition``                  17,000           12,132 synthesized,       4 x 1024x64
-                                                    16,643 placed and routed
-``housefly_vce``, own logic        11,000           2,241 synthesized,        2 x 256x64
-                                                    8,449 placed and routed
-flat, as placed                    79,000           75,021                    18
+                                                    16,577 placed and routed
+``housefly_vce``, own logic        11,000           2,246 synthesized,        2 x 256x64
+                                                    8,258 placed and routed
+flat, as placed                    79,000           74,566                    18
 =================================  ===============  ========================  ===========
 
 The counts are the sign-off command's, from the clean build of the README's
-table. The placed counts include scan, the clock trees, repair and hold
+table (run r18). The placed counts include scan, the clock trees, repair and hold
 buffers, but no fill. Both levels come out below the plan's estimates, which
 were written before any RTL. Every unit of the plan is in the RTL, and no
 logic is added to reach the estimates.
 
 Hold buffers, counted as the repair's own buffers and every delay cell off
 the clock nets, take 3.20% of the partition's standard-cell area and
-8.44% of the top's own, 3.70% over the whole design (``make check-area``). The top's share was
-17.3% before its ports were given their own clock offsets and the boundary
-margins were taken from the flat run (runs/r14).
+7.17% of the top's own, and 3.57% over the whole design (``make check-area``,
+run r18). The top's share was 17.3% before its ports were given their own
+clock offsets and the boundary margins were taken from the flat run
+(runs/r14), and 8.44% while its tone input registers stood at the west pins
+(run r16).
 
 
 Verification

@@ -251,11 +251,42 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - \-
      - \-
      - sign-off (``--only``), flat clock check
+   * - r18
+     - partition
+     - whole sign-off, PASS
+     - +1.026
+     - 0
+     - +0.064
+     - 3
+     - 0
+     - 316,988 um2
+     - sign-off
+   * - r18
+     - top
+     - slew ECO, whole sign-off, PASS
+     - +1.306
+     - 0
+     - +0.079
+     - 2
+     - 0
+     - 132,342 um2
+     - sign-off
+   * - r18
+     - flat
+     - flat timing 72 of 72, budgets 56 of 56
+     - +1.051
+     - 0
+     - +0.055
+     - \-
+     - \-
+     - 1,400,296 um2 in all
+     - flat
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
 ``u_base``), the top at +1.433 ns (``make part-place top-place``, commit efc4a3d). In run r16 the partition is
-unchanged at placement and the top ends at +0.797 ns (commit 6d942ff).
+unchanged at placement and the top ends at +0.797 ns (commit 6d942ff). In run r18 the partition is again
+unchanged at placement and the top ends at +0.391 ns (commit 5d30dc5).
 
 ``runs/signoff.csv`` holds the figures that the last sign-off run of each level wrote with
-``--record``, those of run r16.
+``--record``, those of run r18.

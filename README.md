@@ -14,41 +14,41 @@ registers and the memory BIST controller.
 
 ## Status
 
-Release 1.0 is signed off at both levels. One run of `make signoff` from a
-clean checkout of commit 6d942ff with an empty build folder (8 threads, run
-r16) gave SIGNOFF PASS for `vce_partition` (29 passed) and for `housefly_vce`
-(30 passed), and `make handoff` and `make check-views` passed on it. Our own
-checks passed except three port budget figures of the partition farthest from
-the strip's west end, which stand in `signoff/pending` (see Open below). The
-commits after 6d942ff change only documents, run records, pictures and
-`tools/README.rst`. The RTL was frozen at commit e1d8bc7; since then the top's
-update unit counts a word held in a partition in STATUS.WRITES_IDLE (commit
-8448499). The outline is the frozen one: 1,245.6 x 2,090.34 um for the
+Release 1.1 is signed off at both levels. One run of `make signoff` from a
+clean checkout of commit 5d30dc5 with an empty build folder (8 threads, run
+r18) gave SIGNOFF PASS for `vce_partition` (29 passed) and for `housefly_vce`
+(30 passed), every one of our own checks passed, and the run exited 0;
+`make handoff` and `make check-views` then passed on it. `signoff/pending` is
+empty. The commits after 5d30dc5 change only documents, run records and
+pictures. Release 1.0 (commit 2a63ebc) was not signed off: its run gave
+SIGNOFF PASS at both levels but exited 2 on three partition port budget
+figures. The outline is the frozen one: 1,245.6 x 2,090.34 um for the
 partition and 5,114 x 2,557 um for the top.
 
-The figures below come from run r16 unless the row says otherwise.
+The figures below come from run r18 unless the row says otherwise.
 
 | Target | Specification | `vce_partition` | `housefly_vce` / flat |
 |---|---|---|---|
-| Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +1.059 ns | +1.512 ns / +1.058 ns |
-| Hold slack, slow and fast corners | >= 0 | +0.038 ns | +0.044 ns / +0.038 ns |
-| Setup slack at placement (slow, ideal clock) | -0.47 ns or better | -0.197 ns | +0.797 ns |
+| Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +1.026 ns | +1.306 ns / +1.051 ns |
+| Hold slack, slow and fast corners | >= 0 | +0.064 ns | +0.079 ns / +0.055 ns |
+| Setup slack at placement (slow, ideal clock) | -0.47 ns or better | -0.197 ns | +0.391 ns |
 | Tone interval, sustained workload | 8 cycles | 8 | 8 |
 | Tone rate | 13.24 M tones/s | | 13.25 M tones/s |
 | Latency, port to port | 12 cycles + interval, fixed | 20 in every run | 20 in every run |
-| Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.592 ns |
-| Skew over all core-clock sinks, both levels | 0.6 ns | | 0.524 ns (slow), 0.235 ns (fast) |
-| Partition clock entry, each placement | 1.8 ns budget | | 1.380 to 1.404 ns |
-| Hold buffers and delay cells, share of cell area | under 10% | 3.20% | 8.44% top alone, 3.70% whole design |
-| Partition utilization | 54% | 54.16% | |
-| Static IR drop per rail (1.5% each level) | 3% | 0.046% (workload), 0.077% under BIST, estimate | 0.055% |
+| Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.567 ns |
+| Skew over all core-clock sinks, both levels | 0.6 ns | | 0.493 ns (slow), 0.238 ns (fast) |
+| Partition clock entry, each placement | 1.8 ns budget | | 1.370 to 1.385 ns |
+| Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least margin 0.76 ns (setup), 0.097 ns (hold) |
+| Hold buffers and delay cells, share of cell area | under 10% | 3.20% | 7.17% top alone, 3.57% whole design |
+| Partition utilization | 54% | 54.14% | |
+| Static IR drop per rail (1.5% each level) | 3% | 0.046% (workload), 0.077% under BIST, estimate | 0.062% |
 | Outline | 2:1 | 1,245.6 x 2,090.34 um | 5,114 x 2,557 um |
 | Plain channels between partitions | 40 um | | 29.76 to 30.24 um |
-| Cells, placed | about 79,000 flat | 16,643 | 8,449 own, 75,021 flat |
+| Cells, placed | about 79,000 flat | 16,577 | 8,258 own, 74,566 flat |
 | SRAMs | 18 | 4 | 2 (18 flat) |
 | DRC, LVS, antennas | clean | clean | clean |
 | Coverage, lines and branches | 90% | 99.7%, 99.3% | 99.9%, 98.9% |
-| Mutants caught | sign-off's bar | 96.7% | 100% |
+| Mutants caught | sign-off's bar | 96.7% | 96.7% |
 
 Sign-off figures are from `signoff run` at both levels; flat, clock, budget,
 area and BIST IR figures from our own scripts in `checks/` (`make
@@ -66,23 +66,22 @@ size; the self-checking testbench (9 runs, coverage, mutants, its own SRAM
 models with injected faults for BIST); constraints in three modes at both
 levels; both flows from synthesis through scan, clock trees, routing, the ECO
 stage and GDS; the whole sign-off run at both levels; flat timing with
-extracted parasitics in every mode at both corners; the clock report against
-the budgets; scan shift and four-state reset simulations on the routed
-netlists; the IR drop under BIST; the hand-off views with stand-alone SDC,
-their manifest and their test.
+extracted parasitics in every mode at both corners; the clock report and every
+partition port budget in all four placements at both corners; scan shift and
+four-state reset simulations on the routed netlists that are handed off; the
+IR drop under BIST; the hand-off views with stand-alone SDC, their manifest
+and their test.
 
-Open, in `signoff/pending` with its figures and the three attempts made:
+Open, none in `signoff/pending`. Two mutants survive, neither below sign-off's
+bar:
 
-* The top's share of the partition port budgets at `u_part3`, the partition
-  farthest from the west end of the strip: the broadcast takes 5.238 ns of
-  5.19 ns and the write group 5.213 ns of 4.72 ns at the slow corner, and the
-  gather needs its bits held 5 ps past the partition's mean at the fast
-  corner. The flat run closes these paths with at least 1.6 ns of setup and
-  0.13 ns of hold, because the partition's side of each port is a register at
-  its pin.
-
-One mutant in the partition's BIST collar (14, a mismatch flag without reset)
-survives; no test at the ports can see it (runs/r16_release_1_0.rst).
+* In the partition's BIST collar, mutant 14 (a mismatch flag without reset):
+  it changes only a value that every start clears before anything reads it
+  (runs/r16_release_1_0.rst).
+* In the top's update unit, mutant 2 (`coef_wr_valid` without reset): since
+  the partitions leave and enter reset one edge after the top, a partition
+  could see a stale offer in that edge, and no bench run asserts the core
+  reset while a word is offered (runs/r18_release_1_1.rst).
 
 ## Building
 
@@ -122,5 +121,5 @@ platform for it are read from `$PDK_ROOT` and `$FLOW_HOME`.
 * `doc/interface.rst`: ports and registers
 * `doc/integration.rst`: notes for chip integration
 * `doc/design_review.rst`: the design review table
-* `doc/release_notes.rst`: what release 1.0 contains
+* `doc/release_notes.rst`: what each release contains
 * `runs/`: the run table and a record of each run that decided something
