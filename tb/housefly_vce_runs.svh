@@ -229,6 +229,10 @@
       reset_with_first_word(partition, 4, 1 + partition % 2);
       reset_with_first_word(partition, 5, 2 - partition % 2);
     end
+    for (int partition = 0; partition < 4; partition++) begin
+      reset_with_word_waiting(partition);
+      reset_as_port_turns_ready(partition);
+    end
     check_counters("at the end");
   endtask
 
@@ -316,6 +320,106 @@
     push_tones(64, min_spacing);
     wait_tones_idle();
     check_counters($sformatf("after the reset with a word of partition %0d and tone 0 in cycle U + %0d", partition, tone_offset));
+  endtask
+
+  // A core reset while a word waits at a busy partition's write port
+  // With N = 33 a base word of group 1 taken in cycle t - 2 is held in its partition behind the
+  // base reads of tones 32 and 0 (cycles t and t + 8) until cycle t + 19 at the earliest, as in
+  // hold_word_behind_base_reads. A delta word of the same partition taken in cycle t - 1 or t is
+  // offered behind it from about t + 5 and cannot be taken before t + 20. rst_n falls in cycle
+  // t + 9, so the top's own logic enters reset in t + 11 with that word still offered, and the
+  // partitions one edge later. Both words may be lost, but every other word of the partition
+  // must keep its value. Tone 0 just after the reset and tone 0 of the next symbol read delta
+  // word 0 and the base words of group 0, which must be the old ones exactly.
+  task automatic reset_with_word_waiting(input int partition);
+    longint tone_cycle;
+    longint accepted_before;
+
+    set_tone_count(33);
+    restart();
+    skip_to_index(32);
+    wait_writes_idle();
+    tone_cycle = cycle + 30;
+    accepted_before = updates_accepted;
+    exact_allowed = 1'b0;
+    push_tone(random_tone(), 0, tone_cycle);
+    push_tone(random_tone(), 0, tone_cycle + min_spacing);
+    push_update(base_address(partition, 13), random_base(), tone_cycle - 2);
+    push_update(delta_address(partition, 16), random_delta(), tone_cycle - 1);
+    wait_until_cycle(tone_cycle + 1);
+    exact_allowed = 1'b1;
+    if (updates_accepted != accepted_before + 2 || last_update_cycle > tone_cycle)
+      fail($sformatf("bench: %0d words were taken by cycle t + 1, the last in cycle t + %0d, not 2 by cycle t",
+                     updates_accepted - accepted_before, last_update_cycle - tone_cycle));
+
+    // Reset with the delta word offered to the partition
+    wait_until_cycle(tone_cycle + 9);
+    core_assert_request = 1'b1;
+    while (rst_n !== 1'b0)
+      @(posedge clk);
+    if (core_assert_cycle != tone_cycle + 9)
+      fail($sformatf("bench: rst_n fell in cycle t + %0d, not t + 9", core_assert_cycle - tone_cycle));
+    wait_cycles(4);
+    core_release_request = 1'b1;
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+`ifdef PARTITION_PINS
+    if (write_waiting_at_reset !== 4'(1 << partition))
+      fail($sformatf("in the cycle before the core reset took effect the write ports offered and not ready were %b (3 to 0), not partition %0d alone",
+                     write_waiting_at_reset, partition));
+`endif
+    note($sformatf("core reset in cycle t + 9 = %0d with a delta word of partition %0d offered behind a held base word",
+                   core_assert_cycle, partition));
+
+    // Tone 0 after the reset and tone 0 of the next symbol
+    push_tones(40, min_spacing);
+    wait_tones_idle();
+    check_counters($sformatf("after the reset with a word waiting at partition %0d", partition));
+  endtask
+
+  // A core reset in the cycle in which an offered word's partition turns ready
+  // Just after a core reset every write port is ready in cycles U + 1, U + 3 and so on, where U
+  // is the first cycle of upd_ready. A delta word taken in cycle U + 1 is offered from U + 6,
+  // when its port is not ready. rst_n falls again in U + 5, so the top's own logic enters reset
+  // in U + 7, the cycle in which the port turns ready, and the partitions one edge later. The
+  // word may be lost, but every other word of the partition must keep its value.
+  task automatic reset_as_port_turns_ready(input int partition);
+    longint released;
+    longint first_ready;
+
+    set_ctrl(CTRL_ENABLE);
+    wait_writes_idle();
+    wait_tones_idle();
+    core_assert_request = 1'b1;
+    while (rst_n !== 1'b0)
+      @(posedge clk);
+    wait_cycles(4);
+    core_release_request = 1'b1;
+    released = cycle;
+    first_ready = released + 3;
+    push_update(delta_address(partition, 17), random_delta(), first_ready + 1);
+    wait_until_cycle(first_ready + 5);
+    core_assert_request = 1'b1;
+    while (rst_n !== 1'b0)
+      @(posedge clk);
+    if (last_update_cycle != first_ready + 1)
+      fail($sformatf("bench: the word was taken %0d cycles after rst_n rose, not in U + 1, 4 cycles after", last_update_cycle - released));
+    if (core_assert_cycle != first_ready + 5)
+      fail($sformatf("bench: rst_n fell again in cycle U + %0d, not U + 5", core_assert_cycle - first_ready));
+    wait_cycles(4);
+    core_release_request = 1'b1;
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+`ifdef PARTITION_PINS
+    if (write_waiting_at_reset !== 4'(1 << partition))
+      fail($sformatf("in the cycle before the core reset took effect the write ports offered and not ready were %b (3 to 0), not partition %0d alone",
+                     write_waiting_at_reset, partition));
+`endif
+    note($sformatf("core reset in cycle U + 5 = %0d with a delta word of partition %0d offered from U + 6", core_assert_cycle, partition));
+
+    push_tones(40, min_spacing);
+    wait_tones_idle();
+    check_counters($sformatf("after the reset as the write port of partition %0d turned ready", partition));
   endtask
 
   // AXI reset alone, in mid-traffic

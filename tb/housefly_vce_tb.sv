@@ -326,6 +326,9 @@ module housefly_vce_tb;
   logic              core_reset_before;
   longint            write_ready_first[4];
   longint            write_taken_cycle[4];
+  logic [3:0]        write_waiting_before;
+  logic [3:0]        write_waiting_at_reset;
+  bit                offer_in_reset_reported;
 `endif
 
   // Reporting
@@ -901,6 +904,17 @@ module housefly_vce_tb;
                        (test_mode === 1'b0 && partition_reset !== {4{core_reset_before}}),
                  $sformatf("partition rst_n pins %b (3 to 0), the core reset synchronizer gave %b in the cycle before",
                            partition_reset, core_reset_before));
+
+    // No write port is offered a word while the top's own core logic is in reset
+    if (monitor_on && core_reset_synchronized === 1'b0 && partition_write_valid !== 4'h0 && !offer_in_reset_reported) begin
+      fail($sformatf("coef_wr_valid pins %b (3 to 0) while the top's core logic is in reset", partition_write_valid));
+      offer_in_reset_reported = 1'b1;
+    end
+
+    // Words offered and not taken in the last cycle before the top's own reset
+    if (core_reset_synchronized === 1'b0 && core_reset_before === 1'b1)
+      write_waiting_at_reset = write_waiting_before;
+    write_waiting_before = partition_write_valid & ~partition_write_ready;
     core_reset_before = core_reset_synchronized;
 
     for (int partition = 0; partition < 4; partition++) begin
@@ -1770,6 +1784,9 @@ module housefly_vce_tb;
     ar_cycle = NEVER;
 `ifdef PARTITION_PINS
     core_reset_before = 1'b0;
+    write_waiting_before = '0;
+    write_waiting_at_reset = '0;
+    offer_in_reset_reported = 1'b0;
     for (int partition = 0; partition < 4; partition++) begin
       write_ready_first[partition] = NEVER;
       write_taken_cycle[partition] = NEVER;
