@@ -140,6 +140,12 @@ taken, which it does when the queue is held. The top pulses ``mbist_start``
 only when no tone and no write is in flight in the partition, and
 ``coef_wr_ready`` stays low while the collar runs.
 
+A word taken in cycle P is written into its macro in cycle P + 1 at the
+earliest. The top holds ``coef_wr_valid`` low from the edge at which its own
+core logic enters reset until it offers a word after the reset. A word taken
+in the last cycle before the partition's own reset takes effect is lost, like
+every other word in flight.
+
 
 Tone port
 =========
