@@ -374,8 +374,9 @@ under BIST rests on the typical views alone and is an estimate.
 Status
 ======
 
-Release 1.1 (see *Housefly-VCE release notes*) is signed off: ``make
-signoff`` from a clean checkout with an empty build folder gave SIGNOFF PASS
+Release 1.1, commit 0b6c36b (see *Housefly-VCE release notes*), is signed
+off: ``make signoff`` from a clean checkout with an empty build folder (run
+r19, which reproduced r18's figures) gave SIGNOFF PASS
 for ``vce_partition`` and ``housefly_vce``, every one of our own checks passed
 and the run exited 0, and ``signoff/pending`` is empty. Release 1.0 was not
 signed off, because three port budget figures failed. The README gives the

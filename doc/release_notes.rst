@@ -5,12 +5,14 @@ Housefly-VCE release notes
 Release 1.1
 ===========
 
-Release 1.1 is signed off at both levels. ``make signoff`` from a clean
-checkout of commit 5d30dc5 with an empty build folder (run r18) gave SIGNOFF
-PASS for ``vce_partition`` (29 passed) and ``housefly_vce`` (30 passed), every
-one of our own checks passed, and the run exited 0. ``make handoff`` and
-``make check-views`` passed on it. Its build inputs are those of commit
-5d30dc5; the later commits add only documents, run records and pictures.
+Release 1.1 is commit 0b6c36b, and it is signed off at both levels. ``make
+signoff`` from a clean checkout of that commit with an empty build folder (run
+r19) gave SIGNOFF PASS for ``vce_partition`` (29 passed) and ``housefly_vce``
+(30 passed), every one of our own checks passed, and the run exited 0. ``make
+handoff`` and ``make check-views`` passed on it. The figures below are those
+of the candidate run r18 at commit 5d30dc5, which r19 reproduced exactly; the
+two commits differ in two bench cases and the interface document. The
+commits after 0b6c36b add only documents and run records.
 
 Changes since release 1.0
 -------------------------
@@ -38,8 +40,10 @@ Changes since release 1.0
 * Every handed text file carries only the project's header (sign-off run and
   commit), and the hand-off fails on a file that names a tool.
 * The testbench checks the first cycles after a core reset under the new
-  timing, and, in its own build, that the four partitions' resets are equal
-  and follow the synchronizer by one cycle.
+  timing and core resets that meet a word offered and not yet taken, and, in
+  its own build, that the four partitions' resets are equal and follow the
+  synchronizer by one cycle and that no write port is offered a word while
+  the top's core logic is in reset.
 
 Figures of run r18
 ------------------
@@ -69,8 +73,9 @@ the latency 20 cycles in every run.
 Open and not run
 ----------------
 
-``signoff/pending`` is empty. Two mutants survive (one in the partition's BIST
-collar, one in the top's update unit, runs/r18). Sign-off's DRC does not check
+``signoff/pending`` is empty. Two mutants survive, neither visible at the
+ports: one in the partition's BIST collar (runs/r16) and one in the top's
+update unit (runs/r19). Sign-off's DRC does not check
 density, and no fill is added. The SRAMs are black boxes for DRC and LVS.
 Equivalence is proved with ``scan_en`` at 0. The IR drop under BIST rests on
 the typical views alone and is an estimate. No silicon exists.

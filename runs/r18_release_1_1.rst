@@ -49,5 +49,26 @@ static IR partition, top                 0.046, 0.055%         0.046, 0.062%
 mutants partition, top                   96.7, 100%            96.7, 96.7%
 =======================================  ====================  ====================
 
+Broadcast source. The tone input port path now runs about 2.5 mm from the west pins to the bank,
+and the broadcast at most about 2.7 mm from the bank. Tone input port slack is the worst over
+``tone_in_valid`` and ``tone_in_data`` in the flat run (func mode), the same for every placement;
+broadcast figures are the top's share of 5.19 ns and the hold figure against 0.0 ns (0.1 ns
+allowed early in r16), from ``make check-clock``:
+
+============================  ======================  ======================
+Figure                        r16, slow / fast        r18, slow / fast
+============================  ======================  ======================
+tone input port setup slack   +1.444 / +3.778 ns      +1.954 / +3.992 ns
+tone input port hold slack    +0.387 / +0.112 ns      +0.501 / +0.134 ns
+broadcast ``u_part0``         2.448 / 0.899,          3.775 / 1.349,
+share, hold                   -0.025 / -0.022         +1.245 / +0.464
+broadcast ``u_part1``         3.014 / 1.016,          2.716 / 0.965,
+share, hold                   +0.202 / +0.066         +0.596 / +0.215
+broadcast ``u_part2``         5.080 / 1.687,          2.551 / 0.882,
+share, hold                   +0.467 / +0.175         +0.599 / +0.204
+broadcast ``u_part3``         5.238 / 1.834,          3.623 / 1.301,
+share, hold                   +1.131 / +0.401         +1.313 / +0.458
+============================  ======================  ======================
+
 Not run: sign-off's DRC does not check density and no fill is added; the SRAMs are black boxes for
 DRC and LVS; the IR figures under BIST rest on the typical views and are estimates.

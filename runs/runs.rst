@@ -281,6 +281,16 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - \-
      - 1,400,296 um2 in all
      - flat
+   * - r19
+     - both
+     - whole sign-off, PASS, at the release commit
+     - as r18
+     - 0
+     - as r18
+     - as r18
+     - 0
+     - as r18
+     - sign-off, flat
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
@@ -289,4 +299,4 @@ unchanged at placement and the top ends at +0.797 ns (commit 6d942ff). In run r1
 unchanged at placement and the top ends at +0.391 ns (commit 5d30dc5).
 
 ``runs/signoff.csv`` holds the figures that the last sign-off run of each level wrote with
-``--record``, those of run r18.
+``--record``, those of runs r18 and r19, which are equal.

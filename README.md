@@ -14,18 +14,20 @@ registers and the memory BIST controller.
 
 ## Status
 
-Release 1.1 is signed off at both levels. One run of `make signoff` from a
-clean checkout of commit 5d30dc5 with an empty build folder (8 threads, run
-r18) gave SIGNOFF PASS for `vce_partition` (29 passed) and for `housefly_vce`
-(30 passed), every one of our own checks passed, and the run exited 0;
-`make handoff` and `make check-views` then passed on it. `signoff/pending` is
-empty. The commits after 5d30dc5 change only documents, run records and
-pictures. Release 1.0 (commit 2a63ebc) was not signed off: its run gave
+Release 1.1 is commit 0b6c36b, and it is signed off at both levels. One run
+of `make signoff` from a clean checkout of that commit with an empty build
+folder (8 threads, run r19) gave SIGNOFF PASS for `vce_partition` (29 passed)
+and for `housefly_vce` (30 passed), every one of our own checks passed, and
+the run exited 0; `make handoff` and `make check-views` then passed on it.
+`signoff/pending` is empty. Run r19 reproduced every recorded figure of the
+candidate run r18 (commit 5d30dc5) exactly. The commits after 0b6c36b change
+only documents and run records. Release 1.0 (commit 2a63ebc) was not signed off: its run gave
 SIGNOFF PASS at both levels but exited 2 on three partition port budget
 figures. The outline is the frozen one: 1,245.6 x 2,090.34 um for the
 partition and 5,114 x 2,557 um for the top.
 
-The figures below come from run r18 unless the row says otherwise.
+The figures below come from runs r18 and r19, which agree, unless the row
+says otherwise.
 
 | Target | Specification | `vce_partition` | `housefly_vce` / flat |
 |---|---|---|---|
@@ -78,10 +80,12 @@ bar:
 * In the partition's BIST collar, mutant 14 (a mismatch flag without reset):
   it changes only a value that every start clears before anything reads it
   (runs/r16_release_1_0.rst).
-* In the top's update unit, mutant 2 (`coef_wr_valid` without reset): since
-  the partitions leave and enter reset one edge after the top, a partition
-  could see a stale offer in that edge, and no bench run asserts the core
-  reset while a word is offered (runs/r18_release_1_1.rst).
+* In the top's update unit, mutant 2 (`coef_wr_valid` without reset): a
+  partition still running in the edge after the top enters reset takes a
+  word of zeros but is reset before it can write it, so nothing at the top's
+  ports shows it. The bench's own build kills it with a rule on the partition
+  pins, which sign-off's build of the bench may not include
+  (runs/r19_release_1_1_commit.rst).
 
 ## Building
 
