@@ -91,3 +91,10 @@ max = 0.0
 [[goal]]
 figure = "die_area_um2"
 max = 13076498.0
+
+# Power recovery: the whole design (the top and its four partitions) on the
+# sustained workload at 105.984 MHz, at most 74 mW, 10% under the 82.41 mW of
+# release 1.1
+[[goal]]
+figure = "power_mw"
+max = 74.0
