@@ -133,6 +133,7 @@ module vce_partition #(
   vce_sram_1024x64 u_delta0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .men        (memory_enable[0]),
     .wen        (memory_write[0]),
     .addr       (memory_addr[9:0]),
@@ -149,6 +150,7 @@ module vce_partition #(
   vce_sram_1024x64 u_delta1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .men        (memory_enable[1]),
     .wen        (memory_write[1]),
     .addr       (memory_addr[19:10]),
@@ -165,6 +167,7 @@ module vce_partition #(
   vce_sram_1024x64 u_delta2 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .men        (memory_enable[2]),
     .wen        (memory_write[2]),
     .addr       (memory_addr[29:20]),
@@ -181,6 +184,7 @@ module vce_partition #(
   vce_sram_1024x64 u_base (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .men        (memory_enable[3]),
     .wen        (memory_write[3]),
     .addr       (memory_addr[39:30]),

@@ -2,6 +2,7 @@
 module vce_sram_1024x64 (
   input clk,
   input rst_n,
+  input scan_en,
   input men,
   input wen,
   input [9:0] addr,
@@ -33,11 +34,30 @@ module vce_sram_1024x64 (
   assign macro_men = men & ~bist_sel_q;
   assign macro_bist_men = bist_men & bist_sel_q;
 
-  // The read register takes A_DOUT in every cycle, with no enable mux in front, so that the
-  // macro's long clock-to-output meets no logic. The macro holds A_DOUT from one read to the
-  // next (write-through is never used), so the register still changes only after a read. In a
-  // four-state simulation it shows X from reset until the macro's first read.
+  // read register
+  // The register loads only at the edge after a read of either port, through a clock gate, so
+  // that the macro's long clock-to-output still meets no logic. The macro holds A_DOUT from one
+  // read to the next (write-through is never used), so the register holds the same word as if it
+  // loaded in every cycle.
+  reg read_q;
+  wire read_clk;
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= (macro_men & ~wen) | (macro_bist_men & ~bist_wen);
+    end
+  end
+
+  vce_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data_q <= 64'd0;
     end else begin

@@ -209,6 +209,7 @@ module vce_update (
   vce_sram_256x64 u_stage_data (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .men        (stage_enable),
     .wen        (push),
     .addr       (stage_address),
@@ -225,6 +226,7 @@ module vce_update (
   vce_sram_256x64 u_stage_addr (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .men        (stage_enable),
     .wen        (push),
     .addr       (stage_address),
