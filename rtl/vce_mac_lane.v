@@ -54,7 +54,18 @@ module vce_mac_lane (
   reg first_a;
   reg last_a;
 
-  always @(posedge clk or negedge rst_n) begin
+  // Each stage loads only with a column in it, through its own clock gate, and the valid, first
+  // and last flags move on every edge.
+  wire stage_a_clk;
+
+  vce_clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (column_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_a_clk)
+  );
+
+  always @(posedge stage_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       rr_0 <= 17'sd0;
       rr_1 <= 17'sd0;
@@ -68,9 +79,6 @@ module vce_mac_lane (
       ir_0 <= 17'sd0;
       ir_1 <= 17'sd0;
       ir_2 <= 16'sd0;
-      valid_a <= 1'b0;
-      first_a <= 1'b0;
-      last_a <= 1'b0;
     end else begin
       rr_0 <= coefficient_re * symbol_re_0;
       rr_1 <= coefficient_re * symbol_re_1;
@@ -84,6 +92,15 @@ module vce_mac_lane (
       ir_0 <= coefficient_im * symbol_re_0;
       ir_1 <= coefficient_im * symbol_re_1;
       ir_2 <= coefficient_im * symbol_re_2;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_a <= 1'b0;
+      first_a <= 1'b0;
+      last_a <= 1'b0;
+    end else begin
       valid_a <= column_valid;
       first_a <= column_first;
       last_a <= column_last;
@@ -117,20 +134,35 @@ module vce_mac_lane (
   assign ri_sum = combine(ri_0, ri_1, ri_2);
   assign ir_sum = combine(ir_0, ir_1, ir_2);
 
-  always @(posedge clk or negedge rst_n) begin
+  wire stage_b_clk;
+
+  vce_clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (valid_a),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clk)
+  );
+
+  always @(posedge stage_b_clk or negedge rst_n) begin
     if (!rst_n) begin
       rr_product <= 26'd0;
       ii_product <= 26'd0;
       ri_product <= 26'd0;
       ir_product <= 26'd0;
-      valid_b <= 1'b0;
-      first_b <= 1'b0;
-      last_b <= 1'b0;
     end else begin
       rr_product <= rr_sum;
       ii_product <= ii_sum;
       ri_product <= ri_sum;
       ir_product <= ir_sum;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_b <= 1'b0;
+      first_b <= 1'b0;
+      last_b <= 1'b0;
+    end else begin
       valid_b <= valid_a;
       first_b <= first_a;
       last_b <= last_a;
@@ -144,16 +176,31 @@ module vce_mac_lane (
   reg first_c;
   reg last_c;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire stage_c_clk;
+
+  vce_clock_gate u_stage_c_gate (
+    .clk         (clk),
+    .enable      (valid_b),
+    .test_enable (scan_en),
+    .gated_clk   (stage_c_clk)
+  );
+
+  always @(posedge stage_c_clk or negedge rst_n) begin
     if (!rst_n) begin
       term_re <= 27'd0;
       term_im <= 27'd0;
+    end else begin
+      term_re <= {rr_product[25], rr_product} - {ii_product[25], ii_product};
+      term_im <= {ri_product[25], ri_product} + {ir_product[25], ir_product};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       valid_c <= 1'b0;
       first_c <= 1'b0;
       last_c <= 1'b0;
     end else begin
-      term_re <= {rr_product[25], rr_product} - {ii_product[25], ii_product};
-      term_im <= {ri_product[25], ri_product} + {ir_product[25], ir_product};
       valid_c <= valid_b;
       first_c <= first_b;
       last_c <= last_b;
