@@ -67,11 +67,13 @@ module vce_sram_1024x64 (
 
   assign rdata = read_data_q;
 
+  // The write and read enables of a port are low while the port is disabled, because the macro
+  // draws clock power with a read enable high even when it is disabled.
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_men),
-    .A_WEN       (wen),
-    .A_REN       (~wen),
+    .A_WEN       (macro_men & wen),
+    .A_REN       (macro_men & ~wen),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -80,8 +82,8 @@ module vce_sram_1024x64 (
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (macro_bist_men),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (~bist_wen),
+    .A_BIST_WEN  (macro_bist_men & bist_wen),
+    .A_BIST_REN  (macro_bist_men & ~bist_wen),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_wdata),
     .A_BIST_BM   ({64{1'b1}})
