@@ -264,6 +264,7 @@ module housefly_vce #(
   vce_mbist_ctrl u_mbist (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .start            (bist_start),
     .busy             (bist_busy),
     .writes_idle      (writes_idle),

@@ -9,6 +9,7 @@ module vce_mbist_collar #(
 ) (
   input clk,
   input rst_n,
+  input scan_en,
   input start,
   output reg done,
   output reg [MACROS-1:0] fail,
@@ -80,7 +81,17 @@ module vce_mbist_collar #(
   assign march_end = element_end && element == 3'd5;
 
   // sequence
-  always @(posedge clk or negedge rst_n) begin
+  // Idle without a start, no register of the sequence changes, so its clock stops then.
+  wire sequence_clk;
+
+  vce_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (busy | start),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       step <= 2'd0;

@@ -5,6 +5,7 @@
 module vce_mbist_ctrl (
   input clk,
   input rst_n,
+  input scan_en,
   input start,
   output busy,
   input writes_idle,
@@ -48,6 +49,7 @@ module vce_mbist_ctrl (
   ) u_stage_collar (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (part_start_q),
     .done       (stage_done),
     .fail       (stage_fail),
@@ -65,8 +67,18 @@ module vce_mbist_ctrl (
   assign drained = drain_count == DRAIN_CYCLES - 5'd1;
 
   // Every done input still shows the previous run for a few cycles after part_start, so a
-  // collar counts as finished only after we have seen its done low in this run.
-  always @(posedge clk or negedge rst_n) begin
+  // collar counts as finished only after we have seen its done low in this run. Nothing here
+  // changes while we are idle without a start, so the clock stops then.
+  wire control_clk;
+
+  vce_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (busy_q | start),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       running <= 1'b0;

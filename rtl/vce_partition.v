@@ -116,6 +116,7 @@ module vce_partition #(
   vce_mbist_collar u_collar (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (bist_start),
     .done       (bist_done),
     .fail       (bist_fail),
