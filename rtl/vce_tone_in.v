@@ -130,6 +130,12 @@ module vce_tone_in #(
     end
   end
 
+  // port isolation
+  // The port may carry any data between tones, and the input register stands in the middle of
+  // the strip, so the data is ANDed with the valid in gates that are placed at the pins. The
+  // 2 mm of wire to the register then switches only for a tone.
+  wire [223:0] tone_data = tone_in_data & {224{tone_in_valid}};
+
   // input register, loaded only for processed tones
   wire input_clk;
 
@@ -146,7 +152,7 @@ module vce_tone_in #(
       broadcast_data <= 224'd0;
     end else begin
       broadcast_index <= index_used;
-      broadcast_data <= tone_in_data;
+      broadcast_data <= tone_data;
     end
   end
 

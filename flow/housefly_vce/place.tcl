@@ -116,6 +116,30 @@ foreach index {0 1 2 3} {
   place_on_row $inst [lindex [rows_across $x] end] $x
 }
 
+# Tone input isolation
+# Synthesis gives each tone data bit one gate that ANDs it with the valid, and
+# the port feeds nothing else. These gates stand in the rows beside their
+# pins, up to three to a row, so that in idle cycles only the few microns from
+# each pin switch.
+set west_x [expr {[microns [$strip xMin]] + 2.0}]
+set west_rows [rows_across $west_x]
+set row_slots [dict create]
+set isolation 0
+foreach bterm [$block getBTerms] {
+  if {![string match tone_in_data* [$bterm getName]]} continue
+  set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+  if {[llength $loads] != 1} { error "[$bterm getName] feeds [llength $loads] cells, not one gate" }
+  set pin_y [microns [[[lindex [$bterm getBPins] 0] getBBox] yCenter]]
+  set row_index [lsearch -exact [lmap row $west_rows { expr {[microns [[$row getBBox] yMax]] > $pin_y} }] 1]
+  if {$row_index < 0} { error "no row beside [$bterm getName]" }
+  dict incr row_slots $row_index
+  set slot [dict get $row_slots $row_index]
+  place_on_row [lindex $loads 0] [lindex $west_rows $row_index] [expr {$west_x + 3.0 * ($slot - 1)}]
+  incr isolation
+}
+if {$isolation != 224} { error "$isolation tone data gates placed, not 224" }
+puts "$isolation tone data gates in [dict size $row_slots] rows"
+
 # Port buffers
 # Every port that switches gets its own buffer, placed by the pin.
 buffer_ports
