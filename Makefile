@@ -16,6 +16,7 @@ BUILD := $(ROOT)/build
 -include checks/gate.mk
 -include checks/flat.mk
 -include checks/ir.mk
+-include checks/traces.mk
 
 help:
 	@echo "targets: see README.md"
