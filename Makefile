@@ -16,6 +16,7 @@ BUILD := $(ROOT)/build
 -include checks/gate.mk
 -include checks/flat.mk
 -include checks/ir.mk
+-include checks/power.mk
 -include checks/traces.mk
 
 help:
@@ -36,7 +37,7 @@ signoff: part-route part-views top-route top-views
 	signoff run signoff/housefly_vce.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/housefly_vce
 	$(MAKE) -k FLAT_PART_OUT=$(SIGNOFF_DIR)/vce_partition FLAT_TOP_OUT=$(SIGNOFF_DIR)/housefly_vce \
 	  check-flat check-clock check-area check-floorplan check-floorplan-top check-scan-part check-scan-top \
-	  check-reset-x check-ir-bist
+	  check-reset-x check-ir-bist check-macro-power check-port-traces
 
 .PHONY: signoff
 
