@@ -9,10 +9,12 @@ estimate_parasitics -placement
 # The tree grows from the clk pin at the middle of the south edge. The IHP
 # Liberty limits every output to a fanout of 8, clock buffers too, so no leaf
 # cluster holds more than 8 sinks. The entry budget allows a spread of 0.3 ns
-# at the flops and macros together. The skew limit of 0.1 ns keeps the tree
-# builder from spending more of it on data paths and leaves room for the
-# macros to sit about 0.2 ns early.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1
+# at the flops and macros together, and the macros sit about 0.2 ns early. The
+# tree builder keeps back a reserve for routing within its skew limit, and
+# with 38 clock gates that reserve alone took the old limit of 0.1 ns, so the
+# routed flops spread over 0.28 ns. A limit of 0.05 ns builds a tree of
+# 0.05 ns that routes to about 0.17 ns.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.05
 estimate_parasitics -placement
 
 # Macro clock pins
@@ -55,17 +57,17 @@ report_clock_insertion $build/reports/7_cts_tree.rpt clk $main_scenes
 # The budget gives the partition 2.0 ns from its clk pin to the flops at the
 # slow corner, and the top balances its own registers to what the partition's
 # timing view gives. Buffers just inside the pin make up what the tree leaves
-# short, as long as the estimate stays within the budget: each one adds about
-# 0.12 ns, and at the frozen outline sign-off read the routed tree within
-# 0.01 ns of this estimate. The buffers are held, since the repairs would take
-# them out again.
+# short. Each adds about 0.12 ns, and one goes in only while the estimate with
+# it stays within the budget. The routed tree comes out up to 0.15 ns earlier
+# than this estimate. The buffers are held, since the repairs would take them
+# out again.
 set entry_scene [lindex $modes 0]_slow
 set entry_budget 2.0
 set clk_port [$block findBTerm clk]
 lassign [lmap value [[$clk_port getBBox] xCenter] { expr {$value / double([$block getDbUnitsPerMicron])} }] pin_x
 set entry 0
 set latency [mean_register_latency clk $entry_scene]
-set step 0.0
+set step 0.12
 while {$entry < 4 && $latency + $step <= $entry_budget} {
   set buffer [insert_buffer -net [[$clk_port getNet] getName] -buffer_cell sg13g2_buf_4 \
     -buffer_name clk_entry_$entry -net_name clk_entry_$entry -location [list $pin_x 15.0]]
