@@ -81,12 +81,14 @@ module vce_mbist_collar #(
   assign march_end = element_end && element == 3'd5;
 
   // sequence
-  // Idle without a start, no register of the sequence changes, so its clock stops then.
+  // Idle without a start, no register of the sequence changes, so its clock stops then. The
+  // gate is also open while the reset is asserted, because a simulation that starts with the
+  // reset already low sees no reset edge and would keep a random start in the sequence.
   wire sequence_clk;
 
   vce_clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (busy | start),
+    .enable      (busy | start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );

@@ -68,12 +68,14 @@ module vce_mbist_ctrl (
 
   // Every done input still shows the previous run for a few cycles after part_start, so a
   // collar counts as finished only after we have seen its done low in this run. Nothing here
-  // changes while we are idle without a start, so the clock stops then.
+  // changes while we are idle without a start, so the clock stops then. The gate is also open
+  // while the reset is asserted, because a simulation that starts with the reset already low
+  // sees no reset edge and would keep a random start.
   wire control_clk;
 
   vce_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (busy_q | start),
+    .enable      (busy_q | start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
