@@ -207,15 +207,19 @@ puts $out [string trim $text]
 puts $out ""
 
 # Partitions
-# The arrival at a partition pin is that of the top's driver, so the wire
-# from the driver to the pin counts inside the partition.
+# The arrival at a partition pin is read at the top's driver, so the wire
+# from the driver to the pin counts inside the partition. The timer finds no
+# single arrival at the pin itself once the net inside reaches several cells.
 puts $out "Partition entry and insertion inside, midway arrivals"
 puts $out [format "%-10s %7s %7s %7s %7s %12s %11s %11s %7s %6s" placement entry late budget margin \
   "inside mean" "inside min" "inside max" spread sinks]
 set entries {}
 set inside [dict create]
 foreach partition $partitions {
-  lassign [clock_arrival [get_pins $partition/clk] clk] early late entry
+  set entry_net [get_nets -of_objects [get_pins $partition/clk]]
+  set entry_driver [get_pins -of_objects $entry_net -filter "direction == output"]
+  if {[llength $entry_driver] != 1} { error "[get_full_name $entry_net] has [llength $entry_driver] drivers" }
+  lassign [clock_arrival $entry_driver clk] early late entry
   lappend entries $entry
   set values [lmap row [concat [dict get $sinks "$partition flops"] [dict get $sinks "$partition SRAM pins"]] {
     expr {[lindex $row 3] - $entry}

@@ -198,8 +198,13 @@ set annotation_note [format "%d loaded nets without parasitics, %d partly annota
 # Derates
 # The constraints set 5% early and late on cells and nets. Every delay from
 # the clock port to a partition pin is a cell or a wire, so its late arrival
-# is 1.05 / 0.95 times its early one.
-with_output_to_variable text { report_arrival -digits 5 [lindex $partitions 0]/clk }
+# is 1.05 / 0.95 times its early one. We read it at the top's driver of the
+# pin, because the timer finds no single arrival at a block pin whose net
+# inside reaches several cells.
+set entry_net [get_nets -of_objects [get_pins [lindex $partitions 0]/clk]]
+set entry_driver [get_pins -of_objects $entry_net -filter "direction == output"]
+if {[llength $entry_driver] != 1} { error "[get_full_name $entry_net] has [llength $entry_driver] drivers" }
+with_output_to_variable text { report_arrival -digits 5 $entry_driver }
 if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at [lindex $partitions 0]/clk:\n$text" }
 set derate_ratio [expr {$late / $early}]
 
