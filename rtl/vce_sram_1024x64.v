@@ -21,6 +21,7 @@ module vce_sram_1024x64 (
   wire [63:0] macro_dout;
   wire macro_men;
   wire macro_bist_men;
+  wire macro_bist_en;
 
   // port select
   always @(posedge clk or negedge rst_n) begin
@@ -33,6 +34,7 @@ module vce_sram_1024x64 (
 
   assign macro_men = men & ~bist_sel_q;
   assign macro_bist_men = bist_men & bist_sel_q;
+  assign macro_bist_en = bist_en & bist_sel_q;
 
   // read register
   // The register loads only at the edge after a read of either port, through a clock gate, so
@@ -68,7 +70,8 @@ module vce_sram_1024x64 (
   assign rdata = read_data_q;
 
   // The write and read enables of a port are low while the port is disabled, because the macro
-  // draws clock power with a read enable high even when it is disabled.
+  // draws clock power with a read enable high even when it is disabled. A_BIST_EN can only rise
+  // while the select register already holds the functional port off.
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_men),
@@ -80,7 +83,7 @@ module vce_sram_1024x64 (
     .A_DOUT      (macro_dout),
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
+    .A_BIST_EN   (macro_bist_en),
     .A_BIST_MEN  (macro_bist_men),
     .A_BIST_WEN  (macro_bist_men & bist_wen),
     .A_BIST_REN  (macro_bist_men & ~bist_wen),
@@ -102,7 +105,7 @@ module vce_sram_1024x64 (
   wire violation;
 
   assign access = macro_men | macro_bist_men;
-  assign change = bist_en != previous_bist_en;
+  assign change = macro_bist_en != previous_bist_en;
   assign violation = (change && (access || previous_access)) || (previous_change && access);
 
   // Checking starts at the first reset. A simulation that starts from random
@@ -116,7 +119,7 @@ module vce_sram_1024x64 (
       previous_change <= 1'b0;
       checking <= 1'b1;
     end else begin
-      previous_bist_en <= bist_en;
+      previous_bist_en <= macro_bist_en;
       previous_access <= access;
       previous_change <= change;
       // Only a known violation fails, because the reset itself is unknown for its first
