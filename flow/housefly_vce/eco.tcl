@@ -36,7 +36,28 @@ foreach line [split $text "\n"] {
   set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
   if {[llength $net] && [get_full_name $net] ni $slew_nets} { lappend slew_nets [get_full_name $net] }
 }
-puts "slew ECO: [llength $slew_nets] nets"
+
+# Capacitance on long nets
+# A scan connection between two far retiming registers in the strip's top row
+# drove 1.3 mm unbuffered, which sign-off's extraction read as 334 fF against
+# the flop's 300 fF and ours as less. Register outputs are held here to 0.27 pF,
+# and a net over it gets the same two buffers. The macros' output pins are left
+# to their own listed limits.
+foreach mode $modes {
+  set_mode $mode
+  set_max_capacitance 0.27 [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == output"]
+}
+set_mode [lindex $modes 0]
+with_output_to_variable text { report_check_types -max_capacitance -violators }
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} continue
+  if {[[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [get_full_name $net] ni $slew_nets} { lappend slew_nets [get_full_name $net] }
+}
+puts "slew and capacitance ECO: [llength $slew_nets] nets"
 foreach mode $modes {
   set_mode $mode
   read_sdc -mode $mode $sdc_dir/$mode.sdc
