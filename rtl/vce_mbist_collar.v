@@ -69,6 +69,11 @@ module vce_mbist_collar #(
   assign launch = phase == PHASE_IDLE && start;
   assign busy = phase != PHASE_IDLE;
 
+  // The enable rises only for a single macro that the select already holds. A state that breaks
+  // this, such as the random one that a partition runs from for two edges before its reset
+  // arrives, then cannot switch a macro into BIST.
+  wire consistent = select_q == active && active != NO_MACRO && (active & (active - FIRST_MACRO)) == NO_MACRO;
+
   // March C- decode
   // Writes carry element[0] (w1 in elements 1 and 3) and reads expect its inverse (r1 in
   // elements 2 and 4), so one bit gives both the write data and the expected data.
@@ -127,7 +132,7 @@ module vce_mbist_collar #(
           second <= 1'b0;
           count <= FIRST_WORD;
           step <= step + 2'd1;
-          if (step == 2'd2) begin
+          if (step == 2'd2 && consistent) begin
             enable_q <= active;
           end
           if (step == 2'd3) begin
