@@ -281,3 +281,129 @@ are the reviewer's findings.
      - low
      - Every clock figure is measured again on the release run.
      - ``make check-clock`` (run r18)
+
+Release 1.2 takes power out of the design with clock gates on the SRAM
+wrappers' read registers, the MAC lanes' first three stages, the BIST collars
+and the BIST controller, with SRAM enables held low on an idle port, and with
+the tone data ANDed with its valid at the west pins. A reviewer who had no
+part in the change got the specification, the interface document and the
+change, worked cases (a) to (g) below through the RTL cycle by cycle, and also
+ran the RTL of release 1.1 and of the change side by side from the same
+stimulus. P1, P2 and P5 were found by the sign-off runs and our clock report,
+P3 and P4 by the reviewer. Rows with severity "none" are cases worked through
+without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Gate-level run of the partition from a random start (seed 2): the
+       bench holds ``rst_n`` low from the first instant, so the simulator
+       sees no reset edge, and the BIST controller's gate, closed by a random
+       busy of 0, gave no clock edge in reset either. STATUS read 0x11d after
+       reset, with BIST_DONE and BIST_FAIL set.
+     - high
+     - The collars' and the controller's gates are also open while the reset
+       is asserted.
+     - sign-off gatesim, both levels (runs r21 pg2 and r22)
+   * - P2
+     - Gate-level run of the synthesized partition from random start 3: the
+       partitions run two edges before their reset arrives, and a collar that
+       started in its entry step raised ``A_BIST_EN`` of ``u_part3.u_delta2``
+       at the first edge with the wrapper's select low. The bench's SRAM model
+       counted that as BIST run 1, and BIST_FAIL read 0x24003 against
+       0x20003.
+     - medium
+     - ``A_BIST_EN`` is the collar's enable ANDed with the wrapper's select
+       register, so it can rise only while the functional port is held off.
+       Its cycles in BIST entry and exit are unchanged.
+     - sign-off gatesim (run r21 pg2, 18 of 18), port traces
+   * - P3
+     - The specification still said that the read register loads in every
+       cycle and is unknown until the first read, and that ``A_REN`` is the
+       inverse of the write enable, where the RTL now loads it only after a
+       read, holds zero until then, and keeps every enable low on an idle
+       port.
+     - low
+     - Macro timing and the wrapper, and the BIST power table, rewritten.
+     - this document
+   * - P4
+     - At the sustained 8-cycle tone rate the lane stage gates never close,
+       since each tone's column 0 follows the last column of the one before,
+       so in a pure tone stream the six gates save nothing.
+     - low
+     - None. The gates close whenever no column is in flight: in the
+       workload's load phase (45% of its cycles, enable duty 53%), in gaps,
+       drops and BIST. The power check put the change at 15.944 to 14.491 mW
+       per partition.
+     - run r21 (p3)
+   * - P5
+     - With 38 clock gates in the partition, the tree builder's reserve for
+       routing took its whole 0.1 ns skew limit, and the routed flops spread
+       over 0.28 ns. Our clock report gave the partition a spread of
+       0.449 ns against 0.32, a core window of 0.630 ns against 0.6 and an
+       inside mean of 2.03 ns against 2.0, in all four placements.
+     - high
+     - Skew limit 0.05 ns, and an entry buffer only where the estimate with
+       it stays within 2.0 ns.
+     - ``make check-clock`` (runs r21 pv and r22)
+   * - (a)
+     - A tone whose first column reaches a lane after its stage gates were
+       closed for a long time, and tones 8 cycles apart after a gap of 9 or
+       more.
+     - none
+     - Stage A opens at the edge that takes column 0 and stages B and C one
+       and two edges later, from the column's own valid. The flags move
+       every edge, so nothing stale is left.
+     - ``workload``, ``drops_and_realign``, port traces
+   * - (b)
+     - An update word pending when BIST starts, a read right after a write to
+       the same macro, and a BIST read after functional traffic stops.
+     - none
+     - A write keeps ``A_REN`` low and ``A_DOUT`` as it was, and the strobe
+       that opens the read register covers both ports' reads. Writes stop
+       before the collars start.
+     - ``bist``, ``queue``
+   * - (c)
+     - Scan shift and capture through the gated registers.
+     - none
+     - ``scan_en`` opens every new gate. In capture a gated flop loads only if
+       its latched enable was high.
+     - ``make check-scan-part``, ``check-scan-top`` (routed netlists)
+   * - (d)
+     - Entry to and exit from BIST with the collars' and controller's gates
+       closed, and a second run.
+     - none
+     - The start opens each gate for the launch edge, busy holds it open to
+       the last exit step, and the compare and fail bits are on the free
+       clock. Found by sign-off, not by the review: P1 and P2.
+     - ``bist``, ``bist_faults``, sign-off gatesim
+   * - (e)
+     - A core reset and an AXI reset, each alone in mid-traffic with the
+       gates closed, and the first cycle after each.
+     - none
+     - Every gated register keeps its asynchronous reset from its own
+       domain, and every enable resets to 0. The one enable from the AXI
+       domain (the BIST start command) is qualified in the core domain as
+       before.
+     - ``core_reset``, ``axi_reset``, ``make check-reset-x``
+   * - (f)
+     - An AXI read of BIST_DONE, BIST_FAIL or DROP_COUNT while the unit's
+       gate is closed.
+     - none
+     - The registers hold their values with the gate closed and are read as
+       before.
+     - ``registers``, ``bist``
+   * - (g)
+     - A dropped tone with ``tone_in_valid`` high, four-state unknowns at a
+       gate enable, and the read register before the first read.
+     - none
+     - The AND gates pass a dropped tone, but the input register loads only
+       processed tones. Every enable comes from a reset register.
+     - ``drops_and_realign``, port traces, ``make check-reset-x``

@@ -9,9 +9,9 @@ chip, on IHP SG13G2 at 105.984 MHz. It is delivered as one hard block,
 give the chip team what it needs to place the block, clock it, feed it and
 test it. The behaviour at the ports is in *Housefly-VCE ports and registers*,
 and the floorplan, clocking and budgets are derived in *Housefly-VCE
-specification*. Every figure below comes from the release run r18 (``make
-signoff`` and ``make handoff`` from a clean checkout, see runs/r18) unless it
-names another run.
+specification*. Every figure below comes from the candidate run r22 of release
+1.2 (``make signoff`` and ``make handoff`` from a clean checkout, see runs/r22)
+unless it names another run.
 
 
 Hand-off views
@@ -125,11 +125,39 @@ Metal1 rails. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on VDD.
 The specification allows a static drop of 3% per rail, and the drops of the
 two levels add, so each level gets 1.5% (18 mV at 1.20 V) from its supply pins
 down. The chip's grid above the TopMetal2 straps has its own budget. Sign-off
-measured 0.046% in the partition and 0.062% in the top with the workload's activity, and our own BIST analysis of
-the partition at most 0.077% on VDD and 0.051% on VSS with each SRAM under BIST in turn (typical corner,
-estimates). BIST puts 11.70 mW into the SRAM under test and 14.67 mW into a
+measured 0.051% in the partition and 0.088% in the top with the workload's activity, and our own BIST analysis of
+the partition at most 0.077% on VDD and 0.035% on VSS with each SRAM under BIST in turn (typical corner,
+estimates). BIST puts 11.65 mW into the SRAM under test and 14.35 mW into a
 partition's four SRAMs, by their Liberty views.
 
+
+Power
+=====
+
+On the sustained workload (functional mode, typical corner, 105.984 MHz) the
+sign-off power check gives 13.442 mW for each partition and 7.998 mW for the
+top's own logic, 61.76 mW for the whole block, against a goal of 74.0 mW
+(run r22). That check undercounts the SRAMs' reads and writes, because it
+weighs their enables as independent. With the reads and writes counted from
+the same activity (``make check-macro-power``) the figures are 14.715 mW,
+11.024 mW and 69.88 mW. About 45% of the workload's cycles load
+coefficient updates through the staging SRAMs, so a pure tone stream draws a
+different figure, which was not measured. BIST puts about 11.65 mW into the
+SRAM under test and 14.35 mW into a partition's four SRAMs, and the staging
+pair is tested in parallel, by our own reading of the typical Liberty views
+(estimates, see the specification's Power grid and IR drop).
+
+All gating is inside the block and needs nothing from the chip. The block has
+no power-down request, no retention and no wake-up latency: a gate opens in
+the cycle in which its group has work, so a tone after any idle time is
+precoded with the usual 20 cycles. With no tones, no updates and no BIST, the
+lanes' stages, the SRAMs' read registers, every SRAM port and the BIST logic
+stand still, while the clock trees, the free-running control registers and
+the partition's ``coef_wr_ready``, which alternates in every idle cycle, keep
+switching. The chip may stop ``clk`` and ``axi_aclk`` between resets only as
+before: a reset needs its clock running for at least 3 cycles. The clock gates
+and their enables are listed in the specification's Power section, and every
+gate opens when ``scan_en`` is high.
 
 Clocks
 ======
@@ -151,13 +179,13 @@ chip sees only the pin loads of the two clock ports.
 =========================================  ================  ==================  ==================
 Item                                       Budget            Slow corner         Fast corner
 =========================================  ================  ==================  ==================
-clock port to each partition ``clk`` pin   1.8 ns            1.370 to 1.385 ns   0.648 to 0.656 ns
-spread of the four entries                 0.1 ns            0.015 ns            0.008 ns
-partition pin to its flops and SRAM        2.0 ns mean,      mean 1.938 ns,      mean 0.799 ns,
-clock pins                                 spread 0.32 ns    spread 0.311 ns     spread 0.143 ns
-insertion, every flop and SRAM clock pin   5.1 ns            3.567 ns            1.588 ns
-window over all core-clock sinks           0.6 ns            0.493 ns            0.238 ns
-top's share of the window                  0.23 ns           0.182 ns            0.095 ns
+clock port to each partition ``clk`` pin   1.8 ns            1.387 to 1.396 ns   0.655 to 0.659 ns
+spread of the four entries                 0.1 ns            0.009 ns            0.004 ns
+partition pin to its flops and SRAM        2.0 ns mean,      mean 1.833 ns,      mean 0.818 ns,
+clock pins                                 spread 0.32 ns    spread 0.298 ns     spread 0.135 ns
+insertion, every flop and SRAM clock pin   5.1 ns            3.527 ns            1.579 ns
+window over all core-clock sinks           0.6 ns            0.460 ns            0.223 ns
+top's share of the window                  0.23 ns           0.162 ns            0.088 ns
 =========================================  ================  ==================  ==================
 
 The clock report in the hand-off (``make check-clock``) lists, at each corner,
@@ -234,36 +262,36 @@ arrival at the partition's first cell after the partition's mean (inputs), or
 the period less the time from that mean to the latest required arrival at
 the top's first cell (outputs), and the hold figure, the earliest arrival
 after the mean (inputs) or the latest time after the mean at which the top
-still needs the old value (outputs). Values in ns, from ``make check-clock`` in run r18.
+still needs the old value (outputs). Values in ns, from ``make check-clock`` in run r22.
 
 ===========  ==========  ===============  ===============  ===============  ===============
 Placement    Group       Share, slow      Hold, slow       Share, fast      Hold, fast
 ===========  ==========  ===============  ===============  ===============  ===============
-``u_part0``  broadcast   3.775            +1.245           1.349            +0.464
-``u_part0``  gather      3.933            -0.532           1.543            -0.164
-``u_part0``  write       3.489            +1.284           1.222            +0.459
-``u_part0``  status      3.937            -0.744           1.732            -0.299
-``u_part1``  broadcast   2.716            +0.596           0.965            +0.215
-``u_part1``  gather      2.765            -0.565           1.239            -0.175
-``u_part1``  write       2.402            +0.620           0.838            +0.231
-``u_part1``  status      3.502            -0.401           1.450            -0.118
-``u_part2``  broadcast   2.551            +0.599           0.882            +0.204
-``u_part2``  gather      3.547            -0.216           1.596            -0.047
-``u_part2``  write       2.535            +0.619           0.884            +0.249
-``u_part2``  status      3.360            -0.582           1.404            -0.204
-``u_part3``  broadcast   3.623            +1.313           1.301            +0.458
-``u_part3``  gather      3.822            -0.208           1.654            -0.059
-``u_part3``  write       3.552            +1.272           1.292            +0.446
-``u_part3``  status      3.956            -0.918           1.768            -0.372
+``u_part0``  broadcast   3.712            +1.187           1.254            +0.393
+``u_part0``  gather      3.626            -0.441           1.611            -0.183
+``u_part0``  write       3.403            +0.909           1.150            +0.296
+``u_part0``  status      3.938            -0.615           1.746            -0.320
+``u_part1``  broadcast   2.629            +0.614           0.875            +0.159
+``u_part1``  gather      2.417            -0.174           1.198            -0.071
+``u_part1``  write       2.180            +0.797           0.714            +0.223
+``u_part1``  status      3.558            -0.234           1.505            -0.103
+``u_part2``  broadcast   2.633            +0.655           0.871            +0.197
+``u_part2``  gather      3.471            -0.107           1.540            -0.039
+``u_part2``  write       2.549            +0.848           0.846            +0.248
+``u_part2``  status      3.460            -0.485           1.503            -0.235
+``u_part3``  broadcast   3.797            +1.331           1.292            +0.429
+``u_part3``  gather      3.479            -0.066           1.668            -0.051
+``u_part3``  write       3.473            +1.477           1.163            +0.494
+``u_part3``  status      4.079            -1.020           1.860            -0.465
 ===========  ==========  ===============  ===============  ===============  ===============
 
 Every figure is within its budget in all four placements at both corners
-(run r18). The least margin is 0.76 ns on the status group of ``u_part3`` at
-the slow corner and 0.097 ns on the gather's hold of ``u_part2`` at the fast
+(run r22). The least margin is 0.641 ns on the status group of ``u_part3`` at
+the slow corner and 0.089 ns on the gather's hold of ``u_part2`` at the fast
 corner. The flat run across both levels with extracted parasitics, in every
 mode at both corners, checks the same paths end to end: its worst boundary
-paths have 1.865 ns of setup at the slow corner and 0.118 ns of hold at the
-fast corner (``u_part3``), and all 72 flat checks pass.
+paths have 1.929 ns of setup at the slow corner (``u_part1``) and 0.095 ns of
+hold at the fast corner (``u_part3``), and all 72 flat checks pass.
 
 
 Resets and the framer
@@ -368,16 +396,20 @@ The SRAMs are black boxes for DRC and LVS at both levels: sign-off checks
 their abstracts and pins, not their insides, and the kit's own views are
 taken as they are. Sign-off's DRC does not check density, and the block has
 no fill of its own. Equivalence is proved with ``scan_en`` at 0. The IR drop
-under BIST rests on the typical views alone and is an estimate.
+under BIST rests on the typical views alone and is an estimate. The sign-off
+power check undercounts the SRAMs' reads and writes (see Power), so the
+counted figure stands beside it, and neither covers glitches or a pure tone
+stream.
 
 
 Status
 ======
 
-Release 1.1, commit 0b6c36b (see *Housefly-VCE release notes*), is signed
-off: ``make signoff`` from a clean checkout with an empty build folder (run
-r19, which reproduced r18's figures) gave SIGNOFF PASS
-for ``vce_partition`` and ``housefly_vce``, every one of our own checks passed
-and the run exited 0, and ``signoff/pending`` is empty. Release 1.0 was not
+Release 1.2 (see *Housefly-VCE release notes*) passed ``make signoff`` from
+a clean checkout of its candidate commit 29b2e8a with an empty build folder
+(run r22): SIGNOFF PASS for ``vce_partition`` and ``housefly_vce``, the power
+goal included, every one of our own checks passed and the run exited 0, and
+``signoff/pending`` is empty. Its ports, registers, budgets and outline are
+those of release 1.1, commit 0b6c36b, which is signed off. Release 1.0 was not
 signed off, because three port budget figures failed. The README gives the
 figures and the commit of the run.

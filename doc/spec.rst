@@ -200,12 +200,14 @@ micro-architecture follows from that. Each read data bus is registered in the
 wrapper, right under the macro's output pins, with no logic in front of the
 register, and the datapath and the BIST collar both read that one register.
 
-The read register has no enable. It takes ``A_DOUT`` in every cycle, so the
-macro's long output delay meets no multiplexer. The macro holds ``A_DOUT``
-from one read to the next, because a write never passes its data through, so
-the register still changes only after a read. A read sampled at edge E is in
-the register from edge E+1 until the next read. In a four-state simulation the
-register is unknown from reset until the first read of its macro.
+The read register loads only at the edge after a read of either port. A
+register ``read_q`` takes the read strobe of both ports at the edge where the
+macro samples the read, and opens the register's clock gate for the next edge,
+so the macro's long output delay still meets no multiplexer. The macro holds
+``A_DOUT`` from one read to the next, because a write never passes its data
+through, so the register holds the same word as if it loaded in every cycle. A
+read sampled at edge E is in the register from edge E+1 until the next read.
+From reset until the first read of its macro the register holds zero.
 
 The wrapper drives the macro pins as follows.
 
@@ -214,13 +216,19 @@ Macro pin                  Driven by
 =========================  ====================================================
 ``A_MEN``, ``A_BIST_MEN``  functional enable gated by ``~bist_sel_q``, collar
                            enable gated by ``bist_sel_q``
-``A_REN``, ``A_BIST_REN``  the inverse of the matching write enable, so a
-                           write-through never occurs
+``A_WEN``, ``A_BIST_WEN``  the port's write enable ANDed with its ``A_MEN`` or
+                           ``A_BIST_MEN``
+``A_REN``, ``A_BIST_REN``  the port's ``A_MEN`` or ``A_BIST_MEN`` and not its
+                           write enable, so a write-through never occurs
 ``A_BM``, ``A_BIST_BM``    all ones, because each write is a whole word
 ``A_BIST_EN``              the collar's register
 ``A_DLY``                  tied high, as the datasheet recommends
 ``A_CLK``, ``A_BIST_CLK``  ``clk``
 =========================  ====================================================
+
+A disabled port therefore has all three enables low. The macro's Liberty
+charges a clock edge 0.436 pJ on each clock pin of a disabled 1024x64 port
+whose read enable is high, and nothing with all three low.
 
 ``bist_sel_q`` is the wrapper's BIST select register. The datasheet forbids
 any access in the cycle before and the cycle after ``A_BIST_EN`` changes,
@@ -258,10 +266,18 @@ Unit                 Instance           Job
 ===================  =================  =========================================
 
 Clock gates are used only through ``vce_clock_gate``, which wraps
-sg13g2_slgcp_1 with ``scan_en`` on its test enable. We gate wide register
-banks that load rarely, such as the input and output registers, the x and
-delta hold registers, the running-value stores and the AXI data registers.
-Each gated group still loads correctly with ``scan_en`` low.
+sg13g2_slgcp_1 with ``scan_en`` on its test enable. Every register bank that
+can stand still for a cycle has one, with an enable that is a register or
+comes from registers and ports through a little logic. The groups and their
+enables are listed under Power.
+
+The broadcast leaves the top's input register with no logic after it. The
+acceptance decision is made in front of that register, from the port valid
+and registered state only. The port's data bits are ANDed with
+``tone_in_valid`` in gates that stand at the west pins, because the register
+bank stands 2 mm away in the middle of the strip (see Register banks in the
+strip) and the port may carry any data between tones. A processed tone always
+has its valid high, so the register takes the same data.
 
 The broadcast leaves the top's input register with no logic after it. The
 acceptance decision is made in front of that register, from the port valid
@@ -678,9 +694,9 @@ placement, and each chain ends in a buffer at its output pin. The scan ports
 exist in the RTL from the start, with outputs tied low, to keep the RTL and
 the abstract in agreement. Capture is timed by ``func``.
 
-The placed partition holds 2,631 flops in chains of 329 and 328, and the
-placed top 988 core-clock flops in chains of 330, 330 and 328 and 90 AXI-clock
-flops (``make check-floorplan check-floorplan-top``, run r18).
+The placed partition holds 2,635 flops in chains of 330 and 329, and the
+placed top 990 core-clock flops in chains of 330 and 90 AXI-clock flops
+(``make check-floorplan check-floorplan-top``, run r22).
 
 
 Floorplan
@@ -756,9 +772,10 @@ site, which is 1,226.4 um of core and 1,245.6 um of outline. With the
 448.98 um strip the die would be 5,113.8 x 2,559.3 um, 2:1 within 0.1%, and
 the top's floorplan makes it exactly 2:1 (see Die and strip).
 
-At this outline the routed partition holds 316,988 um2 of cells and the
-macros over 2,535,778 um2 of core, which is 54.14%, with no router DRC marker
-and no antenna violation, and passes sign-off (runs r09, r13, r16 and r18).
+At this outline the routed partition holds 318,199 um2 of cells and the
+macros over 2,535,778 um2 of core, which is 54.18%, with no router DRC marker
+and no antenna violation, and passes sign-off (runs r09, r13, r16, r18 and
+r22).
 
 
 Inside the partition
@@ -799,8 +816,8 @@ macros above it (192 bits), the shared write data and BIST write data (128),
 two addresses (20) and about 20 controls, about 360 wires in all. The columns
 offer about 1,670 Metal2 and Metal4 tracks. Data read from ``u_base`` travels
 about 1.4 mm to the decompressor within the one cycle of its coefficient step.
-At the frozen outline the routed partition meets setup with 1.026 ns to
-spare at sign-off (run r18).
+At the frozen outline the routed partition meets setup with 0.905 ns to
+spare at sign-off (run r22).
 
 
 Partition pins
@@ -969,17 +986,18 @@ add, so the limit is split 1.5% (18 mV at 1.20 V) for the partition, from its
 TopMetal1 pins to any cell or macro pin, and 1.5% for the top, from its
 supply pins to the partitions' pins and its own cells. The drop is analyzed at
 the typical corner with the power of the sustained workload. The sign-off
-command measures 0.046% in the partition and 0.062% in the top with the
-workload's activity (run r18).
+command measures 0.051% in the partition and 0.088% in the top with the
+workload's activity (run r22).
 
 BIST puts more current into the macro rows than the workload does. The
 typical-corner view of the 1024x64 macro
 (RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib) gives the energy of its
-BIST clock pin per access. The wrapper drives ``A_BIST_REN`` as the inverse of
-``A_BIST_WEN``, so every cycle is a pure write (110.92 pJ) or a pure read
-(91.83 pJ), and March C- has five of each in its ten accesses per word. The
-datasheet's 118.1 uW/MHz is the state with read and write enabled at once,
-which the wrapper never drives.
+BIST clock pin per access. The wrapper drives ``A_BIST_REN`` as
+``A_BIST_MEN`` and not ``A_BIST_WEN``, so every cycle is a pure write
+(110.92 pJ) or a pure read (91.83 pJ), and March C- has five of each in its
+ten accesses per word. The datasheet's 118.1 uW/MHz is the state with read and
+write enabled at once, which the wrapper never drives. A disabled port has all
+its enables low and draws no clock-pin energy.
 
 =======================================  =============  ========
 Pin, per cycle of the march              pJ per cycle   mW
@@ -987,14 +1005,14 @@ Pin, per cycle of the march              pJ per cycle   mW
 ``A_BIST_CLK``, half writes, half reads  101.37         10.74
 ``A_BIST_DIN``, 64 bits, 0.8 changes     8.54           0.91
 each per cycle
-``A_CLK`` (port idle), address, enables  0.45           0.05
+``A_CLK`` (port idle), address, enables  0.01           0.00
 and leakage
-macro under test                         110.37         11.70
+macro under test                         109.93         11.65
 =======================================  =============  ========
 
-So the macro under test draws 11.70 mW at 105.984 MHz, and each of the three
-idle macros of the partition 0.99 mW for the shared BIST data bus and its
-clock pins, 14.67 mW in all. The workload reads 1.25 words per tone (one delta
+So the macro under test draws 11.65 mW at 105.984 MHz, and each of the three
+idle macros of the partition 0.90 mW for the shared BIST data bus, 14.35 mW in
+all. These are worked from the Liberty view by hand and are estimates. The workload reads 1.25 words per tone (one delta
 word plus eight base words per 32 tones), about 2.0 mW per partition. Running
 all four macros at once would draw about 47 mW, which is why each collar tests
 its macros one after another.
@@ -1005,8 +1023,8 @@ its BIST port. It takes the layer resistances from the kit's technology LEF,
 and fails if the SPEF leaves a loaded net out or a supply pin does not touch
 the grid. The timer treats the BIST read enable as free and prices half the
 cycles at the datasheet's state, so it puts the macro at 12.08 mW, 3% high.
-The worst drop is 0.077% on VDD and 0.051% on VSS, against the partition's
-1.5% (run r18). These rest on the typical views alone and are estimates.
+The worst drop is 0.077% on VDD and 0.035% on VSS, against the partition's
+1.5% (run r22). These rest on the typical views alone and are estimates.
 
 
 Clock distribution
@@ -1038,9 +1056,11 @@ south edge. The tree builder gives each macro's clock pins a leaf buffer of
 its own, which lands them in the middle of the window. The flow takes those
 buffers out and hangs the pins on the net above, which puts them about
 0.2 ns early. An early macro clock helps both the 7.27 ns read and the
-1.05 ns input hold. Buffers (sg13g2_buf_4) just inside the clk pin bring the
-mean latency up towards the budget, as many as keep it within 2.0 ns, which
-is one.
+1.05 ns input hold. The tree is built to a skew limit of 0.05 ns, because
+with its 38 clock gates a looser limit went to the tree builder's own reserve
+for routing and the routed flops spread over 0.28 ns. Buffers (sg13g2_buf_4)
+just inside the clk pin can bring the mean latency up towards the budget, as
+many as keep the estimate within 2.0 ns, which is now none.
 
 One branch of the top is padded off the target on purpose. The gather's
 output registers, behind their clock gate, hang 0.08 ns late at the slow
@@ -1066,14 +1086,14 @@ arrival), in the build of the README's table.
 ===============================  ===============  ===============================
 Item                             Budget, slow     As built, slow / fast
 ===============================  ===============  ===============================
-top clock port to each           1.8 ns, the      1.370 to 1.385 ns (spread
-partition ``clk`` pin            four within      0.015) / 0.648 to 0.656 ns
-                                 0.1 ns           (0.008)
-partition ``clk`` pin to its     2.0 ns mean,     mean 1.938 to 1.940 ns, spread
-flops and macro clock pins       spread 0.32 ns   0.311 / 0.799 ns, 0.143
-insertion to any flop or macro   limit 5.1 ns     3.567 / 1.588 ns
+top clock port to each           1.8 ns, the      1.387 to 1.396 ns (spread
+partition ``clk`` pin            four within      0.009) / 0.655 to 0.659 ns
+                                 0.1 ns           (0.004)
+partition ``clk`` pin to its     2.0 ns mean,     mean 1.830 to 1.836 ns, spread
+flops and macro clock pins       spread 0.32 ns   0.298 / 0.818 ns, 0.135
+insertion to any flop or macro   limit 5.1 ns     3.527 / 1.579 ns
 clock pin, flat
-skew over all core-clock sinks   0.6 ns           0.493 / 0.238 ns
+skew over all core-clock sinks   0.6 ns           0.460 / 0.223 ns
 of both levels
 ===============================  ===============  ===============================
 
@@ -1090,15 +1110,16 @@ window counts the pin itself and gives the macro no share.
 ===============================  ===========  ===========  ===========
 Share of the 0.6 ns window       Budget       Slow         Fast
 ===============================  ===========  ===========  ===========
-partition's own spread, pin to   0.32 ns      0.311 ns     0.143 ns
+partition's own spread, pin to   0.32 ns      0.298 ns     0.135 ns
 its sinks
-top's share                      0.23 ns      0.182 ns     0.095 ns
-kept free                        0.05 ns      0.107 ns     0.362 ns
+top's share                      0.23 ns      0.162 ns     0.088 ns
+kept free                        0.05 ns      0.140 ns     0.377 ns
 ===============================  ===========  ===========  ===========
 
 Every budget holds at both corners, and the window keeps at least 0.05 ns free
 at each. The slow corner's window runs from the staging SRAMs' clock pins at
-2.904 ns to the latest partition flop at 3.397 ns (run r18). The earlier split gave the partition 0.3 ns, which its early macro
+2.899 ns to the BIST controller's flops behind their clock gate at 3.359 ns
+(run r22). The earlier split gave the partition 0.3 ns, which its early macro
 clock pins missed by 15 ps while the window had 0.1 ns to spare.
 
 
@@ -1191,27 +1212,111 @@ Sizes
 =================================  ===============  ========================  ===========
 Level                              Cells, estimate  Cells, as built           Macros
 =================================  ===============  ========================  ===========
-``vce_partition``                  17,000           12,132 synthesized,       4 x 1024x64
-                                                    16,577 placed and routed
-``housefly_vce``, own logic        11,000           2,246 synthesized,        2 x 256x64
-                                                    8,258 placed and routed
-flat, as placed                    79,000           74,566                    18
+``vce_partition``                  17,000           12,145 synthesized,       4 x 1024x64
+                                                    16,299 placed and routed
+``housefly_vce``, own logic        11,000           2,521 synthesized,        2 x 256x64
+                                                    8,932 placed and routed
+flat, as placed                    79,000           74,128                    18
 =================================  ===============  ========================  ===========
 
 The counts are the sign-off command's, from the clean build of the README's
-table (run r18). The placed counts include scan, the clock trees, repair and hold
+table (run r22). The placed counts include scan, the clock trees, repair and hold
 buffers, but no fill. Both levels come out below the plan's estimates, which
 were written before any RTL. Every unit of the plan is in the RTL, and no
 logic is added to reach the estimates.
 
 Hold buffers, counted as the repair's own buffers and every delay cell off
-the clock nets, take 3.20% of the partition's standard-cell area and
-7.17% of the top's own, and 3.57% over the whole design (``make check-area``,
-run r18). The top's share was 17.3% before its ports were given their own
+the clock nets, take 2.58% of the partition's standard-cell area and
+6.60% of the top's own, and 2.97% over the whole design (``make check-area``,
+run r22). The top's share was 17.3% before its ports were given their own
 clock offsets and the boundary margins were taken from the flat run
 (runs/r14), and 8.44% while its tone input registers stood at the west pins
 (run r16).
 
+
+Power
+=====
+
+The goal for the whole design, the top with its four partitions, is at most
+74.0 mW on the sustained workload in functional mode, at the typical corner
+and 105.984 MHz, judged by the sign-off power check on the routed layouts.
+That is 10% under the 82.41 mW of release 1.1. About 45% of the workload's
+2,408 cycles load 496 update words through the queue into the partitions, and
+the rest send 160 tones 8 cycles apart, so the figure is an average over both
+and not the power of a pure tone stream.
+
+==========================  =========  =========  =========  =========
+Power, mW                   Partition  Partition  Top's own  Top's own
+                            1.1        1.2        1.1        1.2
+==========================  =========  =========  =========  =========
+sequential                  9.641      7.421      2.875      1.747
+clock tree and clock gates  3.095      2.889      1.969      1.871
+combinational               2.973      2.885      3.445      2.341
+SRAM macros                 1.755      0.246      4.263      2.039
+total                       17.464     13.442     12.552     7.998
+==========================  =========  =========  =========  =========
+
+The whole design came to 82.41 mW in release 1.1 (run r19) and to
+61.76 mW in release 1.2 (run r22). Leakage is under 0.01 mW at both levels
+and is included in the classes. Run r20 gives the breakdown of release 1.1 by
+unit and register group, and run r21 the effect of each change.
+
+The power check weighs the states of an SRAM's clock pin as if ``A_MEN``,
+``A_WEN`` and ``A_REN`` switched independently. With the enables of this
+release (see Macro timing and the wrapper) that weighting drops most of the
+real reads and writes from the SRAM macros row. ``make check-macro-power``
+counts each macro's reads, writes and idle cycles from the same activity and
+prices them at the typical Liberty's clock-pin energies. Counted so, the
+partition's SRAMs take 1.519 mW and the staging pair 5.065 mW, and the
+whole design 69.88 mW, which is also held to the goal.
+
+Clock gates
+-----------
+
+Every clock gate is a ``vce_clock_gate`` with ``scan_en`` on its test
+enable, so shift clocks every flop. A gated register holds its value while its
+enable is low and keeps its asynchronous reset. The groups added in this
+release are these, with the share of the workload's cycles in which each is
+open (run r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 24
+
+   * - Group
+     - Enable
+     - Flops
+     - Open
+   * - read register of each SRAM wrapper (``u_read_gate``)
+     - a read of either port at the last edge (``read_q``)
+     - 64
+     - 6.6% (``u_delta0``), 1.7% (``u_base``), 0 (``u_delta1``,
+       ``u_delta2``), 20.6% (staging pair)
+   * - MAC lane stages A, B and C (``u_stage_a_gate`` to ``u_stage_c_gate``)
+     - ``column_valid``, ``valid_a``, ``valid_b``
+     - 200, 104, 54
+     - 53%
+   * - BIST collar sequence (``u_sequence_gate``)
+     - collar busy, start or reset
+     - 50 (36 at the top)
+     - 0.4%, the reset
+   * - BIST controller (``u_control_gate``)
+     - busy, start or reset
+     - 32
+     - 0.4%, the reset
+
+The gates of release 1.1 stay: the partition's tone, write and result port
+registers, the pending write slot, the decompressor's word, select and column
+registers and its 16 running-value stores, each lane's accumulator and result,
+and at the top the tone input register, the gather output register, the
+update unit's input and write registers and the AXI data registers.
+
+The collars' and the controller's gates are also open while the reset is
+asserted, so that their registers take the reset at a clock edge even in a
+simulation that starts with the reset already low. The SRAM ports' enables
+are low while a port is disabled, and the tone data is ANDed with its valid at
+the west pins (see Top), because those wires switched in every idle cycle
+with the data that the framer leaves on the port.
 
 Verification
 ============
@@ -1267,3 +1372,11 @@ Run                      Covers
 ``make bench-one-lane``  a short run of the one-lane build, outside the
                          sign-off runs
 =======================  ======================================================
+
+The testbench and its vectors are kept as they were in release 1.1, and
+``make check-port-traces`` runs all nine runs on the RTL of release 1.1
+(commit 0b6c36b) and on the current RTL and compares every top-level port,
+bit by bit with unknowns kept, once in every ``clk`` cycle at the falling
+edge. Release 1.2 matches in every cycle of every run. The check sees only
+values settled at the falling edge, so a change that lasts from a rising edge
+to the next falling edge, or a glitch, is not compared.
