@@ -291,12 +291,74 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - 0
      - as r18
      - sign-off, flat
+   * - r20
+     - both
+     - power breakdown of r19, no new run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - sign-off's power tables
+   * - r21
+     - both
+     - routed, power check per change (pt)
+     - +1.159 / +1.355
+     - 0
+     - +0.060 / +0.058
+     - \-
+     - \-
+     - 312,770 / 141,580 um2
+     - sign-off (``--only``)
+   * - r21
+     - both
+     - routed, clock check 56 of 56 (pv)
+     - +1.070 / +1.209
+     - 0
+     - +0.093 / +0.041
+     - \-
+     - \-
+     - 322,580 / 140,390 um2
+     - sign-off (``--only``), flat clock check
+   * - r22
+     - partition
+     - whole sign-off, PASS
+     - +0.905
+     - 0
+     - +0.047
+     - 1
+     - 0
+     - 318,199 um2
+     - sign-off
+   * - r22
+     - top
+     - capacitance ECO, whole sign-off, PASS
+     - +0.433
+     - 0
+     - +0.086
+     - 2
+     - 0
+     - 139,917 um2
+     - sign-off
+   * - r22
+     - flat
+     - flat timing 72 of 72, budgets 56 of 56
+     - +0.432
+     - 0
+     - +0.020
+     - \-
+     - \-
+     - 1,412,712 um2 in all
+     - flat
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
 ``u_base``), the top at +1.433 ns (``make part-place top-place``, commit efc4a3d). In run r16 the partition is
 unchanged at placement and the top ends at +0.797 ns (commit 6d942ff). In run r18 the partition is again
-unchanged at placement and the top ends at +0.391 ns (commit 5d30dc5).
+unchanged at placement and the top ends at +0.391 ns (commit 5d30dc5). In run r22 the partition ends at
+-0.386 ns (TNS -11.93 ns, again on the ``rst_n`` recovery paths into ``u_base``) and the top at
++0.057 ns (commit 29b2e8a).
 
 ``runs/signoff.csv`` holds the figures that the last sign-off run of each level wrote with
-``--record``, those of runs r18 and r19, which are equal.
+``--record``, those of run r22.
