@@ -27,7 +27,8 @@ help:
 # The partition's whole run comes first, because the top's run reads its report.
 # Both runs add their figures to runs/signoff.csv.
 # Our own checks follow, all of them even where one fails: flat timing, the
-# clock report, areas, floorplan, scan, reset and the IR drop under BIST.
+# clock report, areas, floorplan, scan, reset, the IR drop under BIST, the
+# SRAMs' counted power and the port traces against release 1.1.
 SIGNOFF_DIR := $(BUILD)/signoff
 
 SIGNOFF_CORES := 8

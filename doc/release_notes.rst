@@ -2,6 +2,81 @@
 Housefly-VCE release notes
 ===============================
 
+Release 1.2
+===========
+
+Release 1.2 takes power out of the design and keeps its function, throughput,
+latency, clocks and outline. ``make signoff`` from a clean checkout of commit
+29b2e8a with an empty build folder (run r22) gave SIGNOFF PASS for
+``vce_partition`` (29 passed) and ``housefly_vce`` (30 passed, the power goal
+included), every one of our own checks passed, and the run exited 0. ``make
+handoff`` and ``make check-views`` passed on it. Its build inputs are those of
+commit 29b2e8a; the later commits change only documents, run records,
+pictures and a comment in the Makefile.
+
+Changes since release 1.1
+-------------------------
+
+* Clock gates on the 64-bit read register of every SRAM wrapper, opened by
+  a registered read strobe of either port, so the register loads only at the
+  edge after a read and holds the same word as before. It holds zero from
+  reset until the first read, where release 1.1 showed the macro's output.
+* Clock gates on the MAC lanes' partial product, product and complex sum
+  stages, opened by the valid of the column that enters each stage.
+* Clock gates on the five BIST collars' sequence registers and on the BIST
+  controller, opened while BIST runs or starts and while the reset is
+  asserted.
+* Every SRAM port holds its write and read enables low while it is disabled,
+  and ``A_BIST_EN`` rises only while the wrapper's select holds the functional
+  port off and the collar's active and select vectors agree on one macro.
+* The tone data is ANDed with ``tone_in_valid`` in gates placed at the west
+  pins, so the 2 mm of wire to the input register bank switches only for a
+  tone.
+* The partition's clock tree is built to a skew limit of 0.05 ns, and an entry
+  buffer goes in only where it fits the 2.0 ns budget (now none).
+* The top's ECO buffers register outputs over 0.27 pF on the extracted
+  wires, as it does for slew.
+* New checks of our own: ``make check-port-traces`` compares every top-level
+  port in every clk cycle of every bench run with release 1.1, and ``make
+  check-macro-power`` counts the SRAMs' reads and writes that the power check
+  undercounts and holds the whole design to the goal. Both run in ``make
+  signoff``.
+
+No port, register, timing budget, outline or testbench file changed. The
+port traces of all nine bench runs are identical to those of release 1.1.
+
+Figures of run r22
+------------------
+
+=============================================  ==================  ==================
+Figure                                         ``vce_partition``   ``housefly_vce``
+=============================================  ==================  ==================
+sign-off verdict                               PASS (29)           PASS (30)
+power, sustained workload, power check         13.442 mW           7.998 mW own,
+                                                                   61.76 mW whole
+power with the SRAMs counted                   14.715 mW           11.024 mW own,
+                                                                   69.88 mW whole
+setup slack, slow corner                       +0.905 ns           +0.433 ns
+hold slack, fast corner                        +0.047 ns           +0.086 ns
+placed cells                                   16,299              8,932 (74,128
+                                                                   flat)
+hold buffers and delay cells, cell area        2.58%               6.60% (2.97%
+                                                                   whole design)
+utilization                                    54.18%
+static IR drop, workload                       0.051%              0.088%
+mutants caught                                 93.3%               96.7%
+flat timing, clock report, budgets                                 72, 56 and 56
+                                                                   passed
+core clock window, slow and fast                                   0.460, 0.223 ns
+port traces against release 1.1                                    9 of 9 runs
+                                                                   identical
+=============================================  ==================  ==================
+
+Not run for this release: a tone stream without the workload's update phase,
+so no power figure for pure tone traffic exists, and no whole-chip power
+under BIST; the BIST figures in the integration notes are worked from the
+Liberty views by hand.
+
 Release 1.1
 ===========
 

@@ -14,72 +14,88 @@ registers and the memory BIST controller.
 
 ## Status
 
-Release 1.1 is commit 0b6c36b, and it is signed off at both levels. One run
-of `make signoff` from a clean checkout of that commit with an empty build
-folder (8 threads, run r19) gave SIGNOFF PASS for `vce_partition` (29 passed)
-and for `housefly_vce` (30 passed), every one of our own checks passed, and
-the run exited 0; `make handoff` and `make check-views` then passed on it.
-`signoff/pending` is empty. Run r19 reproduced every recorded figure of the
-candidate run r18 (commit 5d30dc5) exactly. The commits after 0b6c36b change
-only documents and run records. Release 1.0 (commit 2a63ebc) was not signed off: its run gave
-SIGNOFF PASS at both levels but exited 2 on three partition port budget
-figures. The outline is the frozen one: 1,245.6 x 2,090.34 um for the
-partition and 5,114 x 2,557 um for the top.
+Release 1.2 takes power out of release 1.1 with clock gates, SRAM enables held
+low on idle ports and the tone data held still between tones, and keeps its
+function, throughput, latency, clocks and outline. Its candidate commit
+29b2e8a passed a whole run of `make signoff` from a clean checkout with an
+empty build folder (8 threads, run r22): SIGNOFF PASS for `vce_partition`
+(29 passed) and for `housefly_vce` (30 passed, the lock and the power goal
+included), every one of our own checks passed, and the run exited 0; `make
+handoff` and `make check-views` then passed on it. The commits after 29b2e8a
+change documents, run records, pictures and a comment in the Makefile only.
+`signoff/pending` is empty.
+Release 1.1 is commit 0b6c36b (run r19), signed off, and release 1.0 (commit
+2a63ebc) was not. The outline is the frozen one: 1,245.6 x 2,090.34 um for
+the partition and 5,114 x 2,557 um for the top.
 
-The figures below come from runs r18 and r19, which agree, unless the row
-says otherwise.
+The figures below come from run r22 unless the row says otherwise.
 
 | Target | Specification | `vce_partition` | `housefly_vce` / flat |
 |---|---|---|---|
-| Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +1.026 ns | +1.306 ns / +1.051 ns |
-| Hold slack, slow and fast corners | >= 0 | +0.064 ns | +0.079 ns / +0.055 ns |
-| Setup slack at placement (slow, ideal clock) | -0.47 ns or better | -0.197 ns | +0.391 ns |
+| Power, sustained workload, typical corner (sign-off) | whole design 74.0 mW | 13.442 mW (17.464 in 1.1) | 7.998 mW own, 61.76 mW whole (82.41 in 1.1) |
+| Power with the SRAMs' reads and writes counted (`make check-macro-power`) | whole design 74.0 mW | 14.715 mW | 11.024 mW own, 69.88 mW whole |
+| Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +0.905 ns | +0.433 ns / +0.432 ns |
+| Hold slack, slow and fast corners | >= 0 | +0.047 ns | +0.086 ns / +0.020 ns |
+| Setup slack at placement (slow, ideal clock) | -0.47 ns or better | -0.386 ns | +0.057 ns |
 | Tone interval, sustained workload | 8 cycles | 8 | 8 |
 | Tone rate | 13.24 M tones/s | | 13.25 M tones/s |
 | Latency, port to port | 12 cycles + interval, fixed | 20 in every run | 20 in every run |
-| Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.567 ns |
-| Skew over all core-clock sinks, both levels | 0.6 ns | | 0.493 ns (slow), 0.238 ns (fast) |
-| Partition clock entry, each placement | 1.8 ns budget | | 1.370 to 1.385 ns |
-| Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least margin 0.76 ns (setup), 0.097 ns (hold) |
-| Hold buffers and delay cells, share of cell area | under 10% | 3.20% | 7.17% top alone, 3.57% whole design |
-| Partition utilization | 54% | 54.14% | |
-| Static IR drop per rail (1.5% each level) | 3% | 0.046% (workload), 0.077% under BIST, estimate | 0.062% |
+| Ports against release 1.1, every clk cycle of every bench run | unchanged | | 9 of 9 runs identical |
+| Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.527 ns |
+| Skew over all core-clock sinks, both levels | 0.6 ns | | 0.460 ns (slow), 0.223 ns (fast) |
+| Partition clock entry, each placement | 1.8 ns budget | | 1.387 to 1.396 ns |
+| Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least margin 0.641 ns (setup), 0.089 ns (hold) |
+| Hold buffers and delay cells, share of cell area | under 10% | 2.58% | 6.60% top alone, 2.97% whole design |
+| Partition utilization | 54% | 54.18% | |
+| Static IR drop per rail (1.5% each level) | 3% | 0.051% (workload), 0.077% under BIST, estimate | 0.088% |
 | Outline | 2:1 | 1,245.6 x 2,090.34 um | 5,114 x 2,557 um |
 | Plain channels between partitions | 40 um | | 29.76 to 30.24 um |
-| Cells, placed | about 79,000 flat | 16,577 | 8,258 own, 74,566 flat |
+| Cells, placed | about 79,000 flat | 16,299 | 8,932 own, 74,128 flat |
 | SRAMs | 18 | 4 | 2 (18 flat) |
 | DRC, LVS, antennas | clean | clean | clean |
-| Coverage, lines and branches | 90% | 99.7%, 99.3% | 99.9%, 98.9% |
-| Mutants caught | sign-off's bar | 96.7% | 96.7% |
+| Coverage, lines and branches | 90% | 99.7%, 98.6% | 99.9%, 98.2% |
+| Mutants caught | sign-off's bar | 93.3% | 96.7% |
 
 Sign-off figures are from `signoff run` at both levels; flat, clock, budget,
-area and BIST IR figures from our own scripts in `checks/` (`make
-check-flat`, `check-clock`, `check-area`, `check-ir-bist`). The placement slack
-is from the flows' own timing at placement. The IR drop under BIST rests on
-the typical corner only and is an estimate. The cell estimates of the plan
-(17,000 per partition, 11,000 of the top's own) were written before the RTL;
-the design is not padded to reach them, and runs/r01_first_synthesis.rst
+area, BIST IR, port trace and counted power figures from our own scripts in
+`checks/` (`make check-flat`, `check-clock`, `check-area`, `check-ir-bist`,
+`check-port-traces`, `check-macro-power`). The whole design's power is the
+top's own cells plus four partitions. Sign-off's power check weighs an SRAM's
+enables as if independent, which with this release's enables drops most of
+the SRAMs' real reads and writes. Our count of them from the same activity
+gives the second power row, and both rows meet the goal. The placement slack
+is from the flows' own timing at placement, and at the partition it lies on
+the `rst_n` recovery paths into `u_base`. The top's worst setup path is the
+bound on the `rst_n` port's wire, not a register path. The IR drop under BIST
+rests on the typical corner only and is an estimate. The cell estimates of the
+plan (17,000 per partition, 11,000 of the top's own) were written before the
+RTL; the design is not padded to reach them, and runs/r01_first_synthesis.rst
 records the counts.
 
 ## Closed and open
 
 Closed: the specification, reference model and test vectors; the RTL at full
 size; the self-checking testbench (9 runs, coverage, mutants, its own SRAM
-models with injected faults for BIST); constraints in three modes at both
-levels; both flows from synthesis through scan, clock trees, routing, the ECO
-stage and GDS; the whole sign-off run at both levels; flat timing with
-extracted parasitics in every mode at both corners; the clock report and every
-partition port budget in all four placements at both corners; scan shift and
-four-state reset simulations on the routed netlists that are handed off; the
-IR drop under BIST; the hand-off views with stand-alone SDC, their manifest
-and their test.
+models with injected faults for BIST), locked as of release 1.1; constraints
+in three modes at both levels; both flows from synthesis through scan, clock
+trees, routing, the ECO stage and GDS; the whole sign-off run at both levels
+with the power goal; flat timing with extracted parasitics in every mode at
+both corners; the clock report and every partition port budget in all four
+placements at both corners; scan shift and four-state reset simulations on
+the routed netlists that are handed off; the IR drop under BIST; the port
+traces against release 1.1; the hand-off views with stand-alone SDC, their
+manifest and their test.
 
-Open, none in `signoff/pending`. Two mutants survive, neither below sign-off's
+Open, none in `signoff/pending`. Three mutants survive, none below sign-off's
 bar:
 
-* In the partition's BIST collar, mutant 14 (a mismatch flag without reset):
+* In the partition's BIST collar, mutant 16 (a mismatch flag without reset):
   it changes only a value that every start clears before anything reads it
-  (runs/r16_release_1_0.rst).
+  (runs/r16_release_1_0.rst, where it was mutant 14).
+* In the partition's SRAM wrapper, mutant 29 (the functional read strobe of
+  `u_delta1.read_q` stuck at 1): the read register then loads in every cycle
+  as it did in release 1.1, which holds the same word, so no port shows it.
+  Only the power check would (runs/r22_release_1_2_candidate.rst).
 * In the top's update unit, mutant 2 (`coef_wr_valid` without reset): a
   partition still running in the edge after the top enters reset takes a
   word of zeros but is reset before it can write it, so nothing at the top's
@@ -101,6 +117,7 @@ bar:
 | `make check-views` | after `make handoff`: the top timed from the handed views, against sign-off |
 | `make bench`, `make bench-one-lane` | the testbench on RTL, and the one-lane build's run |
 | `make check-port-traces` | every bench run on the RTL of release 1.1 (`PORT_TRACE_REF`, 0b6c36b) and on the working tree's (`PORT_TRACE_NEW`); fails unless every top-level port agrees in every clk cycle (about 10 seconds) |
+| `make check-macro-power` | after `make signoff`: the SRAMs' clock-pin power counted from their reads and writes, and the whole design against the power goal |
 | `make part-route`, `make top-route` | one level's flow, stage by stage |
 | `make pictures` | the layout pictures in `doc/images` |
 
