@@ -221,7 +221,7 @@ Macro pin                  Driven by
 ``A_REN``, ``A_BIST_REN``  the port's ``A_MEN`` or ``A_BIST_MEN`` and not its
                            write enable, so a write-through never occurs
 ``A_BM``, ``A_BIST_BM``    all ones, because each write is a whole word
-``A_BIST_EN``              the collar's register
+``A_BIST_EN``              the collar's enable ANDed with ``bist_sel_q``
 ``A_DLY``                  tied high, as the datasheet recommends
 ``A_CLK``, ``A_BIST_CLK``  ``clk``
 =========================  ====================================================
@@ -518,7 +518,8 @@ Each collar tests its macros one after another, to limit the macro current
 (see Power grid and IR drop). For each macro the collar:
 
 #. sets the wrapper's select register and waits one idle cycle,
-#. raises ``A_BIST_EN`` and waits one idle cycle,
+#. raises ``A_BIST_EN`` and waits one idle cycle, provided its active and
+   select registers agree on that one macro,
 #. runs the march,
 #. waits one idle cycle and lowers ``A_BIST_EN``,
 #. waits one idle cycle and clears the select register.
@@ -1314,9 +1315,10 @@ update unit's input and write registers and the AXI data registers.
 The collars' and the controller's gates are also open while the reset is
 asserted, so that their registers take the reset at a clock edge even in a
 simulation that starts with the reset already low. The SRAM ports' enables
-are low while a port is disabled, and the tone data is ANDed with its valid at
-the west pins (see Top), because those wires switched in every idle cycle
-with the data that the framer leaves on the port.
+are low while a port is disabled (see Macro timing and the wrapper). The tone
+data is ANDed with its valid at the west pins (see Top), because those wires
+switched in every idle cycle with the data that the framer leaves on the
+port.
 
 Verification
 ============
