@@ -405,11 +405,12 @@ stream.
 Status
 ======
 
-Release 1.2 (see *Housefly-VCE release notes*) passed ``make signoff`` from
-a clean checkout of its candidate commit 29b2e8a with an empty build folder
-(run r22): SIGNOFF PASS for ``vce_partition`` and ``housefly_vce``, the power
-goal included, every one of our own checks passed and the run exited 0, and
-``signoff/pending`` is empty. Its ports, registers, budgets and outline are
-those of release 1.1, commit 0b6c36b, which is signed off. Release 1.0 was not
-signed off, because three port budget figures failed. The README gives the
-figures and the commit of the run.
+Release 1.2, commit dcbab43 (see *Housefly-VCE release notes*), is signed
+off: ``make signoff`` from a clean checkout with an empty build folder (run
+r23, which reproduced the figures of the candidate run r22) gave SIGNOFF PASS
+for ``vce_partition`` and ``housefly_vce``, the power goal included, every one
+of our own checks passed and the run exited 0, and ``signoff/pending`` is
+empty. Its ports, registers, budgets and outline are those of release 1.1,
+commit 0b6c36b, which is signed off too. Release 1.0 was not signed off,
+because three port budget figures failed. The README gives the figures and
+the commit of the run.

@@ -5,14 +5,16 @@ Housefly-VCE release notes
 Release 1.2
 ===========
 
-Release 1.2 takes power out of the design and keeps its function, throughput,
-latency, clocks and outline. ``make signoff`` from a clean checkout of commit
-29b2e8a with an empty build folder (run r22) gave SIGNOFF PASS for
-``vce_partition`` (29 passed) and ``housefly_vce`` (30 passed, the power goal
-included), every one of our own checks passed, and the run exited 0. ``make
-handoff`` and ``make check-views`` passed on it. Its build inputs are those of
-commit 29b2e8a; the later commits change only documents, run records,
-pictures and a comment in the Makefile.
+Release 1.2 is commit dcbab43, and it is signed off at both levels. It takes
+power out of the design and keeps its function, throughput, latency, clocks
+and outline. ``make signoff`` from a clean checkout of that commit with an
+empty build folder (run r23) gave SIGNOFF PASS for ``vce_partition`` (29
+passed) and ``housefly_vce`` (30 passed, the power goal included), every one
+of our own checks passed, and the run exited 0. ``make handoff`` and ``make
+check-views`` passed on it. The figures below are those of the candidate run
+r22 at commit 29b2e8a, which r23 reproduced exactly; the two commits differ
+in documents, run records, pictures and a comment in the Makefile. The
+commits after dcbab43 add only documents and run records.
 
 Changes since release 1.1
 -------------------------

@@ -351,6 +351,16 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - \-
      - 1,412,712 um2 in all
      - flat
+   * - r23
+     - both
+     - whole sign-off, PASS, at the release commit
+     - as r22
+     - 0
+     - as r22
+     - as r22
+     - 0
+     - as r22
+     - sign-off, flat
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
@@ -361,4 +371,4 @@ unchanged at placement and the top ends at +0.391 ns (commit 5d30dc5). In run r2
 +0.057 ns (commit 29b2e8a).
 
 ``runs/signoff.csv`` holds the figures that the last sign-off run of each level wrote with
-``--record``, those of run r22.
+``--record``, those of runs r22 and r23, which are equal.

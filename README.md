@@ -14,21 +14,23 @@ registers and the memory BIST controller.
 
 ## Status
 
-Release 1.2 takes power out of release 1.1 with clock gates, SRAM enables held
-low on idle ports and the tone data held still between tones, and keeps its
-function, throughput, latency, clocks and outline. Its candidate commit
-29b2e8a passed a whole run of `make signoff` from a clean checkout with an
-empty build folder (8 threads, run r22): SIGNOFF PASS for `vce_partition`
-(29 passed) and for `housefly_vce` (30 passed, the lock and the power goal
-included), every one of our own checks passed, and the run exited 0; `make
-handoff` and `make check-views` then passed on it. The commits after 29b2e8a
-change documents, run records, pictures and a comment in the Makefile only.
-`signoff/pending` is empty.
-Release 1.1 is commit 0b6c36b (run r19), signed off, and release 1.0 (commit
-2a63ebc) was not. The outline is the frozen one: 1,245.6 x 2,090.34 um for
-the partition and 5,114 x 2,557 um for the top.
+Release 1.2 is commit dcbab43, and it is signed off at both levels. It takes
+power out of release 1.1 with clock gates, SRAM enables held low on idle ports
+and the tone data held still between tones, and keeps its function,
+throughput, latency, clocks and outline. One run of `make signoff` from a
+clean checkout of dcbab43 with an empty build folder (8 threads, run r23) gave
+SIGNOFF PASS for `vce_partition` (29 passed) and for `housefly_vce` (30
+passed, the lock and the power goal included), every one of our own checks
+passed, and the run exited 0; `make handoff` and `make check-views` then
+passed on it. Run r23 reproduced every recorded figure of the candidate run
+r22 (commit 29b2e8a) exactly. The commits after dcbab43 change only
+documents and run records. `signoff/pending` is empty. Release 1.1 is commit
+0b6c36b (run r19), signed off, and release 1.0 (commit 2a63ebc) was not. The
+outline is the frozen one: 1,245.6 x 2,090.34 um for the partition and
+5,114 x 2,557 um for the top.
 
-The figures below come from run r22 unless the row says otherwise.
+The figures below come from runs r22 and r23, which agree, unless the row
+says otherwise.
 
 | Target | Specification | `vce_partition` | `housefly_vce` / flat |
 |---|---|---|---|
