@@ -18,6 +18,7 @@ BUILD := $(ROOT)/build
 -include checks/ir.mk
 -include checks/power.mk
 -include checks/traces.mk
+-include eco/eco.mk
 
 help:
 	@echo "targets: see README.md"

@@ -1,0 +1,21 @@
+# Release 1.3: the FULL_SCALE register, added by a functional ECO on the top
+#
+# The frozen top of release 1.2 is built from rtl/ and flow/housefly_vce as it
+# stands. Its changed RTL, model and testbench are patches here, applied to a
+# copy in build/eco/source, which the ECO's synthesis, bench and sign-off read.
+ECO_SOURCE := $(BUILD)/eco/source
+ECO_PATCHES := eco/full_scale_rtl.patch $(wildcard eco/full_scale_bench.patch)
+ECO_COPIED := rtl tb model
+
+$(BUILD)/eco/source.sum: FORCE
+	@$(call content_stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),)
+
+$(ECO_SOURCE)/applied: $(BUILD)/eco/source.sum
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+eco-source: $(ECO_SOURCE)/applied
+
+.PHONY: eco-source
