@@ -247,6 +247,7 @@ Offset       Name             Access         Reset         Domain
 ``0x020``    DROP_COUNT       RO, W clears   0x0000_0000   core
 ``0x024``    TONE_INDEX       RO             0x0000_0000   core
 ``0x028``    BIST_FAIL        RO             0x0000_0000   core
+``0x02C``    FULL_SCALE       RW1C           0x0000_0000   core
 ===========  ===============  =============  ============  ======
 
 AXI-domain registers are reset by ``axi_aresetn`` and core-domain registers by
@@ -277,7 +278,7 @@ UPD_RELEASE  [31]     ARMED       0      while 1 the queue does not drain. The
                                          Written with byte 3.
 ===========  =======  ==========  =====  ======================================
 
-CTRL, COMMAND and FLAGS are written with byte 0. TONE_COUNT merges bytes 0
+CTRL, COMMAND, FLAGS and FULL_SCALE are written with byte 0. TONE_COUNT merges bytes 0
 and 1 with its current value before the range check. Any write to DROP_COUNT
 with a strobe bit set clears it.
 
@@ -313,11 +314,22 @@ BIST_FAIL      [15:0]   PARTITION         0      bit 4p+m: partition p, macro m
                                                  (0 to 2 delta banks, 3 base)
 BIST_FAIL      [16]     STAGE_DATA        0      ``u_stage_data`` failed
 BIST_FAIL      [17]     STAGE_ADDR        0      ``u_stage_addr`` failed
+FULL_SCALE     [7:0]    LINE              0      bit l: line l was given a
+                                                 full-scale output
 =============  =======  ================  =====  ==============================
 
-Out of reset STATUS reads ``0x0000_0111``. CONFIG reads ``0x0C00_0002`` with
+Out of reset STATUS reads ``0x0000_0111`` and FULL_SCALE reads 0. CONFIG reads ``0x0C00_0002`` with
 two lanes and ``0x0600_0001`` with one. BIST_FAIL is valid while BIST_DONE is
-set. The FLAGS bits are cleared by writing 1 to them.
+set. The FLAGS and FULL_SCALE bits are cleared by writing 1 to them.
+
+FULL_SCALE tells the adaptation processor which lines were driven to the
+rails, which clips the IFFT's input. Bit l is set at the edge after a cycle in
+which ``tone_out_valid`` is high and line l's output has its real or its
+imaginary part at -32,768 (``0x8000``) or +32,767 (``0x7FFF``). Only those two
+codes set it. For example -32,767 and +32,766 set nothing. Cycles without
+``tone_out_valid``, such as a cycle with a gather mismatch or any cycle while
+BIST runs, set nothing, whatever ``tone_out_data`` holds. Bits [31:8] read 0.
+A bit stays set until software clears it or the core is reset.
 
 A tone changes TONE_INDEX and STATUS.RESYNC at the edge that takes it. A
 dropped tone shows in FLAGS and DROP_COUNT one edge later, because the drop
@@ -488,6 +500,24 @@ These follow from cycle R.
   gather mismatch in cycle R likewise stays flagged.
 
 
+Full-scale output against a FULL_SCALE clear
+--------------------------------------------
+
+A FULL_SCALE write clears, in cycle R, the bits that are 1 in byte 0 of its
+data, and leaves the others. The clear removes the full-scale outputs given
+before cycle R. A full-scale output given in cycle R or later is recorded
+after the clear, so an output in cycle R leaves its bit set and no output is
+lost. For example, with bit 3 set, a write of ``0x0000_0009`` whose cycle R
+carries a full-scale output on line 0 alone leaves FULL_SCALE at
+``0x0000_0001``. A read whose AR handshake completes at the edge at which the
+write's ``s_axi_bvalid`` rises returns the value before the clear, as for
+every register. The clear is not a command level. The core sees the write
+while it is performed, in the two ``clk`` cycles before cycle R, and acts in
+cycle R, whether or not ``tone_in_ready`` is high. A clear whose cycle R falls
+while the core is in reset has no effect that can be seen, because the
+register is 0 then and no output can be given before ``tone_in_ready`` rises.
+
+
 UPD_RELEASE against the tone with that index
 --------------------------------------------
 
@@ -539,16 +569,18 @@ Reset                     What is seen at the ports
                           after ``rst_n`` rises, and the first tone then taken
                           gets index 0. The AXI port keeps working. STATUS
                           shows CORE_READY 0, core-domain registers read their
-                          reset values, and writes to them and commands are
-                          answered OKAY and lost. CTRL and TONE_COUNT keep
-                          their values, and so do the macro contents unless
-                          BIST was running.
+                          reset values (FULL_SCALE reads 0), and writes to
+                          them and commands are answered OKAY and lost. CTRL
+                          and TONE_COUNT keep their values, and so do the
+                          macro contents unless BIST was running. A read of
+                          an unmapped address still answers SLVERR.
 ``axi_aresetn`` alone     AWREADY, WREADY, ARREADY, BVALID and RVALID are low
                           while the AXI domain is in reset, and AWREADY, WREADY
                           and ARREADY rise at the third rising ``axi_aclk``
                           edge after ``axi_aresetn`` rises. A transaction in
                           progress gets no response and must be started again.
-                          CTRL and TONE_COUNT return to their reset values at
+                          FULL_SCALE and the other core-domain registers keep
+                          their values. CTRL and TONE_COUNT return to their reset values at
                           the edge where the reset takes effect, so tones from
                           that cycle on are dropped with IDLE_DROP while the
                           index keeps counting. The queue drains unless
@@ -585,11 +617,20 @@ First cycles after        What a port access or register write sees
                           GATHER_MISMATCH clear is the one command that acts
                           without waiting for ``tone_in_ready``, but it can
                           only clear a flag that is still 0 there.
-``axi_aresetn``           The core-domain flags, DROP_COUNT and the queue keep
-                          their values. A FLAGS write issued in the first
-                          ``axi_aclk`` cycle in which AWREADY and WREADY can be
-                          high clears the flags named by its data, as at any
-                          other time.
+                          FULL_SCALE is 0 until a full-scale output is given.
+                          A tone taken in the first cycle in which
+                          ``tone_in_ready`` is high is processed when the
+                          engine is enabled, and if its output is full-scale
+                          on line l, bit l is set at the edge after that
+                          output, as at any other time. A FULL_SCALE write
+                          whose cycle R falls while the core is in reset is
+                          answered OKAY and has no effect that can be seen,
+                          and a read then returns 0 with OKAY.
+``axi_aresetn``           The core-domain flags, FULL_SCALE, DROP_COUNT and
+                          the queue keep their values. A FLAGS or FULL_SCALE
+                          write issued in the first ``axi_aclk`` cycle in which
+                          AWREADY and WREADY can be high clears the bits named
+                          by its data, as at any other time.
 ========================  =====================================================
 
 

@@ -256,6 +256,9 @@ Unit                 Instance           Job
                                         ports
 ``vce_axi_regs``     ``u_regs``         AXI4-Lite slave and register file on
                                         ``axi_aclk``
+``vce_full_scale``   ``u_full_scale``   full-scale detectors on the output
+                                        register and the FULL_SCALE register,
+                                        on ``clk``
 ``vce_mbist_ctrl``   ``u_mbist``        BIST controller for all 18 macros, and
                                         the collar of the two staging macros
 ``vce_reset_sync``   ``u_core_reset``   reset synchronizers with a test-mode
@@ -279,16 +282,25 @@ bank stands 2 mm away in the middle of the strip (see Register banks in the
 strip) and the port may carry any data between tones. A processed tone always
 has its valid high, so the register takes the same data.
 
-The broadcast leaves the top's input register with no logic after it. The
-acceptance decision is made in front of that register, from the port valid
-and registered state only.
-
 The gather output register loads the four partitions' results side by side,
 with partition p in ``tone_out_data[64p+63:64p]``. ``tone_out_valid`` is high
 when the valids of all four partitions are high. If some but not all of them
 are high in a cycle, no output is given and FLAGS.GATHER_MISMATCH is set. All
 four partitions see the same broadcast and leave reset in the same cycle, so
 a mismatch points to a fault.
+
+The full-scale unit stands beside the output register at the east end and
+reads its outputs. For each line it compares the real and the imaginary part
+with ``0x7FFF`` and ``0x8000``, and with ``tone_out_valid`` high a match sets
+the line's FULL_SCALE bit at the next edge. The flags are core-domain
+registers, read by the register file like FLAGS. Their clear is not a command
+level from the AXI domain. The register file shows a FULL_SCALE write with
+byte 0 while it is performed (``full_scale_write``), which is high for the two
+``clk`` cycles before cycle R, and the unit clears in the cycle after it falls
+with the mask from the write data register, which holds through cycle R.
+So the unit adds only core-domain registers, eight flags and one that holds
+``full_scale_write`` for a cycle. The unit came with release 1.3, as a
+functional ECO on the routed top (see Release 1.3 ECO).
 
 
 Pipeline and latency
