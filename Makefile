@@ -19,6 +19,7 @@ BUILD := $(ROOT)/build
 -include checks/power.mk
 -include checks/traces.mk
 -include eco/eco.mk
+-include checks/base.mk
 
 help:
 	@echo "targets: see README.md"
@@ -26,22 +27,34 @@ help:
 
 # Sign-off of every level
 # The partition's whole run comes first, because the top's run reads its report.
-# Both runs add their figures to runs/signoff.csv.
-# Our own checks follow, all of them even where one fails: flat timing, the
-# clock report, areas, floorplan, scan, reset, the IR drop under BIST, the
-# SRAMs' counted power and the port traces against release 1.1.
+# The top of release 1.3 is release 1.2's routed top, rebuilt by its frozen
+# flow, with the FULL_SCALE register added by the function ECO, and its
+# sign-off run judges the ECO's layout against that start. Both runs add their
+# figures to runs/signoff.csv. Our own checks follow, all of them even where
+# one fails: the start and the partition's views against release 1.2, flat
+# timing, the clock report, areas, floorplan, scan, reset, the IR drop under
+# BIST, the SRAMs' counted power and the port traces against release 1.2.
 SIGNOFF_DIR := $(BUILD)/signoff
 
 SIGNOFF_CORES := 8
+SIGNOFF_TOP := housefly_vce_eco
 
-signoff: part-route part-views top-route top-views
+signoff: part-route part-views top-route eco-route eco-views
 	signoff run signoff/vce_partition.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/vce_partition
-	signoff run signoff/housefly_vce.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/housefly_vce
-	$(MAKE) -k FLAT_PART_OUT=$(SIGNOFF_DIR)/vce_partition FLAT_TOP_OUT=$(SIGNOFF_DIR)/housefly_vce \
-	  check-flat check-clock check-area check-floorplan check-floorplan-top check-scan-part check-scan-top \
+	signoff run signoff/$(SIGNOFF_TOP).toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(SIGNOFF_TOP)
+	$(MAKE) -k FLAT_PART_OUT=$(SIGNOFF_DIR)/vce_partition FLAT_TOP_OUT=$(SIGNOFF_DIR)/$(SIGNOFF_TOP) \
+	  POWER_TOP_OUT=$(SIGNOFF_DIR)/$(SIGNOFF_TOP) CHECK_TOP=$(SIGNOFF_TOP) CHECK_TOP_DIR=$(ECO_DIR) \
+	  CHECK_TOP_RTL="$(ECO_TOP_RTL)" \
+	  check-base check-flat check-clock check-area check-floorplan check-floorplan-top check-scan-part check-scan-top \
 	  check-reset-x check-ir-bist check-macro-power check-port-traces
 
-.PHONY: signoff
+# Release 1.2's top as it was signed off, for a run that shows that the
+# frozen flow still rebuilds it
+signoff-release-1.2: part-route part-views top-route
+	signoff run signoff/vce_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/vce_partition
+	signoff run signoff/housefly_vce.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/housefly_vce
+
+.PHONY: signoff signoff-release-1.2
 
 # Hand-off views and their test
 -include flow/handoff.mk
@@ -71,9 +84,10 @@ CI_DIR := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_CORES := 8
 
-ci-function:
+ci-function: eco-source
 	signoff run signoff/vce_partition.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/vce_partition
 	signoff run signoff/housefly_vce.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/housefly_vce
+	signoff run signoff/housefly_vce_eco.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/housefly_vce_eco
 
 ci: cases-check ci-function part-place part-equiv check-gate check-floorplan part-early
 	$(MAKE) PART_VIEW_STAGE=6_place part-views

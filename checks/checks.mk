@@ -32,11 +32,16 @@ check-floorplan-top: $(TOP_DIR)/7_placed.odb
 # four instances. The chain lists are those that the flows write when they
 # stitch the chains, which no later stage reorders, and the shift run checks
 # every listed flop at its place in the netlist.
+# CHECK_TOP names the top's sign-off run and CHECK_TOP_DIR its build folder:
+# release 1.2's top by default, and the ECO's top in make signoff.
+CHECK_TOP ?= housefly_vce
+CHECK_TOP_DIR ?= $(TOP_DIR)
+CHECK_TOP_RTL ?= $(TOP_RTL)
 CHECK_PART_NETLIST ?= $(SIGNOFF_DIR)/vce_partition/layout/final.v
-CHECK_TOP_NETLIST ?= $(SIGNOFF_DIR)/housefly_vce/layout/final.v
+CHECK_TOP_NETLIST ?= $(SIGNOFF_DIR)/$(CHECK_TOP)/layout/final.v
 CHECK_PART_CHAINS ?= $(PART_DIR)/scan_chains.txt
-CHECK_TOP_CHAINS ?= $(TOP_DIR)/scan_chains.tsv
-CHECK_LAYOUTS = $(SIGNOFF_DIR)/housefly_vce/layout/final.def $(SIGNOFF_DIR)/vce_partition/layout/final.def
+CHECK_TOP_CHAINS ?= $(CHECK_TOP_DIR)/scan_chains.tsv
+CHECK_LAYOUTS = $(SIGNOFF_DIR)/$(CHECK_TOP)/layout/final.def $(SIGNOFF_DIR)/vce_partition/layout/final.def
 
 # $(call check_export,LEVEL) fails unless sign-off's export of LEVEL is there
 # and was written from the routed DEF that the flow holds now.
@@ -78,7 +83,7 @@ CHECK_SCAN_TOP := $(CHECKS_DIR)/scan_top
 check-scan-top:
 	rm -rf $(CHECK_SCAN_TOP) && mkdir -p $(CHECK_SCAN_TOP)
 	@$(call check_export,vce_partition)
-	@$(call check_export,housefly_vce)
+	@$(call check_export,$(CHECK_TOP))
 	@$(call check_models,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST),$(CHECK_LAYOUTS),$(CHECK_SCAN_TOP)/models.log)
 	python3 checks/scan_chains.py --out $(CHECK_SCAN_TOP)/chains.tsv --probes $(CHECK_SCAN_TOP)/scan_probes.svh \
 	  $(CHECK_TOP_CHAINS) $(foreach placement,0:0 1:8 2:16 3:24,$(CHECK_PART_CHAINS):u_part$(placement))
@@ -94,7 +99,7 @@ CHECK_RESET := $(CHECKS_DIR)/reset_x
 
 check-reset-x-rtl:
 	rm -rf $(CHECK_RESET)/rtl && mkdir -p $(CHECK_RESET)/rtl
-	printf '%s\n' checks/reset_x_tb.sv $(sort $(TOP_RTL) $(PART_RTL)) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) \
+	printf '%s\n' checks/reset_x_tb.sv $(sort $(CHECK_TOP_RTL) $(PART_RTL)) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) \
 	  > $(CHECK_RESET)/rtl/files.f
 	$(CHECK_TIMEOUT) $(call sim_run,reset_x_tb,$(CHECK_RESET)/rtl/files.f,$(CHECK_DEFINES),) \
 	  > $(CHECK_RESET)/rtl/run.log 2>&1; status=$$?; tail -n 23 $(CHECK_RESET)/rtl/run.log; exit $$status
@@ -102,7 +107,7 @@ check-reset-x-rtl:
 check-reset-x: check-reset-x-rtl
 	rm -rf $(CHECK_RESET)/netlist && mkdir -p $(CHECK_RESET)/netlist
 	@$(call check_export,vce_partition)
-	@$(call check_export,housefly_vce)
+	@$(call check_export,$(CHECK_TOP))
 	@$(call check_models,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST),$(CHECK_LAYOUTS),$(CHECK_RESET)/netlist/models.log)
 	printf '%s\n' checks/reset_x_tb.sv $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_CELL_MODELS) \
 	  $(CHECK_SRAM_MODELS) > $(CHECK_RESET)/netlist/files.f

@@ -19,3 +19,7 @@ $(ECO_SOURCE)/applied: $(BUILD)/eco/source.sum
 eco-source: $(ECO_SOURCE)/applied
 
 .PHONY: eco-source
+
+# The top's own RTL after the patch, for checks that simulate it beside the
+# partition's unchanged RTL
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(filter-out $(PART_RTL),$(TOP_RTL))) $(ECO_SOURCE)/rtl/vce_full_scale.v
