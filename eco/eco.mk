@@ -4,6 +4,7 @@
 # stands. Its changed RTL, model and testbench are patches here, applied to a
 # copy in build/eco/source, which the ECO's synthesis, bench and sign-off read.
 ECO_SOURCE := $(BUILD)/eco/source
+ECO_DIR := $(BUILD)/housefly_vce_eco
 ECO_PATCHES := eco/full_scale_rtl.patch $(wildcard eco/full_scale_bench.patch)
 ECO_COPIED := rtl tb model
 

@@ -11,6 +11,12 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/checks/handoff
 HANDOFF_LEVELS := vce_partition housefly_vce
+
+# The sign-off run and build folder behind each level's views. The top of
+# release 1.3 is the ECO's layout, handed under the top's own name.
+handoff_signoff_vce_partition := vce_partition
+handoff_signoff_housefly_vce := $(SIGNOFF_TOP)
+HANDOFF_TOP_DIR := $(ECO_DIR)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TIMEOUT := timeout 600
 
@@ -33,26 +39,26 @@ handoff_libs = $(HANDOFF_KIT)/lib/sg13g2_stdcell_$(handoff_corner_$(2)).lib \
 
 # Modes, and the files of each, as the sign-off configuration lists them
 handoff_modes = $(shell python3 -c 'import sys, tomllib; \
-  print(*[mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]])' signoff/$(1).toml)
+  print(*[mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]])' signoff/$(handoff_signoff_$(1)).toml)
 handoff_mode_sdc = $(shell python3 -c 'import sys, tomllib; \
   print(*[sdc for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2] for sdc in mode["sdc"]])' \
-  signoff/$(1).toml $(2))
+  signoff/$(handoff_signoff_$(1)).toml $(2))
 
 # Provenance
 handoff_commit = $(shell git rev-parse HEAD)
 handoff_changes = $(shell git status --porcelain | cut -c4-)
 handoff_tree = $(if $(handoff_changes),with local changes,clean)
 handoff_verdict = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-  $(SIGNOFF_DIR)/$(1)/report.json 2>/dev/null)
-handoff_date = $(shell date -u -r $(SIGNOFF_DIR)/$(1)/report.json '+%Y-%m-%d %H:%M UTC' 2>/dev/null)
-handoff_run = sign-off run signoff/$(1) (report.json $(call handoff_verdict,$(1)) of $(call handoff_date,$(1)))
+  $(SIGNOFF_DIR)/$(handoff_signoff_$(1))/report.json 2>/dev/null)
+handoff_date = $(shell date -u -r $(SIGNOFF_DIR)/$(handoff_signoff_$(1))/report.json '+%Y-%m-%d %H:%M UTC' 2>/dev/null)
+handoff_run = sign-off run signoff/$(handoff_signoff_$(1)) (report.json $(call handoff_verdict,$(1)) of $(call handoff_date,$(1)))
 handoff_header = $(1), from $(call handoff_run,$(1)) at commit $(handoff_commit) $(handoff_tree)
 
 # $(call handoff_judged,LEVEL) checks the build and constraint files that the
 # level's sign-off read against the digests in its report.json.
 handoff_judged = python3 -c 'import json, sys; \
   [print(digest, path, sep="  ") for path, digest in json.load(open(sys.argv[1]))["inputs"].items() \
-   if path.startswith(("build/", "constraints/"))]' $(SIGNOFF_DIR)/$(1)/report.json \
+   if path.startswith(("build/", "constraints/"))]' $(SIGNOFF_DIR)/$(handoff_signoff_$(1))/report.json \
   | sed 's|  build/|  $(BUILD)/|' | sha256sum --quiet --strict -c
 
 # $(call handoff_sdc_session,STEP,LEVEL,MODE,CORNER) writes or reads back the
@@ -98,11 +104,11 @@ handoff_files_vce_partition := $(PART_DIR)/final.gds $(PART_DIR)/vce_partition.l
   $(SIGNOFF_DIR)/vce_partition/layout/final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/vce_partition/parasitics/$(handoff_corner_$(corner)).spef) \
   $(PART_DIR)/scan_chains.txt
-handoff_files_housefly_vce := $(TOP_DIR)/final.gds $(TOP_DIR)/housefly_vce.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/housefly_vce_$(corner).lib) \
-  $(SIGNOFF_DIR)/housefly_vce/layout/final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/housefly_vce/parasitics/$(handoff_corner_$(corner)).spef) \
-  $(TOP_DIR)/scan_chains.tsv
+handoff_files_housefly_vce := $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_TOP_DIR)/housefly_vce.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/housefly_vce_$(corner).lib) \
+  $(SIGNOFF_DIR)/$(SIGNOFF_TOP)/layout/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/$(SIGNOFF_TOP)/parasitics/$(handoff_corner_$(corner)).spef) \
+  $(HANDOFF_TOP_DIR)/scan_chains.tsv
 HANDOFF_CLOCK := $(foreach corner,slow fast,$(FLAT_DIR)/clock_$(corner).rpt $(FLAT_DIR)/clock_$(corner)_sinks.tsv)
 
 # Headers
@@ -143,11 +149,11 @@ endef
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level) $(HANDOFF_WORK)/$(level))
 	$(foreach level,$(HANDOFF_LEVELS),test "$(call handoff_verdict,$(level))" = PASS && $(call handoff_judged,$(level)) && ) true
-	grep -q "$$(sha256sum < $(TOP_DIR)/11_eco.odb | cut -d ' ' -f 1)  " $(TOP_DIR)/views.sum
+	grep -q "$$(sha256sum < $(HANDOFF_TOP_DIR)/12_function.odb | cut -d ' ' -f 1)  " $(HANDOFF_TOP_DIR)/views.sum
 	grep -q "$$(sha256sum < $(PART_DIR)/9_route.odb | cut -d ' ' -f 1)  " $(PART_DIR)/views.sum
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(handoff_files_$(level)),echo "copy $(file)" && $(call handoff_copy,$(file),$(level)) && )) true
 	for report in $(filter %.rpt,$(HANDOFF_CLOCK)); do \
-	  tail -n 1 $$report | grep -qE '^[0-9]+ passed, [0-9]+ failed$$' && [ $$report -nt $(SIGNOFF_DIR)/housefly_vce/report.json ] \
+	  tail -n 1 $$report | grep -qE '^[0-9]+ passed, [0-9]+ failed$$' && [ $$report -nt $(SIGNOFF_DIR)/$(SIGNOFF_TOP)/report.json ] \
 	  || { echo "$$report is missing, unfinished or older than the top's sign-off run"; exit 1; }; \
 	done
 	@$(foreach file,$(HANDOFF_CLOCK),echo "copy $(file)" && $(call handoff_copy,$(file),housefly_vce) && ) true
@@ -176,7 +182,7 @@ check-handoff-headers:
 # SDC, are timed in every mode at the slow and fast corners and compared with
 # the top's sign-off figures. VIEWS_DIR may name another hand-off folder.
 VIEWS_DIR ?= $(HANDOFF_DIR)
-VIEWS_SIGNOFF ?= $(SIGNOFF_DIR)/housefly_vce/report.json
+VIEWS_SIGNOFF ?= $(SIGNOFF_DIR)/$(SIGNOFF_TOP)/report.json
 VIEWS_OUT := $(BUILD)/checks/views
 VIEWS_CORNERS := slow fast
 VIEWS_LEFS := $(HANDOFF_KIT)/lef/sg13g2_tech.lef $(HANDOFF_KIT)/lef/sg13g2_stdcell.lef $(HANDOFF_KIT)/lef/$(TOP_SRAM).lef
