@@ -29,7 +29,7 @@ help:
 # Both runs add their figures to runs/signoff.csv.
 # Our own checks follow, all of them even where one fails: flat timing, the
 # clock report, areas, floorplan, scan, reset, the IR drop under BIST, the
-# SRAMs' counted power and the port traces against release 1.1.
+# SRAMs' counted power and the port traces against release 1.2.
 SIGNOFF_DIR := $(BUILD)/signoff
 
 SIGNOFF_CORES := 8

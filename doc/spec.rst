@@ -1387,10 +1387,16 @@ Run                      Covers
                          sign-off runs
 =======================  ======================================================
 
-The testbench and its vectors are kept as they were in release 1.1, and
-``make check-port-traces`` runs all nine runs on the RTL of release 1.1
-(commit 0b6c36b) and on the current RTL and compares every top-level port,
-bit by bit with unknowns kept, once in every ``clk`` cycle at the falling
-edge. Release 1.2 matches in every cycle of every run. The check sees only
-values settled at the falling edge, so a change that lasts from a rising edge
-to the next falling edge, or a glitch, is not compared.
+The testbench and its vectors are kept as they were in release 1.1. Release
+1.2 was compared with release 1.1 in all nine runs and matched in every cycle
+of every run. ``make check-port-traces`` now runs the nine runs of release
+1.2's testbench on the RTL of release 1.2 (commit dcbab43) and on the RTL of
+release 1.3, and compares every top-level port, bit by bit with unknowns kept,
+once in every ``clk`` cycle at the falling edge. Release 1.2 answered
+FULL_SCALE's address with SLVERR, so the check allows ``s_axi_rresp`` and
+``s_axi_rdata`` to differ while ``s_axi_rvalid`` presents a read of
+``0x02C``, and ``s_axi_bresp`` while ``s_axi_bvalid`` presents the response
+to a write there. It lists each of these differences, and accepts on the new
+side only the testbench's failure lines for those same accesses. The check
+sees only values settled at the falling edge, so a change that lasts from a
+rising edge to the next falling edge, or a glitch, is not compared.

@@ -118,7 +118,7 @@ bar:
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC and scan chains of both levels, the clock reports and a manifest, in `build/handoff` |
 | `make check-views` | after `make handoff`: the top timed from the handed views, against sign-off |
 | `make bench`, `make bench-one-lane` | the testbench on RTL, and the one-lane build's run |
-| `make check-port-traces` | every bench run on the RTL of release 1.1 (`PORT_TRACE_REF`, 0b6c36b) and on the working tree's (`PORT_TRACE_NEW`); fails unless every top-level port agrees in every clk cycle (about 10 seconds) |
+| `make check-port-traces` | every run of release 1.2's bench on the RTL of release 1.2 (`PORT_TRACE_REF`, dcbab43) and on the ECO's RTL in `build/eco/source` (`PORT_TRACE_NEW_DESIGN`, `eco/design.json`); fails unless every top-level port agrees in every clk cycle, apart from the answers to FULL_SCALE while they are presented (about 20 seconds) |
 | `make check-macro-power` | after `make signoff`: the SRAMs' clock-pin power counted from their reads and writes, and the whole design against the power goal |
 | `make part-route`, `make top-route` | one level's flow, stage by stage |
 | `make pictures` | the layout pictures in `doc/images` |
