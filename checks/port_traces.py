@@ -74,7 +74,10 @@ class Accesses:
 
     A line holds the values that stand at the next rising edge of clk. axi_aclk
     rises with every second one, at the edge after a line with axi_aclk low, so
-    a handshake counts only in such a line.
+    a handshake counts only in such a line. The slave loads its read data and
+    response at the read's address handshake and its write response when the
+    write is performed, and holds them until the next read or write, so an
+    answer stands at the port from then until the next one replaces it.
     """
 
     def __init__(self, names):
@@ -82,6 +85,8 @@ class Accesses:
         self.read_address = None
         self.write_addresses = []
         self.response_address = None
+        self.shown_read = None
+        self.shown_write = None
         self.answers = []
 
     def value(self, fields, name):
@@ -96,15 +101,17 @@ class Accesses:
             self.read_address = None
             self.write_addresses = []
             self.response_address = None
+            self.shown_read = None
+            self.shown_write = None
             return {}
         edge = self.value(fields, "axi_aclk") == "0"
         cycle = int(fields[0])
         ports = {}
 
-        # read data of the outstanding read
+        # read data of the last read, held until the next
+        if self.shown_read is not None and full_scale(self.shown_read):
+            ports.update({name: f"read of 0x{int(self.shown_read, 2):03x}" for name in READ_PORTS})
         if self.read_address is not None and high("s_axi_rvalid"):
-            if full_scale(self.read_address):
-                ports.update({name: f"read of 0x{int(self.read_address, 2):03x}" for name in READ_PORTS})
             if edge and high("s_axi_rready"):
                 if full_scale(self.read_address):
                     self.answers.append(("read", cycle + 1, self.read_address,
@@ -112,13 +119,16 @@ class Accesses:
                 self.read_address = None
         if edge and high("s_axi_arvalid") and high("s_axi_arready"):
             self.read_address = self.value(fields, "s_axi_araddr")
+            self.shown_read = self.read_address
 
         # responses in the order of the write addresses
         if high("s_axi_bvalid"):
             if self.response_address is None and self.write_addresses:
                 self.response_address = self.write_addresses.pop(0)
-            if self.response_address is not None and full_scale(self.response_address):
-                ports.update({name: f"write to 0x{int(self.response_address, 2):03x}" for name in WRITE_PORTS})
+                self.shown_write = self.response_address
+        if self.shown_write is not None and full_scale(self.shown_write):
+            ports.update({name: f"write to 0x{int(self.shown_write, 2):03x}" for name in WRITE_PORTS})
+        if high("s_axi_bvalid"):
             if edge and high("s_axi_bready"):
                 if self.response_address is not None and full_scale(self.response_address):
                     self.answers.append(("write", cycle + 1, self.response_address, None,
