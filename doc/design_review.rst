@@ -407,3 +407,192 @@ without a fault.
      - The AND gates pass a dropped tone, but the input register loads only
        processed tones. Every enable comes from a reset register.
      - ``drops_and_realign``, port traces, ``make check-reset-x``
+
+Review of release 1.3
+=====================
+
+Release 1.3 adds the FULL_SCALE register at ``0x02C`` as a functional ECO on
+the routed top. The new unit ``u_full_scale`` stands beside the output
+register, sets bit l when line l's output has its real or imaginary part at
+-32,768 or +32,767, and clears the bits named by a FULL_SCALE write in cycle R.
+A reviewer who had no part in the change got the specification, the interface
+document and the change as a patch on the RTL, and worked cases 1 to 8 below
+cycle by cycle through the documents and the patched RTL. The cases were
+worked by hand. The patch was applied to a copy of the frozen RTL and the new
+module was linted without warnings, and no simulation was run for the review.
+No case showed a fault in the RTL. F1 to F4 are places where the documents
+are silent, contradict themselves or do not cover the change, and rows with
+severity "none" are cases worked through without a fault.
+
+In the rows below, the write's ``s_axi_bvalid`` rises at ``axi_aclk`` edge E,
+so cycle R begins at E, and ``full_scale_write`` is high in cycles R - 2 and
+R - 1, while the write is performed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Case 6, scan. The specification requires every flop except the first
+       stage of each synchronizer to be a scan flop, stitched by location
+       after the first global placement, and gives the placed top as 990
+       core-clock flops in chains of 330. The nine flops of ``u_full_scale``
+       (the eight flags and the one that holds ``full_scale_write``) enter
+       as an ECO on the routed top, after that step. Neither the Top nor the
+       Scan section says that they are scan flops or which chain holds them.
+       Left as plain flops, they and the 32 compares in front of them cannot
+       be reached by scan. Once stitched they hold: they are on the free
+       ``clk`` with no gate, their reset comes from the ``rst_n`` port in
+       test mode, and capture through ``full_scale_write`` is an
+       ``axi_aclk`` to ``clk`` path that ``func`` times like the command
+       levels.
+     - medium
+     - The ECO places the nine flops as scan flops and stitches them into
+       the top's eastern core-clock chain (``scan_in[34]``), next to the
+       output register. The Scan section gives the counts of the ECO's
+       placed netlist (999 core-clock flops).
+     - scan check of the ECO's routed top netlist, which shifts through
+       chain 34 with the new flops counted and captures a set flag
+   * - F2
+     - Case 4, BIST. A tone taken in cycle R - 1 of a BIST_START write has a
+       full-scale output on line 2. STATUS.BIST_BUSY is 1 from cycle R + 1,
+       the tone's output comes with ``tone_out_valid`` high in cycle R + 19,
+       and bit 2 is set at the edge after it while BIST_BUSY reads 1. The
+       RTL is right, because tones taken before cycle R of BIST_START
+       produce their outputs. The FULL_SCALE description says that any cycle
+       while BIST runs sets nothing, so software that trusts it may discard
+       bits seen with BIST_BUSY set. Once the pipeline has drained, no
+       partition's valid is high and ``tone_out_valid`` stays low to
+       BIST_DONE, so nothing is set during the march whatever
+       ``tone_out_data`` holds.
+     - low
+     - The description says that cycles without ``tone_out_valid``, such as
+       the cycle after a gather mismatch or a cycle while the collars run,
+       set nothing, and that outputs of tones taken before cycle R of
+       BIST_START still set their bits.
+     - ``bist`` extended with a full-scale tone in cycle R - 1 (bit set
+       while BIST_BUSY is 1) and a full-scale value held at the output
+       through the march (no bit set)
+   * - F3
+     - Case 5, core reset. The reset table of the specification lists what
+       ``rst_n`` alone clears (STATUS, FLAGS, DROP_COUNT and UPD_RELEASE
+       among the registers) and does not name FULL_SCALE, while the
+       interface document says that FULL_SCALE reads 0 during a core reset
+       and the RTL clears it from ``core_rst_n``.
+     - low
+     - FULL_SCALE is added to the ``rst_n`` row of the specification's reset
+       table.
+     - ``core_reset`` extended with bits set before the reset, read as 0
+       during it and after it
+   * - F4
+     - The Top section says that every register bank that can stand still
+       for a cycle has a clock gate. The eight flags stand still in every
+       cycle without a full-scale output or a clear, yet ``u_full_scale``
+       has no ``vce_clock_gate``, and the section names no exception.
+     - low
+     - The Top section says that the ECO's nine flops run on the free clock,
+       and they are listed under Power without a gate. A gate for eight
+       flops would add a cell to the routed top for little saving.
+     - documents only
+   * - F5
+     - Case 1, a full-scale output in the cycles around a clear. With bit 3
+       set, a write of ``0x0000_0009`` and a full-scale output on line 0.
+       The hold register of ``full_scale_write`` is 1 in cycles R - 1 and R,
+       and ``full_scale_write`` is 0 in R, so the clear acts in R alone with
+       mask ``0x09``. The mask comes from the write data register, which
+       cannot load again before the ``axi_aclk`` edge that ends R + 1,
+       because WREADY is low until E. An output in R - 2 or R - 1 is set and
+       then cleared at the edge that ends R, an output in R wins over the
+       clear and leaves ``0x01``, and an output in R + 1 is set after the
+       clear. A read with its AR handshake at E returns the value of R - 1,
+       and one at E + 2 the value after the clear. Two FULL_SCALE writes in
+       a row give two clears, because ``full_scale_write`` is low in R and
+       R + 1 at least.
+     - none
+     - None needed. The RTL gives the outcome of the interface document's
+       example and of its read rule. An output in R - 1 on a bit named by
+       the mask is never readable, which is what "the clear removes the
+       outputs given before cycle R" means.
+     - bench run that clears while full-scale outputs fall in each of the
+       cycles R - 2 to R + 1, with reads at E and E + 2
+   * - F6
+     - Case 2, the codes and the bit slices. For line l the compares read
+       ``tone_out_data[32l+15:32l]`` (real) and ``[32l+31:32l+16]``
+       (imaginary), as the port table gives, and partition p's result fills
+       lines 2p and 2p + 1. Only ``0x7FFF`` and ``0x8000`` match, so +32,766
+       (``0x7FFE``) and -32,767 (``0x8001``) set nothing, and each line
+       drives only its own bit.
+     - none
+     - None needed.
+     - bench run that drives +32,767, -32,768, +32,766 and -32,767 on the
+       real and on the imaginary part of each line in turn and checks that
+       exactly bit l follows the first two
+   * - F7
+     - Case 3, a gather mismatch. In the cycle after the partitions' valids
+       differ, ``tone_out_valid`` is low and the output gate stays closed, so
+       ``tone_out_data`` holds the last result. Every set is ANDed with
+       ``tone_out_valid``, so a held full-scale result sets nothing again,
+       also after software has cleared its bit.
+     - none
+     - None needed.
+     - bench run that forces one partition's valid alone while a full-scale
+       result is held at the output, with the bit cleared before
+   * - F8
+     - Case 5, resets. A core reset clears the flags at the edge where it
+       takes effect, and reads then return 0 with OKAY. An AXI reset alone
+       leaves them. An AXI reset that takes effect at the edge where a
+       FULL_SCALE write's response would rise leaves the hold register at 1
+       in the next cycle, but it has
+       cleared the address register and the write data register, so the
+       mask is 0 and nothing is cleared. The write gets no response and
+       FULL_SCALE keeps its value, as the reset table gives. If the core
+       leaves reset at the start of R - 1, the clear acts in R on a register
+       that is still 0. If it leaves reset at the start of R, the hold
+       register is 0 in R and no clear acts, which differs from "acts in
+       cycle R whether or not ``tone_in_ready`` is high" but cannot be seen,
+       because no output comes until well after ``tone_in_ready`` rises.
+     - none
+     - None needed.
+     - ``core_reset`` and ``axi_reset`` extended with each reset taking
+       effect or ending in R - 2, R - 1 and R of a FULL_SCALE write
+   * - F9
+     - Case 7, the register port. A read of ``0x030`` falls to the default
+       of the read decode and returns 0 with SLVERR, and a write there gets
+       SLVERR and never raises ``full_scale_write``. A read of ``0x02C``
+       returns the flags in bits [7:0] and 0 above with OKAY. A write there
+       is answered OKAY and clears only with ``s_axi_wstrb[0]`` set, so
+       strobes ``0xE`` or ``0x0`` change nothing, and data bits [31:8] are
+       ignored.
+     - none
+     - None needed.
+     - ``registers`` extended with reads and writes of ``0x030`` and writes
+       of ``0x02C`` with strobes ``0x0``, ``0xE`` and ``0x1``
+   * - F10
+     - Case 8, the one-lane build. Neither the unit nor the write decode
+       depends on ``LANES``. The output comes 28 cycles after the tone
+       instead of 20, with the same data layout, and the clear does not
+       depend on tones at all.
+     - none
+     - None needed.
+     - ``make bench-one-lane`` extended with a full-scale output and a
+       clear
+   * - F11
+     - Hazards met on the way. ``full_scale_write`` is decode logic after
+       the register file's flops rather than a registered level, and it
+       reaches the east end of the strip, so the paths from the register
+       file to the nine flops get one ``clk`` period (9.435 ns), as the
+       command levels do, but with a compare in front of the long wire. The
+       read of the flags is the same ``clk`` to ``axi_aclk`` path as the
+       read of GATHER_MISMATCH. Every new flop resets to 0 and the mask
+       comes from a register that resets to 0. If the AXI domain was never
+       reset, a set bit turns unknown in simulation, which GATHER_MISMATCH
+       already does, and the loading sequence releases both resets.
+     - none
+     - None needed in the RTL. The timing of the ECO must show these paths.
+     - sign-off timing of the ECO's routed top in ``func`` at the slow
+       corner, and ``make check-reset-x`` with the nine new flops
