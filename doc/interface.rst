@@ -327,8 +327,11 @@ rails, which clips the IFFT's input. Bit l is set at the edge after a cycle in
 which ``tone_out_valid`` is high and line l's output has its real or its
 imaginary part at -32,768 (``0x8000``) or +32,767 (``0x7FFF``). Only those two
 codes set it. For example -32,767 and +32,766 set nothing. Cycles without
-``tone_out_valid``, such as a cycle with a gather mismatch or any cycle while
-BIST runs, set nothing, whatever ``tone_out_data`` holds. Bits [31:8] read 0.
+``tone_out_valid``, such as a cycle with a gather mismatch, set nothing,
+whatever ``tone_out_data`` holds. Tones taken before cycle R of BIST_START
+still give their outputs, and these can set bits while BIST_BUSY is already
+1. While the collars test the memories no output is given and nothing is set,
+and BIST leaves FULL_SCALE as it is. Bits [31:8] read 0.
 A bit stays set until software clears it or the core is reset.
 
 A tone changes TONE_INDEX and STATUS.RESYNC at the edge that takes it. A

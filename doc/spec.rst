@@ -299,7 +299,10 @@ byte 0 while it is performed (``full_scale_write``), which is high for the two
 ``clk`` cycles before cycle R, and the unit clears in the cycle after it falls
 with the mask from the write data register, which holds through cycle R.
 So the unit adds only core-domain registers, eight flags and one that holds
-``full_scale_write`` for a cycle. The unit came with release 1.3, as a
+``full_scale_write`` for a cycle. They are scan flops in the east core-clock
+chain (see Scan). Unlike the other register banks the flags have no clock
+gate. They are nine flops, and a gate would be a new clock-tree cell in the
+ECO. The unit came with release 1.3, as a
 functional ECO on the routed top (see Release 1.3 ECO).
 
 
@@ -612,7 +615,8 @@ Reset                  Effect
 =====================  ========================================================
 ``rst_n`` alone        clears the datapath, tone index, N_work, RESYNC, spacing
                        state, update queue, write slots, BIST state, STATUS,
-                       FLAGS, DROP_COUNT and UPD_RELEASE. Keeps the macro
+                       FLAGS, FULL_SCALE, DROP_COUNT and UPD_RELEASE. Keeps
+                       the macro
                        contents and the AXI register file (CTRL, TONE_COUNT).
 ``axi_aresetn`` alone  clears the AXI slave state and returns the AXI register
                        file to its reset values (engine disabled, no hold,
