@@ -37,4 +37,4 @@ the DEF changed in a copy, the check failed as it should:
 
 The top's sign-off took much longer than in run r23, because its DRC decks
 ran for 6,006 s while another sign-off run's decks shared the machine. The
-whole ``make signoff`` took 2 h 8 min.
+whole ``make signoff`` took about 2 h 15 min.
