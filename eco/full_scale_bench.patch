@@ -144,16 +144,17 @@ index f5bd34e..8f916b2 100644
  	$(call SIM_RUN,$<,$(BENCH_TOP),$(BENCH_DIR)/sim_cache_one_lane,+test=one_lane +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/one_lane.log 2>&1 || true
  	$(call bench_verdict,$(BENCH_DIR)/one_lane.log)
 diff --git a/tb/housefly_vce_runs.svh b/tb/housefly_vce_runs.svh
-index 2d95f01..e27dbe0 100644
+index 2d95f01..f990df4 100644
 --- a/tb/housefly_vce_runs.svh
 +++ b/tb/housefly_vce_runs.svh
-@@ -23,6 +23,16 @@
+@@ -23,6 +23,17 @@
    task automatic run_one_lane();
      run_model_case("one_lane");
      check_counters("after the one-lane case");
 +
 +    // Full-scale outputs of both lanes of each partition
 +    load_full_scale_rows();
++    clear_full_scale(8'hff);
 +    for (int line = 0; line < 8; line++) begin
 +      full_scale_output(line, line % 2 == 0, 32767, 8'(1 << line));
 +      full_scale_output(line, line % 2 == 1, 32766, 8'(1 << line));
@@ -164,7 +165,7 @@ index 2d95f01..e27dbe0 100644
    endtask
  
    // Dropped tones, enable in mid-symbol and realignment by RESTART
-@@ -146,6 +156,7 @@
+@@ -146,6 +157,7 @@
      expect_register(REG_STATUS, 32'h0000_0110, 32'h01ff_01ff, "STATUS in core reset");
      expect_register(REG_UPD_RELEASE, 32'h0, 32'hffff_ffff, "UPD_RELEASE in core reset");
      expect_register(REG_TONE_INDEX, 32'h0, 32'hffff_ffff, "TONE_INDEX in core reset");
@@ -172,7 +173,7 @@ index 2d95f01..e27dbe0 100644
      write_register(REG_UPD_RELEASE, RELEASE_ARMED | 32'd9);
      expect_register(REG_CTRL, CTRL_ENABLE | CTRL_HOLD, 32'hffff_ffff, "CTRL in core reset");
      core_release_request = 1'b1;
-@@ -211,6 +222,7 @@
+@@ -211,6 +223,7 @@
      expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after a test-mode reset");
      expect_register(REG_DROP_COUNT, 32'h0, 32'hffff_ffff, "DROP_COUNT after a test-mode reset");
      expect_register(REG_TONE_INDEX, 32'h0, 32'hffff_ffff, "TONE_INDEX after a test-mode reset");
@@ -180,7 +181,7 @@ index 2d95f01..e27dbe0 100644
  
      // The same in the cycle after a tone dropped while disabled
      set_ctrl(32'h0);
-@@ -234,6 +246,7 @@
+@@ -234,6 +247,7 @@
        reset_as_port_turns_ready(partition);
      end
      check_counters("at the end");
@@ -188,7 +189,7 @@ index 2d95f01..e27dbe0 100644
    endtask
  
    // A core reset with a word and a tone in its first cycles
-@@ -500,6 +513,7 @@
+@@ -500,6 +514,7 @@
      first_axi_edge("the FLAGS write and read", aw_cycle, w_cycle, ar_cycle);
      expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after the clear in the first AXI cycle");
      check_counters("after the second AXI reset");
@@ -196,7 +197,7 @@ index 2d95f01..e27dbe0 100644
    endtask
  
    // AWREADY, WREADY and ARREADY rise at the third rising axi_aclk edge after axi_aresetn rises,
-@@ -586,6 +600,7 @@
+@@ -586,6 +601,7 @@
    // BIST started under traffic
    task automatic run_bist();
      logic [31:0] status;
@@ -204,7 +205,7 @@ index 2d95f01..e27dbe0 100644
      longint accepted_before;
  
      start_engine(64);
-@@ -606,10 +621,12 @@
+@@ -606,10 +622,12 @@
      if (status[STATUS_BIST_BUSY] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b0)
        fail($sformatf("STATUS during BIST: %h", status));
      control_write(REG_COMMAND, COMMAND_BIST_START, ACTION_COMMAND);
@@ -217,7 +218,7 @@ index 2d95f01..e27dbe0 100644
  
      // Zero coefficients until new ones are written
      wait_cycles(20);
-@@ -620,6 +637,7 @@
+@@ -620,6 +638,7 @@
      push_tones(70, min_spacing);
      wait_tones_idle();
      check_counters("at the end");
@@ -225,7 +226,7 @@ index 2d95f01..e27dbe0 100644
    endtask
  
    // Fail bits that March C- must give in BIST run number run for the faults of tests/cases/NAME.txt
-@@ -1076,7 +1094,7 @@
+@@ -1076,7 +1095,7 @@
  
      // Tone count outside 32 to the maximum
      refused = '{0, 31, 3073, max_tones + 1};
@@ -234,7 +235,7 @@ index 2d95f01..e27dbe0 100644
      foreach (refused[position]) begin
        axi_write(REG_TONE_COUNT, refused[position], 4'hf, response);
        if (response !== SLVERR)
-@@ -1168,8 +1186,322 @@
+@@ -1168,8 +1187,322 @@
      expect_register(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
      expect_register(REG_CONFIG, config_value, 32'hffff_ffff, "CONFIG after a write");
  
@@ -558,7 +559,7 @@ index 2d95f01..e27dbe0 100644
 +    check_counters("after the AXI reset with FULL_SCALE set");
    endtask
 diff --git a/tb/housefly_vce_tb.sv b/tb/housefly_vce_tb.sv
-index fe9fc2c..27217ec 100644
+index fe9fc2c..3862f55 100644
 --- a/tb/housefly_vce_tb.sv
 +++ b/tb/housefly_vce_tb.sv
 @@ -15,6 +15,7 @@ module housefly_vce_tb;
@@ -620,7 +621,7 @@ index fe9fc2c..27217ec 100644
 +  // output in cycle R is recorded after it. The core reset holds it at 0.
 +  function automatic void step_full_scale();
 +    bit held;
-+    full_scale_history[8'(cycle)] = full_scale_model;
++    full_scale_history[cycle[7:0]] = full_scale_model;
 +    held = (rst_n == 1'b0 && cycle + 1 >= core_assert_cycle + 2) || (rst_n == 1'b1 && cycle + 1 <= core_release_cycle + 2);
 +    full_scale_model = held ? 8'h0 : (full_scale_model & ~full_scale_clear) | full_scale_found;
 +    full_scale_clear = '0;
@@ -663,7 +664,7 @@ index fe9fc2c..27217ec 100644
      test_resets++;
    endtask
  
-@@ -1357,6 +1397,34 @@ module housefly_vce_tb;
+@@ -1357,6 +1397,37 @@ module housefly_vce_tb;
        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
    endtask
  
@@ -671,11 +672,14 @@ index fe9fc2c..27217ec 100644
 +  // its AR handshake
 +  function automatic void full_scale_read(logic [31:0] data, logic [1:0] response, string what);
 +    logic [7:0] wanted;
++    longint sample;
 +    if (ar_cycle == NEVER || cycle - ar_cycle > longint'(FULL_SCALE_HISTORY) - 8) begin
 +      fail($sformatf("bench: %s: the FULL_SCALE read has no cycle within the model's history", what));
 +      return;
 +    end
-+    wanted = full_scale_history[8'(ar_cycle - 1)];
++    // The low byte of the cycle indexes the history, as an unsigned number
++    sample = ar_cycle - 1;
++    wanted = full_scale_history[sample[7:0]];
 +    if (response !== OKAY || data !== {24'h0, wanted})
 +      fail($sformatf("%s: FULL_SCALE read in cycle %0d gave %h with response %b, expected %h with OKAY", what, ar_cycle - 1, data,
 +                     response, {24'h0, wanted}));
@@ -698,7 +702,7 @@ index fe9fc2c..27217ec 100644
    // Engine control, applied to the model in the write's cycle R
    task automatic control_write(input logic [11:0] address, input logic [31:0] data, input int action);
      logic [1:0] response;
-@@ -1391,6 +1459,10 @@ module housefly_vce_tb;
+@@ -1391,6 +1462,10 @@ module housefly_vce_tb;
      control_write(REG_UPD_RELEASE, RELEASE_ARMED | index, ACTION_RELEASE);
    endtask
  
@@ -709,7 +713,7 @@ index fe9fc2c..27217ec 100644
    // Stimulus
    task automatic push_tone(input logic [223:0] data, input longint gap, input longint not_before);
      tone_item_t item;
-@@ -1500,6 +1572,7 @@ module housefly_vce_tb;
+@@ -1500,6 +1575,7 @@ module housefly_vce_tb;
      read_register(REG_STATUS, data);
      if (data[STATUS_RESYNC] !== resync)
        fail($sformatf("%s: STATUS.RESYNC %b, expected %b", what, data[STATUS_RESYNC], resync));
@@ -717,7 +721,7 @@ index fe9fc2c..27217ec 100644
    endtask
  
    // Model case files
-@@ -1640,6 +1713,7 @@ module housefly_vce_tb;
+@@ -1640,6 +1716,7 @@ module housefly_vce_tb;
      expect_register(REG_STATUS, 32'h0000_0111, 32'h01ff_01ff, "STATUS after reset");
      expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after reset");
      expect_register(REG_DROP_COUNT, 32'h0, 32'hffff_ffff, "DROP_COUNT after reset");
@@ -725,7 +729,7 @@ index fe9fc2c..27217ec 100644
    endtask
  
    task automatic finish_run();
-@@ -1649,6 +1723,7 @@ module housefly_vce_tb;
+@@ -1649,6 +1726,7 @@ module housefly_vce_tb;
      read_register(REG_FLAGS, data);
      if ((4'(data) & FLAG_GATHER) != 4'h0)
        fail("FLAGS.GATHER_MISMATCH is set");
@@ -733,7 +737,7 @@ index fe9fc2c..27217ec 100644
      if (processed_count == 0)
        fail("no tone was processed in this run");
      if (outputs_seen > 0)
-@@ -1755,6 +1830,11 @@ module housefly_vce_tb;
+@@ -1755,6 +1833,11 @@ module housefly_vce_tb;
      last_update_cycle = NEVER;
      case_active = 1'b0;
      case_tone = 0;
