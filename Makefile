@@ -19,6 +19,7 @@ BUILD := $(ROOT)/build
 -include checks/power.mk
 -include checks/traces.mk
 -include eco/eco.mk
+-include flow/housefly_vce/eco_function.mk
 
 help:
 	@echo "targets: see README.md"

@@ -1,9 +1,10 @@
 # Abstract and timing views of housefly_vce for chip integration
 
 # Each timing view comes from a session with its own corner alone, as the
-# partition's do.
+# partition's do. VIEW_DB names another database of the top, such as the
+# function ECO's.
 source flow/housefly_vce/setup.tcl
-read_db $build/11_eco.odb
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build/11_eco.odb"}]
 
 # Abstract
 if {[info exists ::env(VIEW_LEF)]} {
