@@ -1,0 +1,72 @@
+r24: function ECO of release 1.3 on the routed top
+==================================================
+
+The FULL_SCALE register of release 1.3 is added to the routed and signed-off top of release 1.2
+by the function ECO stage (``make eco-synth eco-function eco-route eco-views``, 4 threads). The
+base was rebuilt first with ``make part-route part-views top-route`` in the same build folder,
+and its ``build/housefly_vce/final.def`` has the same SHA-256 as the release 1.2 build
+(``75f16030...f2b5b0``). The partition's sign-off report and export are those of the release 1.2
+build, whose routed DEF is the same file (``4013ef4d...5b89b``).
+
+How the stage works
+-------------------
+
+The nine new registers and their cone of logic (223 gates) are taken from the synthesized netlist
+of release 1.3 and given new instance names, while the registers keep the names that synthesis
+gives them. The cone ends at the gather's output register and the write data register, which
+are found in the base by their names, and at ``full_scale_write``. We build that command, the
+two word decodes, the read data OR and the two response bits by hand next to the register file
+(22 gates), each in front of the register of release 1.2 that it changes. The detectors are
+placed between the gather's output registers that they read, nets that now cross the strip get
+a ``sg13g2_buf_4`` every 500 um (91 repeaters), and hold repair added 5 cells on new nets. Every
+cell of release 1.2 is locked while the new ones are legalized and held while repair runs.
+
+The new flops hang on the ungated core clock's leaves with fewer than 8 sinks. In a first try
+each flop stood beside its detectors, up to 620 um of wire from its leaf, and sign-off's clock
+check failed on 7 of them (162.6 ps against the 150 ps limit at the typical corner). Each flop
+now stands among the sinks of its leaf, and the repeaters carry its data. They join chain 34
+after ``u_reset_part2.retimed``, which gives that chain 339 flops.
+
+Fillers were lifted while the new cells were placed, and those that no new cell covers went back
+under their own names. 546 fillers gave way. Sign-off's frozen check counts no filler (0 cells
+removed and 0 moved with those 546 gone), so ``[frozen]`` needs no ``except``.
+
+Results
+-------
+
+.. code-block:: text
+
+   build/s_eco_3 (--only with drc and lvs): frozen, equiv, rtl, structure, placement, routing,
+     antenna, slack, electrical, clocks, grid, ir and lvs PASS
+   frozen: cells_added 350, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 706
+   scan shift: 36 passed, 0 failed (chain 34: 339 flops, 2036 bits compared, 0 errors)
+   stage: release 1.2 cells resized 0, nets touched 561 (312 of release 1.2), router violations 0
+
+==========================================  ============  =============
+Figure                                      r23 (1.2)     r24 (1.3 ECO)
+==========================================  ============  =============
+Worst setup slack, every mode and corner    +0.433 ns     +0.432 ns
+Worst hold slack, every mode and corner     +0.086 ns     +0.050 ns
+Worst clock slew at a register, typical     under 150 ps  131.0 ps
+Static IR drop, VDD                         0.088%        0.09%
+LVS, antennas                               clean         clean
+DRC                                         clean         see below
+==========================================  ============  =============
+
+Setup slack is +0.432 ns at the slow corner and +2.349 ns at the fast one in ``func`` and
+``bist``, and +5.145 and +11.677 ns in ``shift``. Hold slack is +0.246 ns at the slow corner and
++0.050 ns at the fast one in every mode. The worst hold path is new: ``s_axi_arvalid`` through
+the read response glue into ``u_regs.s_axi_rresp[1]``, which no longer passes the hold buffer
+that stands on the old path.
+
+The DRC check of that run was still in one of its decks (``extra4``, single-threaded) when this
+record was written. The decks that had finished (front, back, wells, extra1 to extra3 and
+extra5) reported no marker, and the router reported 0 violations.
+
+The scan shift ran as ``make check-scan-top`` with ``SIGNOFF_DIR`` pointing at a folder that
+links this sign-off run and the partition's, and ``CHECK_TOP_CHAINS`` at the stage's chain list.
+A second run of the stage in a scratch folder wrote the same DEF and chain list, byte for byte.
+
+Not run: the function, power and crossing checks of sign-off (lock, design, bench, coverage,
+mutants, gatesim, crossings, power and the rest), the flat timing and clock reports, the port
+traces, the four-state reset check and the hand-off.
