@@ -361,6 +361,16 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - 0
      - as r22
      - sign-off, flat
+   * - r24
+     - top 1.3
+     - function ECO, sign-off without the function and power checks
+     - +0.432
+     - 0
+     - +0.050
+     - \-
+     - 0
+     - 144,375 um2
+     - sign-off
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
