@@ -122,6 +122,7 @@ bar:
 | `make check-macro-power` | after `make signoff`: the SRAMs' clock-pin power counted from their reads and writes, and the whole design against the power goal |
 | `make part-route`, `make top-route` | one level's flow, stage by stage |
 | `make pictures` | the layout pictures in `doc/images` |
+| `make eco-route eco-views` | release 1.3: synthesis of the patched RTL, the function ECO on the routed top of release 1.2, its GDS, pictures and views, in `build/housefly_vce_eco` |
 
 Every stage is redone only when the contents of its inputs change. `make ci`
 runs the sign-off command's function checks (bench, coverage, mutants) at both
