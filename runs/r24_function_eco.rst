@@ -36,8 +36,9 @@ Results
 
 .. code-block:: text
 
-   build/s_eco_3 (--only with drc and lvs): frozen, equiv, rtl, structure, placement, routing,
-     antenna, slack, electrical, clocks, grid, ir and lvs PASS
+   SIGNOFF PARTIAL housefly_vce_eco: 14 passed (build/s_eco_3)
+     frozen, equiv, rtl, structure, placement, routing, antenna, slack, electrical, clocks,
+     grid, ir, lvs, drc (101 min; note: density was not checked)
    frozen: cells_added 350, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 706
    scan shift: 36 passed, 0 failed (chain 34: 339 flops, 2036 bits compared, 0 errors)
    stage: release 1.2 cells resized 0, nets touched 561 (312 of release 1.2), router violations 0
@@ -49,8 +50,7 @@ Worst setup slack, every mode and corner    +0.433 ns     +0.432 ns
 Worst hold slack, every mode and corner     +0.086 ns     +0.050 ns
 Worst clock slew at a register, typical     under 150 ps  131.0 ps
 Static IR drop, VDD                         0.088%        0.09%
-LVS, antennas                               clean         clean
-DRC                                         clean         see below
+DRC, LVS, antennas                          clean         clean
 ==========================================  ============  =============
 
 Setup slack is +0.432 ns at the slow corner and +2.349 ns at the fast one in ``func`` and
@@ -58,10 +58,6 @@ Setup slack is +0.432 ns at the slow corner and +2.349 ns at the fast one in ``f
 +0.050 ns at the fast one in every mode. The worst hold path is new: ``s_axi_arvalid`` through
 the read response glue into ``u_regs.s_axi_rresp[1]``, which no longer passes the hold buffer
 that stands on the old path.
-
-The DRC check of that run was still in one of its decks (``extra4``, single-threaded) when this
-record was written. The decks that had finished (front, back, wells, extra1 to extra3 and
-extra5) reported no marker, and the router reported 0 violations.
 
 The scan shift ran as ``make check-scan-top`` with ``SIGNOFF_DIR`` pointing at a folder that
 links this sign-off run and the partition's, and ``CHECK_TOP_CHAINS`` at the stage's chain list.

@@ -363,7 +363,7 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - sign-off, flat
    * - r24
      - top 1.3
-     - function ECO, sign-off without the function and power checks
+     - function ECO, sign-off without the function and power checks, DRC and LVS clean
      - +0.432
      - 0
      - +0.050
