@@ -361,6 +361,26 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - 0
      - as r22
      - sign-off, flat
+   * - r24
+     - both
+     - release 1.2 rebuilt, whole sign-off, PASS
+     - as r22
+     - 0
+     - as r22
+     - as r22
+     - 0
+     - as r22
+     - sign-off, flat
+   * - r25
+     - top 1.3
+     - function ECO, sign-off without the function and power checks, DRC and LVS clean
+     - +0.432
+     - 0
+     - +0.050
+     - \-
+     - 0
+     - 144,375 um2
+     - sign-off
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
@@ -371,4 +391,4 @@ unchanged at placement and the top ends at +0.391 ns (commit 5d30dc5). In run r2
 +0.057 ns (commit 29b2e8a).
 
 ``runs/signoff.csv`` holds the figures that the last sign-off run of each level wrote with
-``--record``, those of runs r22 and r23, which are equal.
+``--record``, those of runs r22, r23 and r24, which are equal.
