@@ -77,9 +77,10 @@ pictures: part-place part-route top-place top-route
 .PHONY: pictures
 
 # Continuous integration
-# Function sign-off of both levels (bench, coverage and mutants), the
-# partition's flow through placement with its equivalence check and CI gates,
-# and the early sign-off of both levels. The top's early run takes views of the
+# Function sign-off (bench, coverage and mutants) of the partition, release
+# 1.2's top and the ECO's top, the partition's flow through placement with its
+# equivalence check and CI gates, and the early sign-off of every level, the
+# ECO's top on its synthesized netlist. The top's early run takes views of the
 # placed partition, which are estimates, so CI need not route the partition.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -92,7 +93,7 @@ ci-function: eco-source
 
 ci: cases-check ci-function part-place part-equiv check-gate check-floorplan part-early
 	$(MAKE) PART_VIEW_STAGE=6_place part-views
-	$(MAKE) PART_VIEW_STAGE=6_place top-early check-floorplan-top
+	$(MAKE) PART_VIEW_STAGE=6_place top-early eco-early check-floorplan-top
 	@echo "ci: every step passed"
 
 .PHONY: ci ci-function

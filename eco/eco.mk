@@ -24,3 +24,20 @@ eco-source: $(ECO_SOURCE)/applied
 # The top's own RTL after the patch, for checks that simulate it beside the
 # partition's unchanged RTL
 ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(filter-out $(PART_RTL),$(TOP_RTL))) $(ECO_SOURCE)/rtl/vce_full_scale.v
+
+# Early sign-off of the ECO's top on its synthesized netlist
+# CI doesn't run the ECO, so it judges the new top's constraints on the
+# netlist, with the partition's views from the stage that CI builds.
+ECO_EARLY := $(BUILD)/flow_top/eco_early
+
+$(ECO_EARLY)/passed: $(ECO_DIR)/1_synth.v
+	rm -rf $(ECO_EARLY) && mkdir -p $(dir $(ECO_EARLY))
+	signoff run signoff/housefly_vce_eco.toml --early $(ECO_DIR)/1_synth.v --out $(ECO_EARLY) \
+	  -D partition_lef=$(TOP_PARTITION_LEF) -D partition_slow=$(TOP_PARTITION_LIB) \
+	  -D partition_typical=$(TOP_PARTITION_TYP_LIB) -D partition_fast=$(TOP_PARTITION_FAST_LIB) \
+	  > $(ECO_EARLY).log 2>&1; status=$$?; tail -3 $(ECO_EARLY).log; exit $$status
+	touch $@
+
+eco-early: $(ECO_EARLY)/passed
+
+.PHONY: eco-early
