@@ -713,7 +713,9 @@ the abstract in agreement. Capture is timed by ``func``.
 
 The placed partition holds 2,635 flops in chains of 330 and 329, and the
 placed top 990 core-clock flops in chains of 330 and 90 AXI-clock flops
-(``make check-floorplan check-floorplan-top``, run r22).
+(``make check-floorplan check-floorplan-top``, run r22). The ECO of release
+1.3 adds nine core-clock flops to the east chain, bit 34, which then holds
+339 (run r25).
 
 
 Floorplan
@@ -1391,16 +1393,89 @@ Run                      Covers
                          sign-off runs
 =======================  ======================================================
 
-The testbench and its vectors are kept as they were in release 1.1. Release
+Release 1.3 adds FULL_SCALE to these runs, with no new run. Every run reads it
+after reset and at each of its counter checks and at its end, and compares
+it with the bench's own model in the cycle of the read. ``registers`` drives
++32,767, -32,768, +32,766 and -32,767 onto the real and imaginary part of
+each line in turn, clears in cycles R - 2 to R + 1 of a full-scale output, and
+covers masks, strobes and the addresses around it. ``bist``, ``core_reset``
+and ``axi_reset`` cover BIST and each reset alone with bits set, an access
+during the core reset and a full-scale tone in the first cycle after it, and
+``make bench-one-lane BENCH_DESIGN=eco/design.json`` sets each line's bit in
+the one-lane build. A gather mismatch cannot be caused from the ports, so it
+is covered by the review alone (see *Housefly-VCE design review*).
+
+The testbench and its vectors are kept as they were in release 1.1, apart
+from the additions of release 1.3, which leave every earlier check in place.
+The unmapped addresses of ``registers`` are now ``0x030``, ``0x034``,
+``0x100`` and ``0xFFC``. Release
 1.2 was compared with release 1.1 in all nine runs and matched in every cycle
 of every run. ``make check-port-traces`` now runs the nine runs of release
 1.2's testbench on the RTL of release 1.2 (commit dcbab43) and on the RTL of
 release 1.3, and compares every top-level port, bit by bit with unknowns kept,
 once in every ``clk`` cycle at the falling edge. Release 1.2 answered
 FULL_SCALE's address with SLVERR, so the check allows ``s_axi_rresp`` and
-``s_axi_rdata`` to differ while ``s_axi_rvalid`` presents a read of
-``0x02C``, and ``s_axi_bresp`` while ``s_axi_bvalid`` presents the response
-to a write there. It lists each of these differences, and accepts on the new
+``s_axi_rdata`` to differ from the read of ``0x02C`` until the next read's
+answer replaces them, and ``s_axi_bresp`` from the response to a write there
+until the next write's response, because the slave holds its last answer on
+those ports. It lists each of these differences, and accepts on the new
 side only the testbench's failure lines for those same accesses. The check
 sees only values settled at the falling edge, so a change that lasts from a
 rising edge to the next falling edge, or a glitch, is not compared.
+
+
+Release 1.3 ECO
+===============
+
+Release 1.3 adds the full-scale unit to a top that chip integration already
+holds, so it is made the way a hardened block is changed after hand-off: on
+the signed-off layout. The four partitions' layouts and views stay exactly
+those of release 1.2, and every cell of the top's release 1.2 layout stays
+where it is. We keep the RTL and flow of release 1.2 as they are, so that make
+still rebuilds that layout, and hold the change in ``eco/``.
+
+``make`` builds the ECO in four steps.
+
+#. The unchanged flow rebuilds release 1.2's routed top
+   (``build/housefly_vce/11_eco.odb``, after its routing and antenna ECO).
+   ``make check-base`` compares its DEF and the partition's views with the
+   digests of release 1.2 in ``eco/release_1p2.sha256``.
+#. ``make eco-source`` copies ``rtl/``, ``tb/`` and ``model/`` into
+   ``build/eco/source`` and applies the patches ``eco/full_scale_rtl.patch``
+   and ``eco/full_scale_bench.patch``. ``eco/design.json`` describes that copy.
+#. ``make eco-synth`` synthesizes the patched top exactly as the top's own
+   synthesis does. Its netlist is the one against which sign-off proves the
+   edited layout.
+#. ``make eco-function`` runs ``flow/housefly_vce/eco_function.tcl`` on the
+   routed database.
+
+The stage copies the nine new registers and the 223 gates in front of them
+from the synthesized netlist, under new instance names. The registers keep
+the names that synthesis gives them, so that the equivalence check pairs
+them. Where the copied logic ends, at the gather's output register and the
+AXI write data register, the stage finds the nets in the database by the
+registers' names. The glue in the register file is written in the script
+itself (22 gates): the two decodes of word ``0x00B``, the flags ORed into
+``s_axi_rdata[7:0]``, the error bits of ``s_axi_rresp`` and ``s_axi_bresp``
+cleared for that word, and ``full_scale_write``. Each of these gates stands in
+front of the release 1.2 register that it changes, and the old cone stays as
+its input.
+
+The detectors are placed between the output registers that they read. A net
+that now crosses the strip gets a ``sg13g2_buf_4`` every 500 um. The cells of
+release 1.2 are locked while the new cells are legalized and while hold and
+slew are repaired, so only new cells move or grow. Fillers give way where a
+new cell lands and come back elsewhere under their own names. Each new flop
+hangs on the nearest ungated leaf of the core clock tree that has fewer than
+eight sinks, and stands among that leaf's sinks, because a flop 600 um from
+its leaf broke the clock slew limit (run r25). The flops are scan flops and
+join chain 34 after the retiming register of ``u_part2``. The stage then
+deletes the wires of the nets whose pins changed, and the router routes only
+those nets again.
+
+Sign-off judges the ECO with ``signoff/housefly_vce_eco.toml``. It has the
+top's limits, the changed RTL and netlist, and a ``[frozen]`` table that holds
+placement, pins, pin order and outline to release 1.2's routed DEF. Its own
+goals allow no cell to move or go. Sign-off's frozen check does not count
+fillers.
+
