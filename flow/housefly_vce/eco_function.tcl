@@ -398,6 +398,9 @@ dict for {name cell} $netlist_cells {
   }
   set net [[$inst findITerm SCE] getNet]
   if {$net ni $enable_nets} { lappend enable_nets $net }
+  # A clock gate has a scan enable too, but its clock net comes ahead of the
+  # gate's delay and the leaves behind it, 0.8 ns before the flops' window.
+  if {[$inst findITerm D] eq "NULL"} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net ni $clock_nets && [ungated_core_clock $net]} { lappend clock_nets $net }
 }
