@@ -62,17 +62,21 @@ signoff-release-1.2: part-route part-views top-route
 
 # Layout pictures for the documents
 # The flow's picture script draws them; here they are scaled down into
-# doc/images, where the committed copies stand.
+# doc/images, where the committed copies stand. The small picture and the
+# routed top of release 1.3 are the ECO's layout, and its east end shows the
+# ECO's cells marked.
 IMAGES := doc/images
 
-pictures: part-place part-route top-place top-route
+pictures: part-place part-route top-place top-route eco-route
 	mkdir -p $(IMAGES)
 	convert $(PART_DIR)/6_place.png -strip -resize 480x $(IMAGES)/vce_partition_placed.png
 	convert $(PART_DIR)/9_route.png -strip -resize 480x $(IMAGES)/vce_partition_routed.png
 	convert $(TOP_DIR)/7_placed.png -strip -resize 1200x $(IMAGES)/housefly_vce_placed.png
 	convert $(TOP_DIR)/8_congestion.png -strip -resize 1200x $(IMAGES)/housefly_vce_congestion.png
 	convert $(TOP_DIR)/10_route.png -strip -resize 1200x $(IMAGES)/housefly_vce_routed.png
-	convert $(TOP_DIR)/10_route.png -strip -resize 480x $(IMAGES)/housefly_vce_small.png
+	convert $(ECO_DIR)/12_function.png -strip -resize 1200x $(IMAGES)/housefly_vce_eco_routed.png
+	convert $(ECO_DIR)/12_function.png -strip -resize 480x $(IMAGES)/housefly_vce_small.png
+	convert $(ECO_DIR)/12_function_east.png -strip -resize 1200x $(IMAGES)/housefly_vce_eco_east.png
 
 .PHONY: pictures
 
