@@ -454,10 +454,11 @@ R - 1, while the write is performed.
      - medium
      - The ECO places the nine flops as scan flops and stitches them into
        the top's eastern core-clock chain (``scan_in[34]``), next to the
-       output register. The Scan section gives the counts of the ECO's
-       placed netlist (999 core-clock flops).
-     - scan check of the ECO's routed top netlist, which shifts through
-       chain 34 with the new flops counted and captures a set flag
+       output register. The Scan section gives the ECO's chain 34, which
+       holds 339 flops (999 core-clock flops in the top).
+     - ``make check-scan-top`` on the ECO's routed netlist, which shifts
+       through every chain, chain 34 with the nine flops (runs r25 and
+       r26). Capture is not simulated; it is timed in ``func``
    * - F2
      - Case 4, BIST. A tone taken in cycle R - 1 of a BIST_START write has a
        full-scale output on line 2. STATUS.BIST_BUSY is 1 from cycle R + 1,
@@ -475,9 +476,10 @@ R - 1, while the write is performed.
        the cycle after a gather mismatch or a cycle while the collars run,
        set nothing, and that outputs of tones taken before cycle R of
        BIST_START still set their bits.
-     - ``bist`` extended with a full-scale tone in cycle R - 1 (bit set
-       while BIST_BUSY is 1) and a full-scale value held at the output
-       through the march (no bit set)
+     - ``bist``: bits set before BIST stay, and tones sent while BIST runs
+       set nothing while the output register holds +32,767. A full-scale
+       tone in cycle R - 1 of BIST_START is not in the bench, so that half
+       rests on this review
    * - F3
      - Case 5, core reset. The reset table of the specification lists what
        ``rst_n`` alone clears (STATUS, FLAGS, DROP_COUNT and UPD_RELEASE
@@ -487,8 +489,8 @@ R - 1, while the write is performed.
      - low
      - FULL_SCALE is added to the ``rst_n`` row of the specification's reset
        table.
-     - ``core_reset`` extended with bits set before the reset, read as 0
-       during it and after it
+     - ``core_reset``: bits set before the reset, read as 0 with OKAY during
+       it and after it
    * - F4
      - The Top section says that every register bank that can stand still
        for a cycle has a clock gate. The eight flags stand still in every
@@ -518,8 +520,8 @@ R - 1, while the write is performed.
        example and of its read rule. An output in R - 1 on a bit named by
        the mask is never readable, which is what "the clear removes the
        outputs given before cycle R" means.
-     - bench run that clears while full-scale outputs fall in each of the
-       cycles R - 2 to R + 1, with reads at E and E + 2
+     - ``registers``: clears with full-scale outputs in each of the cycles
+       R - 2 to R + 1, the example above, and reads at E and later
    * - F6
      - Case 2, the codes and the bit slices. For line l the compares read
        ``tone_out_data[32l+15:32l]`` (real) and ``[32l+31:32l+16]``
@@ -529,9 +531,9 @@ R - 1, while the write is performed.
        drives only its own bit.
      - none
      - None needed.
-     - bench run that drives +32,767, -32,768, +32,766 and -32,767 on the
-       real and on the imaginary part of each line in turn and checks that
-       exactly bit l follows the first two
+     - ``registers``: +32,767, -32,768, +32,766 and -32,767 on the real and
+       on the imaginary part of each line in turn, exactly bit l following
+       the first two
    * - F7
      - Case 3, a gather mismatch. In the cycle after the partitions' valids
        differ, ``tone_out_valid`` is low and the output gate stays closed, so
@@ -540,8 +542,8 @@ R - 1, while the write is performed.
        also after software has cleared its bit.
      - none
      - None needed.
-     - bench run that forces one partition's valid alone while a full-scale
-       result is held at the output, with the bit cleared before
+     - not covered by a test: the bench drives the ports alone and cannot
+       make one partition's valid differ, so this case rests on the review
    * - F8
      - Case 5, resets. A core reset clears the flags at the edge where it
        takes effect, and reads then return 0 with OKAY. An AXI reset alone
@@ -558,8 +560,11 @@ R - 1, while the write is performed.
        because no output comes until well after ``tone_in_ready`` rises.
      - none
      - None needed.
-     - ``core_reset`` and ``axi_reset`` extended with each reset taking
-       effect or ending in R - 2, R - 1 and R of a FULL_SCALE write
+     - ``core_reset``: a write during the reset and a clear whose cycle R
+       falls 2 cycles after ``rst_n`` rises, both lost. ``axi_reset``: bits
+       kept, and a read and a clear in the first AXI cycle after it. A reset
+       that takes effect in cycles R - 2 to R of a write is not in the
+       bench
    * - F9
      - Case 7, the register port. A read of ``0x030`` falls to the default
        of the read decode and returns 0 with SLVERR, and a write there gets
@@ -570,8 +575,9 @@ R - 1, while the write is performed.
        ignored.
      - none
      - None needed.
-     - ``registers`` extended with reads and writes of ``0x030`` and writes
-       of ``0x02C`` with strobes ``0x0``, ``0xE`` and ``0x1``
+     - ``registers``: reads and writes of ``0x030``, and writes of
+       ``0x02C`` with partial masks, no strobe, strobes without byte 0 and
+       ones above byte 0
    * - F10
      - Case 8, the one-lane build. Neither the unit nor the write decode
        depends on ``LANES``. The output comes 28 cycles after the tone
@@ -579,8 +585,8 @@ R - 1, while the write is performed.
        depend on tones at all.
      - none
      - None needed.
-     - ``make bench-one-lane`` extended with a full-scale output and a
-       clear
+     - ``make bench-one-lane BENCH_DESIGN=eco/design.json``: a full-scale
+       output on each line sets its bit. No clear is made in that run
    * - F11
      - Hazards met on the way. ``full_scale_write`` is decode logic after
        the register file's flops rather than a registered level, and it
@@ -594,5 +600,6 @@ R - 1, while the write is performed.
        already does, and the loading sequence releases both resets.
      - none
      - None needed in the RTL. The timing of the ECO must show these paths.
-     - sign-off timing of the ECO's routed top in ``func`` at the slow
-       corner, and ``make check-reset-x`` with the nine new flops
+     - sign-off timing of the ECO's routed top in every mode at both
+       corners, flat timing, and ``make check-reset-x`` with the nine new
+       flops (run r26)
