@@ -497,9 +497,9 @@ R - 1, while the write is performed.
        cycle without a full-scale output or a clear, yet ``u_full_scale``
        has no ``vce_clock_gate``, and the section names no exception.
      - low
-     - The Top section says that the ECO's nine flops run on the free clock,
-       and they are listed under Power without a gate. A gate for eight
-       flops would add a cell to the routed top for little saving.
+     - The Top section says that the ECO's nine flops run on the free clock
+       without a gate. A gate for eight flops would add a clock-tree cell to
+       the routed top for little saving.
      - documents only
    * - F5
      - Case 1, a full-scale output in the cycles around a clear. With bit 3
