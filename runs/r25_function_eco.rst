@@ -66,3 +66,35 @@ A second run of the stage in a scratch folder wrote the same DEF and chain list,
 Not run: the function, power and crossing checks of sign-off (lock, design, bench, coverage,
 mutants, gatesim, crossings, power and the rest), the flat timing and clock reports, the port
 traces, the four-state reset check and the hand-off.
+
+The flat clock report, run afterwards on this layout, failed:
+
+.. code-block:: text
+
+   FAIL core clock window slow: 0.917 ns over 11576 sinks of both levels, limit 0.6 ns
+   FAIL axi_clk against clk slow: largest difference 0.811 ns over 224 pairs, held to 0.6 ns
+   FAIL top share of the window: 0.619 ns (window 0.917 less the partition's spread 0.298), budget 0.23 ns
+
+Seven of the nine new flops reached their clock at 2.46 ns, where every other core-clock sink
+of both levels lies between 2.90 and 3.36 ns. The stage had taken its candidate leaves from the
+clock pins of every register with a scan enable, and the gather's output clock gate has one. Its
+clock net comes ahead of the gate and of the gated leaves behind it, about 0.8 ns early, and it
+was the nearest net with room. Sign-off's own clock check passed, because it judges the sinks at
+ports, not the window over both levels. The stage now takes leaves only from flops (commit
+ef1d94b). Run again (``s_eco_4``, the same checks without the decks):
+
+==========================================  ============  =============
+Figure                                      first try     fixed
+==========================================  ============  =============
+cells_added / removed / resized / moved     350/0/0/0     363/0/0/0
+nets_rerouted                               706           724
+Core clock window, slow (flat)              0.917 ns      0.460 ns
+axi_clk against clk, slow                   0.811 ns      0.377 ns
+Top share of the window, slow               0.619 ns      0.162 ns
+Worst setup, slow                           +0.432 ns     +0.432 ns
+Worst hold, fast                            +0.050 ns     +0.049 ns
+==========================================  ============  =============
+
+The window, the AXI difference and the top's share are again those of release 1.2 (run r24).
+The nine flops now hang on the ungated leaves of the east end's flops, and 13 more repeaters
+carry their data. The decks were not run on the fixed layout here; the release run does.

@@ -373,10 +373,11 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - sign-off, flat
    * - r25
      - top 1.3
-     - function ECO, sign-off without the function and power checks, DRC and LVS clean
+     - function ECO, sign-off without the function and power checks, DRC and LVS clean;
+       flat clock window failed (0.917 ns), fixed and timed again (0.460 ns)
      - +0.432
      - 0
-     - +0.050
+     - +0.049
      - \-
      - 0
      - 144,375 um2
