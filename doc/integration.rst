@@ -9,9 +9,42 @@ chip, on IHP SG13G2 at 105.984 MHz. It is delivered as one hard block,
 give the chip team what it needs to place the block, clock it, feed it and
 test it. The behaviour at the ports is in *Housefly-VCE ports and registers*,
 and the floorplan, clocking and budgets are derived in *Housefly-VCE
-specification*. Every figure below comes from the candidate run r22 of release
-1.2 (``make signoff`` and ``make handoff`` from a clean checkout, see runs/r22)
-unless it names another run.
+specification*. Every figure below comes from the release run r26 of release
+1.3 (``make signoff`` and ``make handoff`` from a clean checkout, see
+runs/r26) unless it names another run.
+
+
+Changes in release 1.3
+======================
+
+Release 1.3 adds one register, FULL_SCALE at ``0x02C``. Bit l is set when a
+precoded output of line l has its real or imaginary part at -32,768 or
++32,767, and software clears it by writing 1. Its rules are in *Housefly-VCE
+ports and registers*, section Register map. Nothing else at the ports
+changes. Every port of the block agrees with release 1.2 in every ``clk``
+cycle of every run of release 1.2's testbench, apart from the answers to
+reads and writes of ``0x02C``, which answered SLVERR before (``make
+check-port-traces``).
+
+The register was added as an ECO on the routed top of release 1.2, so the
+block keeps its outline, pins, pin order and every placed cell. Sign-off's
+frozen check compares the layout with release 1.2's: 363 cells were added, and
+none was removed, resized or moved. The router laid the wires of 724 nets
+again, all of them at the east end of the strip and along the way to the
+register port. The views to take:
+
+=======================  =====================================================
+Level                    Views
+=======================  =====================================================
+``vce_partition``        keep those of release 1.2. The partition's GDS,
+                         abstract, Liberty, netlist and SPEF of release 1.3
+                         are byte for byte those of release 1.2's rebuild
+                         (run r24), apart from the hand-off's header line and
+                         the SPEF's date line (``make check-base``).
+``housefly_vce``         take every view of release 1.3: GDS, abstract,
+                         Liberty, netlist, SPEF, SDC, scan chains and the
+                         clock report. The new flops lengthen chain 34 to 339.
+=======================  =====================================================
 
 
 Hand-off views
@@ -346,13 +379,13 @@ chain n.
 Chains      Flops                               Clock         Length, placed
 ==========  ==================================  ============  ===============
 8p to 8p+7  partition p, its chains 0 to 7      ``clk``       329 (one of 328)
-32 to 34    the top's core-clock flops, west    ``clk``       330 (one of 328)
+32 to 34    the top's core-clock flops, west    ``clk``       330, 330, 339
             to east along the strip
 35          the top's AXI-clock flops           ``axi_aclk``  90
 ==========  ==================================  ============  ===============
 
 The lengths are from the floorplan and scan checks (``make check-floorplan
-check-floorplan-top``). No chain is longer than 600 flops, and none mixes
+check-floorplan-top``) and, for chain 34, from the ECO's chain list. No chain is longer than 600 flops, and none mixes
 clocks. Every flop is a scan flop except the first stage of each reset
 synchronizer. Chains are stitched by location, and the hand-off's chain lists
 give every flop with its chain and position. Each chain ends in a buffer at
