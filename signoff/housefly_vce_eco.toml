@@ -57,7 +57,7 @@ sdc = ["constraints/housefly_vce/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["build/eco/source/tb/sram_models.sv"]
 
 [[timing.macro_pin]]
 name = ["u_update.u_stage_data.u_macro/A_DOUT*", "u_update.u_stage_addr.u_macro/A_DOUT*"]
@@ -66,7 +66,7 @@ reason = "the Liberty's max_capacitance of 6.4e-14 is given in farads in a picof
 # The partition's own memory, which its RTL model instantiates
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["build/eco/source/tb/sram_models.sv"]
 
 [[macro]]
 name = "vce_partition"
