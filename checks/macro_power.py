@@ -86,9 +86,12 @@ def level_power(level, cells):
 
             # As the macro is used: a write has MEN and WEN high, a read MEN high and WEN low with
             # REN high, and the rest of REN and WEN falls in idle cycles.
+            # The activity gives each duty to six significant digits, so the three duties
+            # here can disagree by up to 1.5e-6 from rounding alone. One read cycle of the
+            # workload is a duty of about 4e-4.
             writes = min(duty["WEN"], duty["MEN"])
             reads = duty["MEN"] - writes
-            if duty["REN"] < reads - 1e-6:
+            if duty["REN"] < reads - 1e-5:
                 fail(f"{instance} {port or 'functional '}port: REN is high less often than its reads")
             idle_read_enable = duty["REN"] - reads
             idle_write_enable = duty["WEN"] - writes

@@ -2,6 +2,43 @@
 Housefly-VCE release notes
 ===============================
 
+Release 1.3
+===========
+
+Release 1.3 is commit 721c582. It adds the register FULL_SCALE to the top by
+a functional ECO on the routed top of release 1.2, and leaves the partition
+as it was. @@VERDICT@@
+
+Changes since release 1.2
+-------------------------
+
+* FULL_SCALE at ``0x02C`` (RW1C, reset 0, core domain): bit l is set at the
+  edge after a precoded output whose line l has its real or imaginary part
+  at -32,768 or +32,767, and a write of 1 to the bit clears it. A full-scale
+  output in the cycle of the clear leaves the bit set. ``rst_n`` clears the
+  register and ``axi_aresetn`` alone does not. Reads and writes of ``0x02C``
+  now answer OKAY. The rules are in *Housefly-VCE ports and registers*.
+* The unit ``vce_full_scale`` (32 detectors on the output register, eight
+  flags and one register that holds the write for a cycle) and the register
+  file's decode of ``0x02C``. The RTL of release 1.2 is kept as it was, and the
+  change is the patch ``eco/full_scale_rtl.patch``.
+* The ECO stage ``flow/housefly_vce/eco_function.tcl`` adds the new cells to
+  the routed top of release 1.2, which the unchanged flow rebuilds, and
+  routes only the nets it touches. Sign-off judges the result with
+  ``signoff/housefly_vce_eco.toml``, whose ``[frozen]`` table holds placement,
+  pins, pin order and outline to release 1.2.
+* The testbench patch ``eco/full_scale_bench.patch`` adds FULL_SCALE to the
+  runs and checks it against the bench's own model in every run. Its SRAM
+  models count no BIST run in the first 16 clock edges, where a random start
+  state can toggle ``A_BIST_EN`` before the core reset has reached the
+  partitions. The reference model computes FULL_SCALE too.
+* ``make check-port-traces`` compares with release 1.2, ``make check-base``
+  holds the rebuilt release 1.2 top and the partition's views to release
+  1.2's digests, and CI runs the new top's function sign-off and its early
+  sign-off on its synthesized netlist.
+
+@@FIGURES@@
+
 Release 1.2
 ===========
 
