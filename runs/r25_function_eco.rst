@@ -96,5 +96,5 @@ Worst hold, fast                            +0.050 ns     +0.049 ns
 ==========================================  ============  =============
 
 The window, the AXI difference and the top's share are again those of release 1.2 (run r24).
-The nine flops now hang on the ungated leaves of the east end's flops, and 13 more repeaters
+The nine flops now hang on the ungated leaves of the east end's flops, and 14 more repeaters (105 in all)
 carry their data. The decks were not run on the fixed layout here; the release run does.
