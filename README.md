@@ -14,47 +14,53 @@ registers and the memory BIST controller.
 
 ## Status
 
-Release 1.2 is commit dcbab43, and it is signed off at both levels. It takes
-power out of release 1.1 with clock gates, SRAM enables held low on idle ports
-and the tone data held still between tones, and keeps its function,
-throughput, latency, clocks and outline. One run of `make signoff` from a
-clean checkout of dcbab43 with an empty build folder (8 threads, run r23) gave
-SIGNOFF PASS for `vce_partition` (29 passed) and for `housefly_vce` (30
-passed, the lock and the power goal included), every one of our own checks
-passed, and the run exited 0; `make handoff` and `make check-views` then
-passed on it. Run r23 reproduced every recorded figure of the candidate run
-r22 (commit 29b2e8a) exactly. The commits after dcbab43 change only
-documents and run records. `signoff/pending` is empty. Release 1.1 is commit
-0b6c36b (run r19), signed off, and release 1.0 (commit 2a63ebc) was not. The
-outline is the frozen one: 1,245.6 x 2,090.34 um for the partition and
-5,114 x 2,557 um for the top.
+Release 1.3 adds the register FULL_SCALE (`0x02C`), which flags the lines
+whose precoded output reached full scale. It is made as a functional ECO on
+the routed top of release 1.2: the partition and its views are unchanged, and
+every cell of the top's release 1.2 layout stays where it is (`eco/`,
+`flow/housefly_vce/eco_function.tcl`). Release 1.3 is **not signed off
+yet**. Its release run r26 (`make signoff` from a clean checkout of commit
+721c582 with an empty build folder, 8 threads) gave SIGNOFF PASS for
+`vce_partition` (29 passed), and for the ECO's top every check that had
+finished passed (28, the frozen layout, equivalence, timing, power, IR, LVS
+and mutants among them), but its DRC decks were still running when this
+status was written, so neither the top's verdict nor our own checks of that
+run are known. That run would also have failed `make check-macro-power`,
+whose rounding tolerance was then too tight; the script was mended at commit
+cd5da53. The design files of 721c582 are those of this commit. Release 1.2 is
+commit dcbab43 and signed off (run r23, and rebuilt with every recorded figure
+unchanged in run r24). `signoff/pending` is empty. The outline is the frozen
+one: 1,245.6 x 2,090.34 um for the partition and 5,114 x 2,557 um for the top.
 
-The figures below come from runs r22 and r23, which agree, unless the row
-says otherwise.
+The ECO, as sign-off's frozen check counts it against release 1.2's routed
+top: cells_added 363, cells_removed 0, cells_resized 0, cells_moved 0,
+nets_rerouted 724. The top's figures below come from the development runs of
+run r25 on the same layout as run r26 (the DEF has the same SHA-256), the
+partition's from runs r24 and r26, unless the row says otherwise.
 
-| Target | Specification | `vce_partition` | `housefly_vce` / flat |
+| Target | Specification | `vce_partition` | `housefly_vce` (1.3) / flat |
 |---|---|---|---|
-| Power, sustained workload, typical corner (sign-off) | whole design 74.0 mW | 13.442 mW (17.464 in 1.1) | 7.998 mW own, 61.76 mW whole (82.41 in 1.1) |
-| Power with the SRAMs' reads and writes counted (`make check-macro-power`) | whole design 74.0 mW | 14.715 mW | 11.024 mW own, 69.88 mW whole |
-| Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +0.905 ns | +0.433 ns / +0.432 ns |
-| Hold slack, slow and fast corners | >= 0 | +0.047 ns | +0.086 ns / +0.020 ns |
-| Setup slack at placement (slow, ideal clock) | -0.47 ns or better | -0.386 ns | +0.057 ns |
+| Power, sustained workload, typical corner (sign-off) | whole design 74.0 mW | 13.442 mW | 8.02 mW own, 61.79 mW whole (61.76 in 1.2) |
+| Power with the SRAMs' reads and writes counted (`make check-macro-power`) | whole design 74.0 mW | 14.715 mW | 11.04 mW own, 69.90 mW whole |
+| Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +0.905 ns | +0.432 ns / +0.432 ns |
+| Hold slack, slow and fast corners | >= 0 | +0.047 ns | +0.049 ns / +0.049 ns |
+| Setup slack at placement (slow, ideal clock), release 1.2's flow | -0.47 ns or better | -0.386 ns | +0.057 ns |
 | Tone interval, sustained workload | 8 cycles | 8 | 8 |
 | Tone rate | 13.24 M tones/s | | 13.25 M tones/s |
 | Latency, port to port | 12 cycles + interval, fixed | 20 in every run | 20 in every run |
-| Ports against release 1.1, every clk cycle of every bench run | unchanged | | 9 of 9 runs identical |
+| Ports against release 1.2, every clk cycle of every run of 1.2's bench | unchanged but for `0x02C` | | 8 of 9 runs identical, `registers` equal but for the 20 cycles that answer `0x02C` |
 | Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.527 ns |
 | Skew over all core-clock sinks, both levels | 0.6 ns | | 0.460 ns (slow), 0.223 ns (fast) |
 | Partition clock entry, each placement | 1.8 ns budget | | 1.387 to 1.396 ns |
-| Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least margin 0.641 ns (setup), 0.089 ns (hold) |
-| Hold buffers and delay cells, share of cell area | under 10% | 2.58% | 6.60% top alone, 2.97% whole design |
+| Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least setup margin 0.640 ns |
+| Hold buffers and delay cells, share of cell area | under 10% | 2.58% | 6.38% top alone, 2.96% whole design |
 | Partition utilization | 54% | 54.18% | |
-| Static IR drop per rail (1.5% each level) | 3% | 0.051% (workload), 0.077% under BIST, estimate | 0.088% |
+| Static IR drop per rail (1.5% each level) | 3% | 0.051% (workload), 0.077% under BIST, estimate | 0.09% (first ECO layout, run r25); r26's check passed |
 | Outline | 2:1 | 1,245.6 x 2,090.34 um | 5,114 x 2,557 um |
 | Plain channels between partitions | 40 um | | 29.76 to 30.24 um |
-| Cells, placed | about 79,000 flat | 16,299 | 8,932 own, 74,128 flat |
+| Cells, placed | about 79,000 flat | 16,299 | 8,932 own in 1.2 and 363 added by the ECO, 74,128 + 363 flat |
 | SRAMs | 18 | 4 | 2 (18 flat) |
-| DRC, LVS, antennas | clean | clean | clean |
+| DRC, LVS, antennas | clean | clean (r26) | DRC clean on the first ECO layout (r25), r26's still running; LVS and antennas clean (r26) |
 | Coverage, lines and branches | 90% | 99.7%, 98.6% | 99.9%, 98.2% |
 | Mutants caught | sign-off's bar | 93.3% | 96.7% |
 
@@ -76,20 +82,25 @@ records the counts.
 
 ## Closed and open
 
-Closed: the specification, reference model and test vectors; the RTL at full
-size; the self-checking testbench (9 runs, coverage, mutants, its own SRAM
-models with injected faults for BIST), locked as of release 1.1; constraints
-in three modes at both levels; both flows from synthesis through scan, clock
-trees, routing, the ECO stage and GDS; the whole sign-off run at both levels
-with the power goal; flat timing with extracted parasitics in every mode at
-both corners; the clock report and every partition port budget in all four
-placements at both corners; scan shift and four-state reset simulations on
-the routed netlists that are handed off; the IR drop under BIST; the port
-traces against release 1.1; the hand-off views with stand-alone SDC, their
-manifest and their test.
+Closed for release 1.3: the register's specification, its review (in
+*Housefly-VCE design review*), the reference model; the RTL change and the
+testbench's additions as patches on the frozen release 1.2 files; the ECO
+stage on the routed top of release 1.2, with nothing of release 1.2 moved,
+removed or resized; sign-off of the ECO's top in every check but DRC in run
+r26, DRC on its first layout in run r25; flat timing in every mode at both
+corners, the clock report with all 56 budget figures, the scan shift and
+four-state reset simulations, the counted power and the port traces against
+release 1.2, on the same layout in the development runs of run r25; the
+rebuilt release 1.2 and the partition's views held to release 1.2's digests
+(run r24); CI, which passed at commit bf8d645.
 
-Open, none in `signoff/pending`. Three mutants survive, none below sign-off's
-bar:
+Open for release 1.3: one whole `make signoff`, `make handoff` and `make
+check-views` at a single commit that exit 0, from which the figures above are
+renewed. The partition's hand-off checks and the top's views test were last
+run on release 1.2 (run r24).
+
+Nothing is in `signoff/pending`. Three mutants survive, none below sign-off's
+bar, the same as in release 1.2 (no mutant of the new logic survives):
 
 * In the partition's BIST collar, mutant 16 (a mismatch flag without reset):
   it changes only a value that every start clears before anything reads it
