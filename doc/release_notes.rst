@@ -7,7 +7,11 @@ Release 1.3
 
 Release 1.3 is commit 721c582. It adds the register FULL_SCALE to the top by
 a functional ECO on the routed top of release 1.2, and leaves the partition
-as it was. @@VERDICT@@
+as it was. It is not signed off yet. Its release run r26 gave SIGNOFF PASS for
+``vce_partition``, and every check of the ECO's top that had finished passed,
+but the top's DRC decks were still running when these notes were written,
+and our own checks of that run had not started. The commits after 721c582
+mend the counted power check's tolerance and add documents.
 
 Changes since release 1.2
 -------------------------
@@ -37,7 +41,47 @@ Changes since release 1.2
   1.2's digests, and CI runs the new top's function sign-off and its early
   sign-off on its synthesized netlist.
 
-@@FIGURES@@
+Figures
+-------
+
+The ECO's layout is the same in runs r25 and r26 (same DEF digest), and the
+top's figures are those of the development runs of run r25 on it. The
+partition's are those of release 1.2, whose views are unchanged.
+
+=============================================  ==================  ==================
+Figure                                         ``vce_partition``   ``housefly_vce``
+=============================================  ==================  ==================
+sign-off verdict                               PASS (29, r26)      28 passed, DRC
+                                                                   running (r26)
+ECO against release 1.2 (frozen check)                             363 cells added,
+                                                                   0 removed, 0
+                                                                   resized, 0 moved,
+                                                                   724 nets routed
+                                                                   again
+power, sustained workload, power check         13.442 mW           8.02 mW own,
+                                                                   61.79 mW whole
+power with the SRAMs counted                   14.715 mW           11.04 mW own,
+                                                                   69.90 mW whole
+setup slack, slow corner                       +0.905 ns           +0.432 ns
+hold slack, fast corner                        +0.047 ns           +0.049 ns
+hold buffers and delay cells, cell area        2.58%               6.38% (2.96%
+                                                                   whole design)
+flat timing, clock report, budgets                                 72, 56 and 56
+                                                                   passed
+core clock window, slow and fast                                   0.460, 0.223 ns
+chain 34                                                           339 flops
+port traces against release 1.2                                    8 of 9 runs
+                                                                   identical, one
+                                                                   equal but for
+                                                                   ``0x02C``
+mutants caught                                 93.3%               96.7%
+=============================================  ==================  ==================
+
+Not run for this release: a gather mismatch with a full-scale output (it
+cannot be caused from the ports), a full-scale tone in the cycle before
+BIST_START, and a reset that takes effect while a FULL_SCALE write is being
+performed. These rest on the review. The hand-off and its views test were not
+run on release 1.3.
 
 Release 1.2
 ===========
