@@ -98,3 +98,17 @@ Worst hold, fast                            +0.050 ns     +0.049 ns
 The window, the AXI difference and the top's share are again those of release 1.2 (run r24).
 The nine flops now hang on the ungated leaves of the east end's flops, and 14 more repeaters (105 in all)
 carry their data. The decks were not run on the fixed layout here; the release run does.
+
+On the fixed layout we also ran, before the release run, sign-off's function, gate, crossing,
+structure, equivalence and power checks (all passed) and our own checks, with the partition's
+sign-off folder of run r24:
+
+.. code-block:: text
+
+   flat timing: 72 passed, 0 failed (setup +0.432 ns, hold +0.049 ns at the fast corner)
+   clock report: 56 passed, 0 failed (window 0.460 ns slow, 0.223 ns fast; insertion 3.527 ns)
+   area: 5 passed (hold buffers 6.38% of 144,566 um2 at the top, 2.96% whole design)
+   power check 61.793 mW whole design; counted: 69.90 mW, goal 74.0 mW (macro power: PASS
+     with the mended tolerance, see run r26)
+   mutants 96.7% (29 of 30), coverage 99.857% of lines and 98.246% of branches
+   scan shift 36 passed, four-state reset 20 and 20 passed (first layout)

@@ -383,6 +383,17 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - 144,375 um2
      - sign-off
 
+   * - r26
+     - both
+     - release run of 1.3: partition PASS, top all but DRC passed, DRC unfinished
+     - +0.432
+     - 0
+     - +0.049
+     - \-
+     - \-
+     - 144,566 um2 (top)
+     - sign-off
+
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
 ``u_base``), the top at +1.433 ns (``make part-place top-place``, commit efc4a3d). In run r16 the partition is

@@ -1,0 +1,38 @@
+r26: release run of release 1.3
+===============================
+
+``make signoff``, then ``make handoff`` and ``make check-views``, in a fresh clone of commit
+721c582 with an empty build folder (8 threads). The flow rebuilt release 1.2 and the ECO in
+7 minutes. The rebuilt top's DEF has the digest of release 1.2 (``75f16030...``), and the ECO's
+DEF the digest of the fixed layout of run r25 (``372aa1ea...``), so the ECO stage repeats
+exactly.
+
+.. code-block:: text
+
+   SIGNOFF PASS vce_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   housefly_vce_eco: lock size design structure equiv crossings grid placement antenna rtl frozen
+     bench macros parasitics electrical slack corners coverage gatesim clocks constrained
+     exceptions power sdc routing ir mutants lvs: PASS (28 checks); drc: still running
+
+The partition's sign-off took 27 minutes. The top's ran every check but DRC in 18 minutes, and
+its DRC decks had run for 52 minutes when this record was written, with one deck left. So the
+top's verdict, our own checks of this run, the hand-off and the views test are not known here.
+
+Two faults were found and mended while this run was being prepared, both in our own files:
+
+* Gatesim's ``bist_faults`` run failed from seed 3 on the ECO's netlists: ``BIST_FAIL reads
+  00020001, expected 20003``. The ECO's configuration named the frozen SRAM models of
+  ``tb/``, and those count a BIST run at every rise of ``A_BIST_EN``, including one that a
+  random start state gives in the first clock edges, before the core reset reaches the
+  partitions. ``u_part0.u_delta1`` then counted the real run as its second, and its fault of
+  run 1 was gone. The bench patch now counts no rise in the first 16 edges, and the
+  configuration names the patched models. Gatesim then passed 18 of 18 (commit 721c582).
+* ``make check-macro-power`` failed on the ECO's workload: ``u_update.u_stage_addr.u_macro
+  functional port: REN is high less often than its reads``. The activity gives each duty to six
+  digits (MEN 0.409833, WEN and REN 0.204916), so MEN less WEN exceeds REN by 1e-6 from
+  rounding, which the check's tolerance of 1e-6 refused. Release 1.2's duties passed by the
+  same margin. The tolerance is now 1e-5 (a read cycle is a duty of about 4e-4), and with REN
+  lowered by 1e-4 in a copy of the activity the check still fails (commit cd5da53). This run
+  carries the old script, so its ``make signoff`` cannot exit 0.
+
+Not run at one commit: the whole release run with both fixes. That is the next step.
