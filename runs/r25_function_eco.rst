@@ -111,4 +111,4 @@ sign-off folder of run r24:
    power check 61.793 mW whole design; counted: 69.90 mW, goal 74.0 mW (macro power: PASS
      with the mended tolerance, see run r26)
    mutants 96.7% (29 of 30), coverage 99.857% of lines and 98.246% of branches
-   scan shift 36 passed, four-state reset 20 and 20 passed (first layout)
+   scan shift 36 passed, four-state reset 20 and 20 passed (RTL and routed netlist)
