@@ -9,9 +9,11 @@ chip, on IHP SG13G2 at 105.984 MHz. It is delivered as one hard block,
 give the chip team what it needs to place the block, clock it, feed it and
 test it. The behaviour at the ports is in *Housefly-VCE ports and registers*,
 and the floorplan, clocking and budgets are derived in *Housefly-VCE
-specification*. Every figure below comes from the release run r26 of release
-1.3 (``make signoff`` and ``make handoff`` from a clean checkout, see
-runs/r26) unless it names another run.
+specification*. The figures below are those of release 1.2 (run r22, which
+runs r23 and r24 reproduced) unless they name another run. Release 1.3 leaves
+the partition as it was, and the top's figures that its ECO changes are given
+in Changes in release 1.3 and in the README, from runs r25 and r26. Release 1.3
+is not signed off yet (see Status).
 
 
 Changes in release 1.3
@@ -30,8 +32,12 @@ The register was added as an ECO on the routed top of release 1.2, so the
 block keeps its outline, pins, pin order and every placed cell. Sign-off's
 frozen check compares the layout with release 1.2's: 363 cells were added, and
 none was removed, resized or moved. The router laid the wires of 724 nets
-again, all of them at the east end of the strip and along the way to the
-register port. The views to take:
+again, at the east end of the strip and along the way to the register port.
+On that layout (run r25) setup slack stays +0.432 ns, hold slack is +0.049 ns
+(+0.086 ns in release 1.2, now on a new path through the read response), the
+clock window and every budget figure are as in release 1.2, and the whole
+design draws 61.79 mW by the power check and 69.90 mW with the SRAMs
+counted. The views to take:
 
 =======================  =====================================================
 Level                    Views
@@ -437,6 +443,12 @@ stream.
 
 Status
 ======
+
+Release 1.3 (commit 721c582 and the check fix of cd5da53) is not signed off
+yet: its release run r26 gave SIGNOFF PASS for the partition, and every check
+of the top that had finished passed, but the top's DRC had not finished when
+these notes were written. Until a whole run passes, chip integration should
+take release 1.3's top views as a candidate.
 
 Release 1.2, commit dcbab43 (see *Housefly-VCE release notes*), is signed
 off: ``make signoff`` from a clean checkout with an empty build folder (run
