@@ -445,7 +445,7 @@ Status
 ======
 
 Release 1.3 (commit 721c582 and the check fix of cd5da53) is not signed off
-yet: its release run r26 gave SIGNOFF PASS for the partition, and every check
+yet. Its release run r26 gave SIGNOFF PASS for the partition, and every check
 of the top that had finished passed, but the top's DRC had not finished when
 these notes were written. Until a whole run passes, chip integration should
 take release 1.3's top views as a candidate.
