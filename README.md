@@ -124,22 +124,26 @@ bar, the same as in release 1.2 (no mutant of the new logic survives):
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: CI, which calls `make ci` (about 5 minutes) |
-| `make signoff` | both levels from RTL to GDS, both sign-off runs, and our own checks (about an hour) |
+| `bash .ci/run` | the test command: CI, which calls `make ci` (about 15 minutes) |
+| `make signoff` | both levels from RTL to GDS, release 1.2's top rebuilt and the ECO on it, the partition's and the ECO top's sign-off runs, and our own checks (one to two hours, most of it the top's DRC) |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC and scan chains of both levels, the clock reports and a manifest, in `build/handoff` |
 | `make check-views` | after `make handoff`: the top timed from the handed views, against sign-off |
 | `make bench`, `make bench-one-lane` | the testbench on RTL, and the one-lane build's run |
-| `make check-port-traces` | every run of release 1.2's bench on the RTL of release 1.2 (`PORT_TRACE_REF`, dcbab43) and on the ECO's RTL in `build/eco/source` (`PORT_TRACE_NEW_DESIGN`, `eco/design.json`); fails unless every top-level port agrees in every clk cycle, apart from the answers to FULL_SCALE while they are presented (about 20 seconds) |
+| `make check-port-traces` | every run of release 1.2's bench on the RTL of release 1.2 (`PORT_TRACE_REF`, dcbab43) and on the ECO's RTL in `build/eco/source` (`PORT_TRACE_NEW_DESIGN`, `eco/design.json`); fails unless every top-level port agrees in every clk cycle, apart from the answers to `0x02C` for as long as the slave holds them (about 20 seconds) |
 | `make check-macro-power` | after `make signoff`: the SRAMs' clock-pin power counted from their reads and writes, and the whole design against the power goal |
 | `make part-route`, `make top-route` | one level's flow, stage by stage |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make eco-route eco-views` | release 1.3: synthesis of the patched RTL, the function ECO on the routed top of release 1.2, its GDS, pictures and views, in `build/housefly_vce_eco` |
 
 Every stage is redone only when the contents of its inputs change. `make ci`
-runs the sign-off command's function checks (bench, coverage, mutants) at both
-levels, the partition's flow through placement with its equivalence check and
-placement gate, the early sign-off runs of both levels and the floorplan
-checks.
+runs the sign-off command's function checks (bench, coverage, mutants) of the
+partition, release 1.2's top and the ECO's top, the partition's flow through
+placement with its equivalence check and placement gate, the early sign-off
+runs of every level (the ECO's top on its synthesized netlist) and the
+floorplan checks. Release 1.3's changed RTL, testbench and model are the
+patches in `eco/`; `make eco-source` applies them to a copy in
+`build/eco/source`, and `rtl/`, `tb/` and `model/` stay those of release 1.2,
+from which the flow rebuilds the ECO's start.
 
 ## Tools
 
