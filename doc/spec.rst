@@ -1473,6 +1473,10 @@ join chain 34 after the retiming register of ``u_part2``. The stage then
 deletes the wires of the nets whose pins changed, and the router routes only
 those nets again.
 
+.. figure:: images/housefly_vce_eco_east.png
+
+   The top's strip after the ECO (run r26), its new cells marked
+
 Sign-off judges the ECO with ``signoff/housefly_vce_eco.toml``. It has the
 top's limits, the changed RTL and netlist, and a ``[frozen]`` table that holds
 placement, pins, pin order and outline to release 1.2's routed DEF. Its own
