@@ -92,7 +92,7 @@ corners, the clock report with all 56 budget figures, the scan shift and
 four-state reset simulations, the counted power and the port traces against
 release 1.2, on the same layout in the development runs of run r25; the
 rebuilt release 1.2 and the partition's views held to release 1.2's digests
-(run r24); CI, which passed at commit bf8d645.
+(run r24); CI, which passed at commit 9a661b8 in 15 minutes.
 
 Open for release 1.3: one whole `make signoff`, `make handoff` and `make
 check-views` at a single commit that exit 0, from which the figures above are
