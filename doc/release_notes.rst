@@ -8,9 +8,10 @@ Release 1.3
 Release 1.3 is commit 721c582. It adds the register FULL_SCALE to the top by
 a functional ECO on the routed top of release 1.2, and leaves the partition
 as it was. It is not signed off yet. Its release run r26 gave SIGNOFF PASS for
-``vce_partition``, and every check of the ECO's top that had finished passed,
-but the top's DRC decks were still running when these notes were written,
-and our own checks of that run had not started. The commits after 721c582
+``vce_partition`` (29) and for the ECO's top (31, DRC, LVS, the frozen layout
+and the power goal included), but our own checks of that run had not ended
+when these notes were written, and its counted power check carried a
+tolerance that was too tight. The commits after 721c582
 mend the counted power check's tolerance and add documents.
 
 Changes since release 1.2
@@ -51,8 +52,7 @@ partition's are those of release 1.2, whose views are unchanged.
 =============================================  ==================  ==================
 Figure                                         ``vce_partition``   ``housefly_vce``
 =============================================  ==================  ==================
-sign-off verdict                               PASS (29, r26)      28 passed, DRC
-                                                                   running (r26)
+sign-off verdict                               PASS (29, r26)      PASS (31, r26)
 ECO against release 1.2 (frozen check)                             363 cells added,
                                                                    0 removed, 0
                                                                    resized, 0 moved,

@@ -10,13 +10,14 @@ exactly.
 .. code-block:: text
 
    SIGNOFF PASS vce_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   housefly_vce_eco: lock size design structure equiv crossings grid placement antenna rtl frozen
-     bench macros parasitics electrical slack corners coverage gatesim clocks constrained
-     exceptions power sdc routing ir mutants lvs: PASS (28 checks); drc: still running
+   SIGNOFF PASS housefly_vce_eco: 31 passed; not applicable: rebuilt, faults, record
+   frozen: cells_added 363, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 724
+   setup +0.432 ns, hold +0.049 ns, power 61.793 mW, IR 0.088%, mutants 96.7%
 
-The partition's sign-off took 27 minutes. The top's ran every check but DRC in 18 minutes, and
-its DRC decks had run for 52 minutes when this record was written, with one deck left. So the
-top's verdict, our own checks of this run, the hand-off and the views test are not known here.
+The partition's sign-off took 27 minutes and the top's 96, of which its DRC decks took 5,745 s.
+Every figure equals those of the development runs of run r25 on the same layout. Our own checks
+of this run had not ended when this record was written, so they, the hand-off and the views test
+are not known here.
 
 Two faults were found and mended while this run was being prepared, both in our own files:
 

@@ -385,12 +385,12 @@ the standard cells' area without fill. A dash means the run did not reach or mea
 
    * - r26
      - both
-     - release run of 1.3: partition PASS, top all but DRC passed, DRC unfinished
+     - release run of 1.3: partition PASS, ECO top PASS (31), own checks unfinished
      - +0.432
      - 0
      - +0.049
      - \-
-     - \-
+     - 0
      - 144,566 um2 (top)
      - sign-off
 

@@ -21,13 +21,12 @@ every cell of the top's release 1.2 layout stays where it is (`eco/`,
 `flow/housefly_vce/eco_function.tcl`). Release 1.3 is **not signed off
 yet**. Its release run r26 (`make signoff` from a clean checkout of commit
 721c582 with an empty build folder, 8 threads) gave SIGNOFF PASS for
-`vce_partition` (29 passed), and for the ECO's top every check that had
-finished passed (28, the frozen layout, equivalence, timing, power, IR, LVS
-and mutants among them), but its DRC decks were still running when this
-status was written, so neither the top's verdict nor our own checks of that
-run are known. That run would also have failed `make check-macro-power`,
-whose rounding tolerance was then too tight; the script was mended at commit
-cd5da53. The design files of 721c582 are those of this commit. Release 1.2 is
+`vce_partition` (29 passed) and SIGNOFF PASS for the ECO's top
+`housefly_vce_eco` (31 passed, the frozen layout, the power goal, DRC and LVS
+included). Our own checks of that run had not ended when this status was
+written, and that run's `make check-macro-power` cannot pass, because its
+rounding tolerance was then too tight; the script was mended at commit
+cd5da53, and the hand-off and views test of release 1.3 have not run. The design files of 721c582 are those of this commit. Release 1.2 is
 commit dcbab43 and signed off (run r23, and rebuilt with every recorded figure
 unchanged in run r24). `signoff/pending` is empty. The outline is the frozen
 one: 1,245.6 x 2,090.34 um for the partition and 5,114 x 2,557 um for the top.
@@ -55,12 +54,12 @@ partition's from runs r24 and r26, unless the row says otherwise.
 | Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least setup margin 0.640 ns |
 | Hold buffers and delay cells, share of cell area | under 10% | 2.58% | 6.38% top alone, 2.96% whole design |
 | Partition utilization | 54% | 54.18% | |
-| Static IR drop per rail (1.5% each level) | 3% | 0.051% (workload), 0.077% under BIST, estimate | 0.09% (first ECO layout, run r25); r26's check passed |
+| Static IR drop per rail (1.5% each level) | 3% | 0.051% (workload), 0.077% under BIST, estimate | 0.088% (r26) |
 | Outline | 2:1 | 1,245.6 x 2,090.34 um | 5,114 x 2,557 um |
 | Plain channels between partitions | 40 um | | 29.76 to 30.24 um |
 | Cells, placed | about 79,000 flat | 16,299 | 8,932 own in 1.2 and 363 added by the ECO, 74,128 + 363 flat |
 | SRAMs | 18 | 4 | 2 (18 flat) |
-| DRC, LVS, antennas | clean | clean (r26) | DRC clean on the first ECO layout (r25), r26's still running; LVS and antennas clean (r26) |
+| DRC, LVS, antennas | clean | clean (r26) | clean (r26) |
 | Coverage, lines and branches | 90% | 99.7%, 98.6% | 99.9%, 98.2% |
 | Mutants caught | sign-off's bar | 93.3% | 96.7% |
 
@@ -86,8 +85,8 @@ Closed for release 1.3: the register's specification, its review (in
 *Housefly-VCE design review*), the reference model; the RTL change and the
 testbench's additions as patches on the frozen release 1.2 files; the ECO
 stage on the routed top of release 1.2, with nothing of release 1.2 moved,
-removed or resized; sign-off of the ECO's top in every check but DRC in run
-r26, DRC on its first layout in run r25; flat timing in every mode at both
+removed or resized; SIGNOFF PASS of the partition and of the ECO's top in
+run r26; flat timing in every mode at both
 corners, the clock report with all 56 budget figures, the scan shift and
 four-state reset simulations, the counted power and the port traces against
 release 1.2, on the same layout in the development runs of run r25; the
