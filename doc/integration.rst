@@ -446,8 +446,8 @@ Status
 
 Release 1.3 (commit 721c582 and the check fix of cd5da53) is not signed off
 yet. Its release run r26 gave SIGNOFF PASS for the partition and for the
-ECO's top, but our own checks of that run had not ended when these notes
-were written, and the hand-off of release 1.3 has not run. Until a whole run passes, chip integration should
+ECO's top and every own check but the counted power, whose tolerance was
+mended afterwards, and the hand-off of release 1.3 has not run. Until a whole run passes, chip integration should
 take release 1.3's top views as a candidate.
 
 Release 1.2, commit dcbab43 (see *Housefly-VCE release notes*), is signed

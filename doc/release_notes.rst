@@ -9,9 +9,9 @@ Release 1.3 is commit 721c582. It adds the register FULL_SCALE to the top by
 a functional ECO on the routed top of release 1.2, and leaves the partition
 as it was. It is not signed off yet. Its release run r26 gave SIGNOFF PASS for
 ``vce_partition`` (29) and for the ECO's top (31, DRC, LVS, the frozen layout
-and the power goal included), but our own checks of that run had not ended
-when these notes were written, and its counted power check carried a
-tolerance that was too tight. The commits after 721c582
+and the power goal included), and every one of our own checks passed but the
+counted power check, whose tolerance was too tight. The mended check passes on
+that run's output, but no single run at one commit has passed everything. The commits after 721c582
 mend the counted power check's tolerance and add documents.
 
 Changes since release 1.2

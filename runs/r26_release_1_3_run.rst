@@ -16,8 +16,18 @@ exactly.
 
 The partition's sign-off took 27 minutes and the top's 96, of which its DRC decks took 5,745 s.
 Every figure equals those of the development runs of run r25 on the same layout. Our own checks
-of this run had not ended when this record was written, so they, the hand-off and the views test
-are not known here.
+then ran, and every one passed but the counted power, so ``make signoff`` exited 2:
+
+.. code-block:: text
+
+   release 1.2 files: 10 passed, 0 failed
+   flat 72, clock 56, area 5, floorplans 17 and 12, scan 8 and 36, reset 20 and 20, BIST IR 11
+   macro power: FAIL: u_update.u_stage_addr.u_macro functional port: REN is high less often than its reads
+   port traces: 8 of 9 runs identical, 1 equal but for the answers to FULL_SCALE, 0 failed
+
+The mended script of commit cd5da53, run afterwards on this run's sign-off folders, gives
+``macro power: PASS`` (power check 61.79 mW, with the SRAMs counted 69.90 mW, goal 74.0 mW).
+The hand-off and the views test were stopped unrun at the end of the session.
 
 Two faults were found and mended while this run was being prepared, both in our own files:
 

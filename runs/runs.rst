@@ -385,7 +385,8 @@ the standard cells' area without fill. A dash means the run did not reach or mea
 
    * - r26
      - both
-     - release run of 1.3: partition PASS, ECO top PASS (31), own checks unfinished
+     - release run of 1.3: partition PASS, ECO top PASS (31), own checks all passed but the
+       counted power's old tolerance (exit 2)
      - +0.432
      - 0
      - +0.049

@@ -23,10 +23,13 @@ yet**. Its release run r26 (`make signoff` from a clean checkout of commit
 721c582 with an empty build folder, 8 threads) gave SIGNOFF PASS for
 `vce_partition` (29 passed) and SIGNOFF PASS for the ECO's top
 `housefly_vce_eco` (31 passed, the frozen layout, the power goal, DRC and LVS
-included). Our own checks of that run had not ended when this status was
-written, and that run's `make check-macro-power` cannot pass, because its
-rounding tolerance was then too tight; the script was mended at commit
-cd5da53, and the hand-off and views test of release 1.3 have not run. The design files of 721c582 are those of this commit. Release 1.2 is
+included). Every one of our own checks of that run passed (the release 1.2
+digests 10 of 10, flat timing 72, clock report 56, area 5, floorplans 17 and
+12, scan shift 8 and 36, reset 20 and 20, BIST IR 11, port traces) except
+`make check-macro-power`, whose rounding tolerance was then too tight, so the
+run exited 2. The script mended at commit cd5da53 passes on that run's output
+(69.90 mW counted, goal 74.0 mW). The hand-off and views test of release 1.3
+have not run. The design files of 721c582 are those of this commit. Release 1.2 is
 commit dcbab43 and signed off (run r23, and rebuilt with every recorded figure
 unchanged in run r24). `signoff/pending` is empty. The outline is the frozen
 one: 1,245.6 x 2,090.34 um for the partition and 5,114 x 2,557 um for the top.
