@@ -457,8 +457,8 @@ R - 1, while the write is performed.
        output register. The Scan section gives the ECO's chain 34, which
        holds 339 flops (999 core-clock flops in the top).
      - ``make check-scan-top`` on the ECO's routed netlist, which shifts
-       through every chain, chain 34 with the nine flops (runs r25 and
-       r26). Capture is not simulated; it is timed in ``func``
+       through every chain, chain 34 with the nine flops (runs r25,
+       r26 and r27). Capture is not simulated; it is timed in ``func``
    * - F2
      - Case 4, BIST. A tone taken in cycle R - 1 of a BIST_START write has a
        full-scale output on line 2. STATUS.BIST_BUSY is 1 from cycle R + 1,
@@ -602,4 +602,4 @@ R - 1, while the write is performed.
      - None needed in the RTL. The timing of the ECO must show these paths.
      - sign-off timing of the ECO's routed top in every mode at both
        corners, flat timing, and ``make check-reset-x`` with the nine new
-       flops (run r26)
+       flops (runs r26 and r27)

@@ -12,8 +12,8 @@ and the floorplan, clocking and budgets are derived in *Housefly-VCE
 specification*. The figures below are those of release 1.2 (run r22, which
 runs r23 and r24 reproduced) unless they name another run. Release 1.3 leaves
 the partition as it was, and the top's figures that its ECO changes are given
-in Changes in release 1.3 and in the README, from runs r25 and r26. Release 1.3
-is not signed off yet (see Status).
+in Changes in release 1.3 and in the README, from its release run r27.
+Release 1.3 is signed off (see Status).
 
 
 Changes in release 1.3
@@ -33,7 +33,7 @@ block keeps its outline, pins, pin order and every placed cell. Sign-off's
 frozen check compares the layout with release 1.2's: 363 cells were added, and
 none was removed, resized or moved. The router laid the wires of 724 nets
 again, at the east end of the strip and along the way to the register port.
-On that layout (run r25) setup slack stays +0.432 ns, hold slack is +0.049 ns
+On that layout (run r27) setup slack stays +0.432 ns, hold slack is +0.049 ns
 (+0.086 ns in release 1.2, now on a new path through the read response), the
 clock window and every budget figure are as in release 1.2, and the whole
 design draws 61.79 mW by the power check and 69.90 mW with the SRAMs
@@ -444,11 +444,12 @@ stream.
 Status
 ======
 
-Release 1.3 (commit 721c582 and the check fix of cd5da53) is not signed off
-yet. Its release run r26 gave SIGNOFF PASS for the partition and for the
-ECO's top and every own check but the counted power, whose tolerance was
-mended afterwards, and the hand-off of release 1.3 has not run. Until a whole run passes, chip integration should
-take release 1.3's top views as a candidate.
+Release 1.3, commit 092209b, is signed off. ``make signoff`` from a clean
+checkout with an empty build folder (run r27) gave SIGNOFF PASS for
+``vce_partition`` and for the ECO's top, the frozen layout and the power goal
+included, every one of our own checks passed and the run exited 0, and
+``make handoff`` and ``make check-views`` passed on it. ``signoff/pending`` is
+empty.
 
 Release 1.2, commit dcbab43 (see *Housefly-VCE release notes*), is signed
 off: ``make signoff`` from a clean checkout with an empty build folder (run

@@ -5,14 +5,17 @@ Housefly-VCE release notes
 Release 1.3
 ===========
 
-Release 1.3 is commit 721c582. It adds the register FULL_SCALE to the top by
-a functional ECO on the routed top of release 1.2, and leaves the partition
-as it was. It is not signed off yet. Its release run r26 gave SIGNOFF PASS for
-``vce_partition`` (29) and for the ECO's top (31, DRC, LVS, the frozen layout
-and the power goal included), and every one of our own checks passed but the
-counted power check, whose tolerance was too tight. The mended check passes on
-that run's output, but no single run at one commit has passed everything. The commits after 721c582
-mend the counted power check's tolerance and add documents.
+Release 1.3 is commit 092209b, and it is signed off at both levels. It adds
+the register FULL_SCALE to the top by a functional ECO on the routed top of
+release 1.2, and leaves the partition as it was. ``make signoff`` from a clean
+checkout of that commit with an empty build folder (run r27) gave SIGNOFF PASS
+for ``vce_partition`` (29 passed) and for the ECO's top (31 passed, DRC, LVS,
+the frozen layout and the power goal included), every one of our own checks
+passed, and the run exited 0. ``make handoff`` and ``make check-views`` passed
+on it. The earlier run r26, at commit 721c582 with the same design files, had
+failed only the counted power check's rounding tolerance, which commit
+cd5da53 mended. The commits after 092209b add only run records and
+documents.
 
 Changes since release 1.2
 -------------------------
@@ -41,18 +44,21 @@ Changes since release 1.2
   holds the rebuilt release 1.2 top and the partition's views to release
   1.2's digests, and CI runs the new top's function sign-off and its early
   sign-off on its synthesized netlist.
+* ``make check-macro-power`` allows a difference of 1e-5 between an SRAM's
+  enable duties, which the activity gives to six digits. A read cycle is a
+  duty of about 4e-4.
 
 Figures
 -------
 
-The ECO's layout is the same in runs r25 and r26 (same DEF digest), and the
-top's figures are those of the development runs of run r25 on it. The
-partition's are those of release 1.2, whose views are unchanged.
+The figures are those of run r27. The ECO's layout is the same as in runs
+r25 and r26 (same DEF digest), and the partition's layout and views are those
+of release 1.2.
 
 =============================================  ==================  ==================
 Figure                                         ``vce_partition``   ``housefly_vce``
 =============================================  ==================  ==================
-sign-off verdict                               PASS (29, r26)      PASS (31, r26)
+sign-off verdict                               PASS (29)           PASS (31)
 ECO against release 1.2 (frozen check)                             363 cells added,
                                                                    0 removed, 0
                                                                    resized, 0 moved,
@@ -80,8 +86,9 @@ mutants caught                                 93.3%               96.7%
 Not run for this release: a gather mismatch with a full-scale output (it
 cannot be caused from the ports), a full-scale tone in the cycle before
 BIST_START, and a reset that takes effect while a FULL_SCALE write is being
-performed. These rest on the review. The hand-off and its views test were not
-run on release 1.3.
+performed. These rest on the review. The hand-off's partition views equal
+those of release 1.2's rebuild (run r24) byte for byte in the GDS and apart
+from the header line and the SPEF's date line in the other files.
 
 Release 1.2
 ===========

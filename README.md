@@ -18,27 +18,27 @@ Release 1.3 adds the register FULL_SCALE (`0x02C`), which flags the lines
 whose precoded output reached full scale. It is made as a functional ECO on
 the routed top of release 1.2: the partition and its views are unchanged, and
 every cell of the top's release 1.2 layout stays where it is (`eco/`,
-`flow/housefly_vce/eco_function.tcl`). Release 1.3 is **not signed off
-yet**. Its release run r26 (`make signoff` from a clean checkout of commit
-721c582 with an empty build folder, 8 threads) gave SIGNOFF PASS for
+`flow/housefly_vce/eco_function.tcl`). Release 1.3 is commit 092209b, and it
+is **signed off**. Its release run r27 (`make signoff` from a clean checkout
+of that commit with an empty build folder, 8 threads) gave SIGNOFF PASS for
 `vce_partition` (29 passed) and SIGNOFF PASS for the ECO's top
 `housefly_vce_eco` (31 passed, the frozen layout, the power goal, DRC and LVS
-included). Every one of our own checks of that run passed (the release 1.2
-digests 10 of 10, flat timing 72, clock report 56, area 5, floorplans 17 and
-12, scan shift 8 and 36, reset 20 and 20, BIST IR 11, port traces) except
-`make check-macro-power`, whose rounding tolerance was then too tight, so the
-run exited 2. The script mended at commit cd5da53 passes on that run's output
-(69.90 mW counted, goal 74.0 mW). The hand-off and views test of release 1.3
-have not run. The design files of 721c582 are those of this commit. Release 1.2 is
-commit dcbab43 and signed off (run r23, and rebuilt with every recorded figure
-unchanged in run r24). `signoff/pending` is empty. The outline is the frozen
-one: 1,245.6 x 2,090.34 um for the partition and 5,114 x 2,557 um for the top.
+included). Every one of our own checks passed (the release 1.2 digests 10 of
+10, flat timing 72, clock report 56, area 5, floorplans 17 and 12, scan shift
+8 and 36, reset 20 and 20, BIST IR 11, counted power, port traces), and the
+run exited 0. `make handoff` (43 files, 162 SDC readbacks) and `make
+check-views` (30 passed) then passed on it. Release 1.2 is commit dcbab43 and
+signed off (run r23, and rebuilt with every recorded figure unchanged in run
+r24). `signoff/pending` is empty. The outline is the frozen one: 1,245.6 x
+2,090.34 um for the partition and 5,114 x 2,557 um for the top.
 
 The ECO, as sign-off's frozen check counts it against release 1.2's routed
-top: cells_added 363, cells_removed 0, cells_resized 0, cells_moved 0,
-nets_rerouted 724. The top's figures below come from the development runs of
-run r25 on the same layout as run r26 (the DEF has the same SHA-256), the
-partition's from runs r24 and r26, unless the row says otherwise.
+top in run r27: cells_added 363, cells_removed 0, cells_resized 0,
+cells_moved 0, nets_rerouted 724. Every figure below comes from run r27 at
+commit 092209b, apart from two rows. The placement slack is from release
+1.2's flow (run r22), which release 1.3 runs unchanged, and the placed cells
+are release 1.2's counts, whose layouts run r27 rebuilt with the same
+digests, plus the ECO's 363.
 
 | Target | Specification | `vce_partition` | `housefly_vce` (1.3) / flat |
 |---|---|---|---|
@@ -46,7 +46,7 @@ partition's from runs r24 and r26, unless the row says otherwise.
 | Power with the SRAMs' reads and writes counted (`make check-macro-power`) | whole design 74.0 mW | 14.715 mW | 11.04 mW own, 69.90 mW whole |
 | Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +0.905 ns | +0.432 ns / +0.432 ns |
 | Hold slack, slow and fast corners | >= 0 | +0.047 ns | +0.049 ns / +0.049 ns |
-| Setup slack at placement (slow, ideal clock), release 1.2's flow | -0.47 ns or better | -0.386 ns | +0.057 ns |
+| Setup slack at placement (slow, ideal clock), release 1.2's flow (r22) | -0.47 ns or better | -0.386 ns | +0.057 ns |
 | Tone interval, sustained workload | 8 cycles | 8 | 8 |
 | Tone rate | 13.24 M tones/s | | 13.25 M tones/s |
 | Latency, port to port | 12 cycles + interval, fixed | 20 in every run | 20 in every run |
@@ -57,12 +57,12 @@ partition's from runs r24 and r26, unless the row says otherwise.
 | Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least setup margin 0.640 ns |
 | Hold buffers and delay cells, share of cell area | under 10% | 2.58% | 6.38% top alone, 2.96% whole design |
 | Partition utilization | 54% | 54.18% | |
-| Static IR drop per rail (1.5% each level) | 3% | 0.051% (workload), 0.077% under BIST, estimate | 0.088% (r26) |
+| Static IR drop per rail (1.5% each level) | 3% | 0.051% (workload), 0.077% under BIST, estimate | 0.088% |
 | Outline | 2:1 | 1,245.6 x 2,090.34 um | 5,114 x 2,557 um |
 | Plain channels between partitions | 40 um | | 29.76 to 30.24 um |
 | Cells, placed | about 79,000 flat | 16,299 | 8,932 own in 1.2 and 363 added by the ECO, 74,128 + 363 flat |
 | SRAMs | 18 | 4 | 2 (18 flat) |
-| DRC, LVS, antennas | clean | clean (r26) | clean (r26) |
+| DRC, LVS, antennas | clean | clean | clean |
 | Coverage, lines and branches | 90% | 99.7%, 98.6% | 99.9%, 98.2% |
 | Mutants caught | sign-off's bar | 93.3% | 96.7% |
 
@@ -88,18 +88,19 @@ Closed for release 1.3: the register's specification, its review (in
 *Housefly-VCE design review*), the reference model; the RTL change and the
 testbench's additions as patches on the frozen release 1.2 files; the ECO
 stage on the routed top of release 1.2, with nothing of release 1.2 moved,
-removed or resized; SIGNOFF PASS of the partition and of the ECO's top in
-run r26; flat timing in every mode at both
-corners, the clock report with all 56 budget figures, the scan shift and
-four-state reset simulations, the counted power and the port traces against
-release 1.2, on the same layout in the development runs of run r25; the
-rebuilt release 1.2 and the partition's views held to release 1.2's digests
-(run r24); CI, which passed at commit 9a661b8 in 15 minutes.
+removed or resized; the release run r27 at commit 092209b with SIGNOFF PASS
+at both levels and every own check passing (flat timing in every mode at
+both corners, the clock report with all 56 budget figures, the scan shift and
+four-state reset simulations, the counted power, the port traces against
+release 1.2 and the rebuilt release 1.2 held to its digests); the hand-off
+and the top timed from its views. CI passed at commit 9a661b8 in 15 minutes;
+the later commits change documents, pictures, run records and the counted
+power check's tolerance.
 
-Open for release 1.3: one whole `make signoff`, `make handoff` and `make
-check-views` at a single commit that exit 0, from which the figures above are
-renewed. The partition's hand-off checks and the top's views test were last
-run on release 1.2 (run r24).
+Open: nothing for release 1.3. Not run for it: a gather mismatch with a
+full-scale output (the ports cannot cause one), a full-scale tone in the
+cycle before BIST_START, and a reset during a FULL_SCALE write. These rest on
+the review.
 
 Nothing is in `signoff/pending`. Three mutants survive, none below sign-off's
 bar, the same as in release 1.2 (no mutant of the new logic survives):
