@@ -213,13 +213,15 @@ hang from the trunk's leaves, padded to the partitions' latency. The precoded
 output registers hang 0.08 ns late at the slow corner and 0.05 ns at the fast
 corner, inside the 0.5 ns from the mean that sign-off allows port registers. The ``axi_aclk``
 trunk copies the core trunk's path as far as the middle of the strip. The
-chip sees only the pin loads of the two clock ports.
+chip sees only the pin loads of the two clock ports. The table gives release
+1.3's figures (run r27). Release 1.2's entries were 1.387 to 1.396 ns at the
+slow corner, and the others were the same.
 
 =========================================  ================  ==================  ==================
 Item                                       Budget            Slow corner         Fast corner
 =========================================  ================  ==================  ==================
-clock port to each partition ``clk`` pin   1.8 ns            1.387 to 1.396 ns   0.655 to 0.659 ns
-spread of the four entries                 0.1 ns            0.009 ns            0.004 ns
+clock port to each partition ``clk`` pin   1.8 ns            1.388 to 1.396 ns   0.655 to 0.659 ns
+spread of the four entries                 0.1 ns            0.008 ns            0.004 ns
 partition pin to its flops and SRAM        2.0 ns mean,      mean 1.833 ns,      mean 0.818 ns,
 clock pins                                 spread 0.32 ns    spread 0.298 ns     spread 0.135 ns
 insertion, every flop and SRAM clock pin   5.1 ns            3.527 ns            1.579 ns

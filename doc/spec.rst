@@ -1105,8 +1105,8 @@ arrival), in the build of the README's table.
 ===============================  ===============  ===============================
 Item                             Budget, slow     As built, slow / fast
 ===============================  ===============  ===============================
-top clock port to each           1.8 ns, the      1.387 to 1.396 ns (spread
-partition ``clk`` pin            four within      0.009) / 0.655 to 0.659 ns
+top clock port to each           1.8 ns, the      1.388 to 1.396 ns (spread
+partition ``clk`` pin            four within      0.008) / 0.655 to 0.659 ns
                                  0.1 ns           (0.004)
 partition ``clk`` pin to its     2.0 ns mean,     mean 1.830 to 1.836 ns, spread
 flops and macro clock pins       spread 0.32 ns   0.298 / 0.818 ns, 0.135

@@ -33,6 +33,11 @@ The partition's sign-off took 30 minutes and the top's 103, of which the top's D
    whole design: power check 61.79 mW, with the SRAMs counted 69.90 mW, goal 74.0 mW
    port traces: 8 of 9 runs identical, 1 equal but for the answers to FULL_SCALE, 0 failed
 
+Against release 1.2's clock report the only change is in the partitions' entries, 1.388 to
+1.396 ns at the slow corner against 1.387 to 1.396 ns (spread 0.008 against 0.009 ns). The
+move is 1 ps at ``u_part3``, the placement nearest the ECO's new clock sinks, but we did not
+trace it. The README, the specification and the integration notes now give the new figure.
+
 ``make handoff`` handed 43 files (SDC readback 162 passed, handed files 43 passed), and ``make
 check-views`` timed the top from the handed views within 0.001 ns of sign-off in every mode and
 corner (30 passed). The top's views carry the ECO's layout under the name ``housefly_vce``, and its

@@ -53,7 +53,7 @@ digests, plus the ECO's 363.
 | Ports against release 1.2, every clk cycle of every run of 1.2's bench | unchanged but for `0x02C` | | 8 of 9 runs identical, `registers` equal but for the 20 cycles that answer `0x02C` |
 | Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.527 ns |
 | Skew over all core-clock sinks, both levels | 0.6 ns | | 0.460 ns (slow), 0.223 ns (fast) |
-| Partition clock entry, each placement | 1.8 ns budget | | 1.387 to 1.396 ns |
+| Partition clock entry, each placement | 1.8 ns budget | | 1.388 to 1.396 ns |
 | Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least setup margin 0.640 ns |
 | Hold buffers and delay cells, share of cell area | under 10% | 2.58% | 6.38% top alone, 2.96% whole design |
 | Partition utilization | 54% | 54.18% | |
