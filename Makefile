@@ -30,23 +30,30 @@ help:
 # The partition's whole run comes first, because the top's run reads its report.
 # The top of release 1.3 is release 1.2's routed top, rebuilt by its frozen
 # flow, with the FULL_SCALE register added by the function ECO, and its
-# sign-off run judges the ECO's layout against that start. Both runs add their
-# figures to runs/signoff.csv. Our own checks follow, all of them even where
-# one fails: the start and the partition's views against release 1.2, flat
-# timing, the clock report, areas, floorplan, scan, reset, the IR drop under
-# BIST, the SRAMs' counted power and the port traces against release 1.2.
+# sign-off run judges the ECO's layout against that start. Our own checks
+# follow, all of them even where one fails: the start and the partition's
+# views against release 1.2, flat timing, the clock report, areas,
+# floorplans, scan, reset, the IR drop under BIST, the SRAMs' counted power
+# and the port traces against release 1.2.
 SIGNOFF_DIR := $(BUILD)/signoff
 
 SIGNOFF_CORES := 8
 SIGNOFF_TOP := housefly_vce_eco
 
+# Figures against the record
+# A plain run holds each level's main figures to runs/signoff.csv, so a
+# release run leaves the checkout clean and its hand-off names the commit
+# alone. After a change that moves the figures, run with
+# SIGNOFF_RECORD=--record and commit the file before the release run.
+SIGNOFF_RECORD :=
+
 signoff: part-route part-views top-route eco-route eco-views
-	signoff run signoff/vce_partition.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/vce_partition
-	signoff run signoff/$(SIGNOFF_TOP).toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(SIGNOFF_TOP)
+	signoff run signoff/vce_partition.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/vce_partition
+	signoff run signoff/$(SIGNOFF_TOP).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(SIGNOFF_TOP)
 	$(MAKE) -k FLAT_PART_OUT=$(SIGNOFF_DIR)/vce_partition FLAT_TOP_OUT=$(SIGNOFF_DIR)/$(SIGNOFF_TOP) \
 	  POWER_TOP_OUT=$(SIGNOFF_DIR)/$(SIGNOFF_TOP) CHECK_TOP=$(SIGNOFF_TOP) CHECK_TOP_DIR=$(ECO_DIR) \
 	  CHECK_TOP_RTL="$(ECO_TOP_RTL)" \
-	  check-base check-flat check-clock check-area check-floorplan check-floorplan-top check-scan-part check-scan-top \
+	  check-base check-flat check-clock check-area check-floorplan check-floorplan-top check-floorplan-eco check-scan-part check-scan-top \
 	  check-reset-x check-ir-bist check-macro-power check-port-traces
 
 # Release 1.2's top as it was signed off, for a run that shows that the
