@@ -26,6 +26,14 @@ check-floorplan-top: $(TOP_DIR)/7_placed.odb
 	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/floorplan_top.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/floorplan_top.log; exit $$status
 
+# The ECO's routed top and its chain list, as chip integration takes them
+check-floorplan-eco: eco-route
+	mkdir -p $(CHECKS_DIR)
+	CHECK_LEVEL=top CHECK_STAGE=routed CHECK_FLOW=flow/housefly_vce CHECK_LEFS="$(TOP_LEFS)" \
+	  CHECK_DEF=$(ECO_DIR)/final.def CHECK_CHAINS=$(ECO_DIR)/scan_chains.tsv \
+	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/floorplan_eco.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/floorplan_eco.log; exit $$status
+
 # Handed netlists
 # Scan shift and reset run on the routed netlists that sign-off exports and
 # the hand-off carries. The top's run takes the partition's netlist for its
@@ -115,4 +123,4 @@ check-reset-x: check-reset-x-rtl
 	  > $(CHECK_RESET)/netlist/run.log 2>&1; status=$$?; tail -n 23 $(CHECK_RESET)/netlist/run.log; \
 	  $(check_timed_out); exit $$status
 
-.PHONY: check-floorplan check-floorplan-top check-scan-part check-scan-top check-reset-x-rtl check-reset-x
+.PHONY: check-floorplan check-floorplan-top check-floorplan-eco check-scan-part check-scan-top check-reset-x-rtl check-reset-x

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of the placed vce_partition or housefly_vce
+# Floorplan and scan targets of vce_partition or housefly_vce, placed or routed
 
 # Targets
 # Housefly-VCE specification, sections Floorplan (Macros, Partition outline,
@@ -28,6 +28,10 @@ set growth_after_placement [expr {2 * $spec_hold_buffer_share}]
 
 set level $::env(CHECK_LEVEL)
 set flow $::env(CHECK_FLOW)
+
+# A placed layout, or a routed one whose wires are read as well
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed routed}} { error "CHECK_STAGE must be placed or routed, not $stage" }
 
 set passed 0
 set failed 0
@@ -302,6 +306,62 @@ proc check_routing_layers {folder expected} {
     "signal layers end at [join [lsort -unique $signal_ends] {, }] in [join [lsort -unique $files] {, }], $expected expected[expr {[llength $wrong] ? ", wrong: [listing $wrong]" : ""}]"
 }
 
+# Layers of the routed signal wires, read from the NETS section of a DEF
+proc check_routed_layers {def expected} {
+  set channel [open $def]
+  set layers [dict create]
+  set in_nets 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS [0-9]+ ;} $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets} {
+      foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) +(\S+)} $line] { dict incr layers $layer }
+    }
+  }
+  close $channel
+  set wrong {}
+  foreach layer [dict keys $layers] {
+    if {[routing_level $layer] > [routing_level $expected]} { lappend wrong $layer }
+  }
+  set used [lsort -command {apply {{a b} { expr {[routing_level $a] - [routing_level $b]} }}} [dict keys $layers]]
+  result "routed layers" [expr {$in_nets && [dict size $layers] && ![llength $wrong]}] \
+    "signal wires on [join $used {, }], up to $expected[expr {[llength $wrong] ? ", above it: [join $wrong {, }]" : ""}]"
+}
+
+# Keep-outs
+# No cell and no row may come within keep_out um of a block, given as a dict
+# of name -> instance.
+proc check_keep_outs {blocks keep_out} {
+  set block [ord::get_db_block]
+  set reach [expr {round($keep_out * $::dbu)}]
+  set inside {}
+  set rows_inside {}
+  dict for {name macro} $blocks {
+    set box [$macro getBBox]
+    set x_min [expr {[$box xMin] - $reach}]
+    set y_min [expr {[$box yMin] - $reach}]
+    set x_max [expr {[$box xMax] + $reach}]
+    set y_max [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set cell [$inst getBBox]
+      if {[$cell xMin] < $x_max && [$cell xMax] > $x_min && [$cell yMin] < $y_max && [$cell yMax] > $y_min} {
+        lappend inside [clean [$inst getName]]
+      }
+    }
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] < $x_max && [$row_box xMax] > $x_min && [$row_box yMin] < $y_max && [$row_box yMax] > $y_min} {
+        lappend rows_inside [$row getName]
+      }
+    }
+  }
+  result "halo keep-out" [expr {[dict size $blocks] && ![llength $inside] && ![llength $rows_inside]}] \
+    "[dict size $blocks] blocks, cells within $keep_out um of one: [listing $inside], rows: [listing $rows_inside]"
+}
+
 # Pins
 proc pin_box {bterm} {
   set box [$bterm getBBox]
@@ -405,32 +465,7 @@ if {$level eq "partition"} {
   # Keep-outs
   set halo [flow_setting $flow/floorplan.tcl halo]
   result "halo setting" [expr {$halo >= $spec_halo}] "floorplan.tcl halo $halo um, at least $spec_halo um"
-  set keep_out [expr {max($halo, $spec_halo)}]
-  set reach [expr {round($keep_out * $dbu)}]
-  set inside {}
-  set rows_inside {}
-  dict for {name macro} $macros {
-    set box [$macro getBBox]
-    set x_min [expr {[$box xMin] - $reach}]
-    set y_min [expr {[$box yMin] - $reach}]
-    set x_max [expr {[$box xMax] + $reach}]
-    set y_max [expr {[$box yMax] + $reach}]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
-      set cell [$inst getBBox]
-      if {[$cell xMin] < $x_max && [$cell xMax] > $x_min && [$cell yMin] < $y_max && [$cell yMax] > $y_min} {
-        lappend inside [clean [$inst getName]]
-      }
-    }
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {[$row_box xMin] < $x_max && [$row_box xMax] > $x_min && [$row_box yMin] < $y_max && [$row_box yMax] > $y_min} {
-        lappend rows_inside [$row getName]
-      }
-    }
-  }
-  result "halo keep-out" [expr {![llength $inside] && ![llength $rows_inside]}] \
-    "cells within $keep_out um of a macro: [listing $inside], rows: [listing $rows_inside]"
+  check_keep_outs $macros [expr {max($halo, $spec_halo)}]
 
   # Pins
   set middle [expr {$die_width / 2}]
@@ -469,6 +504,7 @@ if {$level eq "partition"} {
   result "supply pins" $supply_ok "shapes by net and layer: $supply_layers"
 
   check_routing_layers $flow Metal5
+  if {$stage eq "routed"} { check_routed_layers $::env(CHECK_DEF) Metal5 }
   check_chains $chains $spec_partition_chains {}
 
 } elseif {$level eq "top"} {
@@ -498,6 +534,13 @@ if {$level eq "partition"} {
   set aspect [expr {$die_width / $die_height}]
   result "die aspect" [expr {abs($aspect / $spec_aspect - 1) <= $spec_aspect_tolerance}] \
     [format "%.4f, %.1f within %.0f%%" $aspect $spec_aspect [expr {100 * $spec_aspect_tolerance}]]
+
+  # Keep-outs
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { dict set blocks [clean [$inst getName]] $inst }
+  }
+  check_keep_outs $blocks [flow_setting $flow/floorplan.tcl halo]
 
   # Pins
   set wrong_edge {}
@@ -539,6 +582,7 @@ if {$level eq "partition"} {
   }
 
   check_routing_layers $flow TopMetal2
+  if {$stage eq "routed"} { check_routed_layers $::env(CHECK_DEF) TopMetal2 }
   check_chains $chains $spec_top_chains $first_stages
 
 } else {
