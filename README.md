@@ -148,6 +148,23 @@ patches in `eco/`; `make eco-source` applies them to a copy in
 `build/eco/source`, and `rtl/`, `tb/` and `model/` stay those of release 1.2,
 from which the flow rebuilds the ECO's start.
 
+### Release runs
+
+A release is signed off by one run from a fresh clone of the release commit
+with an empty build folder:
+
+    git clone URL housefly && cd housefly && git checkout COMMIT
+    mkdir -p /var/cache/housefly/release && ln -s /var/cache/housefly/release build
+    make signoff THREADS=8 && make handoff && make check-views && git status --short
+
+`make signoff` holds every level's main figures to `runs/signoff.csv` (the
+sign-off command's record check, within 2%) and writes nothing into the
+checkout, so `git status` stays empty and the header line of every handed
+file and the manifest name the commit alone. A change that moves the
+recorded figures is followed by `make signoff SIGNOFF_RECORD=--record`, which
+rewrites `runs/signoff.csv`, and the file is committed before the release
+run.
+
 ## Tools
 
 The project needs the `signoff` command, which judges what the flows build,
