@@ -65,7 +65,8 @@
       "+test=bist",
       "+test=bist_faults +sram_faults=bist_faults",
       "+test=queue",
-      "+test=registers"
+      "+test=registers",
+      "+test=full_scale_events"
     ]
   },
   "spec": "doc/spec.rst",

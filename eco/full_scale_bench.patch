@@ -144,7 +144,7 @@ index f5bd34e..8f916b2 100644
  	$(call SIM_RUN,$<,$(BENCH_TOP),$(BENCH_DIR)/sim_cache_one_lane,+test=one_lane +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/one_lane.log 2>&1 || true
  	$(call bench_verdict,$(BENCH_DIR)/one_lane.log)
 diff --git a/tb/housefly_vce_runs.svh b/tb/housefly_vce_runs.svh
-index 2d95f01..f990df4 100644
+index 2d95f01..0e63f54 100644
 --- a/tb/housefly_vce_runs.svh
 +++ b/tb/housefly_vce_runs.svh
 @@ -23,6 +23,17 @@
@@ -235,7 +235,7 @@ index 2d95f01..f990df4 100644
      foreach (refused[position]) begin
        axi_write(REG_TONE_COUNT, refused[position], 4'hf, response);
        if (response !== SLVERR)
-@@ -1168,8 +1187,322 @@
+@@ -1168,8 +1187,452 @@
      expect_register(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
      expect_register(REG_CONFIG, config_value, 32'hffff_ffff, "CONFIG after a write");
  
@@ -557,9 +557,139 @@ index 2d95f01..f990df4 100644
 +    set_full_scale(8'h81);
 +    expect_full_scale(8'ha1, "after tones again");
 +    check_counters("after the AXI reset with FULL_SCALE set");
++  endtask
++
++  // FULL_SCALE next to BIST_START and core resets across FULL_SCALE writes
++  task automatic run_full_scale_events();
++    full_scale_around_bist(-1, 1);
++    full_scale_around_bist(-8, 0);
++
++    // A short reset whose fall and rise cross every phase of the write, then a long one that
++    // holds the core in reset through the rest of the write
++    load_full_scale_rows();
++    clear_full_scale(8'hff);
++    for (int offset = -6; offset <= 16; offset++) begin
++      reset_across_clear(offset, 4, 1, 3, 2);
++      reset_across_clear(offset, 40, 1, 3, 2);
++    end
++    for (int offset = -4; offset <= 8; offset++)
++      reset_across_clear(offset, 4, 0, 0, 0);
++    check_counters("after the resets across FULL_SCALE writes");
++  endtask
++
++  // Full-scale tones in cycles before and after cycle R of BIST_START
++  // A tone before cycle R is processed, and its output comes while BIST_BUSY is already 1. A tone
++  // in cycle R or later is dropped with IDLE_DROP. The write is issued in a cycle that starts
++  // with an axi_aclk edge, so its cycle R is 4 cycles later.
++  task automatic full_scale_around_bist(input longint early, input longint late);
++    logic [1:0] response;
++    logic [31:0] status;
++    logic [31:0] data;
++    longint issue;
++    longint start_cycle;
++    longint processed_before;
++
++    load_full_scale_rows();
++    clear_full_scale(8'hff);
++    while (axi_aclk !== 1'b1 || write_busy || read_busy)
++      @(posedge clk);
++    issue = cycle + 40;
++    start_cycle = issue + 4;
++    processed_before = processed_count;
++    push_tone(full_scale_tone(1, 1'b0, 32767), 0, start_cycle + early);
++    push_tone(full_scale_tone(6, 1'b1, -32768), 0, start_cycle + late);
++    wait_until_cycle(issue);
++    axi_write_start(REG_COMMAND, COMMAND_BIST_START, 4'hf, 0, 0);
++    write_action = ACTION_COMMAND;
++    axi_write_finish(response);
++    if (response !== OKAY)
++      fail($sformatf("BIST_START answered %b", response));
++    if (bvalid_cycle != start_cycle)
++      fail($sformatf("bench: BIST_START has cycle R %0d, not %0d", bvalid_cycle, start_cycle));
++    wait_until_cycle(start_cycle + late + 1);
++    if (last_tone_cycle != start_cycle + late)
++      fail($sformatf("bench: the tone meant for cycle R %s %0d was taken in cycle %0d", late < 0 ? "-" : "+", late < 0 ? -late : late,
++                     last_tone_cycle));
++    wait_tones_idle();
++    if (processed_count - processed_before != 1 || full_scale_model[1] !== 1'b1)
++      fail($sformatf("bench: the tone in cycle R - %0d gave no full-scale output on line 1", -early));
++
++    read_register(REG_STATUS, status);
++    if (status[STATUS_BIST_BUSY] !== 1'b1)
++      fail($sformatf("STATUS after the outputs of the tones next to BIST_START: %h, expected BIST_BUSY", status));
++    check_full_scale($sformatf("during BIST, tones in cycles R - %0d and R + %0d", -early, late), data);
++    finish_bist(18'h0, 4);
++    check_full_scale("after BIST", data);
++    check_counters($sformatf("after BIST with tones in cycles R - %0d and R + %0d", -early, late));
++    clear_flags(4'hf);
++  endtask
++
++  // A core reset against a FULL_SCALE clear
++  // rst_n falls offset cycles after the cycle in which the write is issued, which starts with an
++  // axi_aclk edge, and stays low for low_cycles. The address waits aw_delay and the data w_delay
++  // axi_aclk cycles before they are offered, and the response is held for b_delay axi_aclk
++  // cycles. With delays of 1, 3 and 2 the address is offered in cycles 2 and 3, the data in 6
++  // and 7, the write is performed in 8 and 9, cycle R is 10 and the response is taken at the end
++  // of cycle 15. The core's own logic follows rst_n two edges later. A read issued with the
++  // write returns the value of cycle R + 1, the first after the clear.
++  task automatic reset_across_clear(input int offset, input int low_cycles, input int aw_delay, input int w_delay, input int b_delay);
++    logic [1:0] response;
++    logic [1:0] read_reply;
++    logic [31:0] data;
++    logic [7:0] mask;
++    longint issue;
++    longint fall;
++    longint rise;
++    int line;
++    string what;
++
++    what = $sformatf("core reset %0d cycles from a FULL_SCALE write with delays %0d, %0d and %0d, low for %0d cycles", offset, aw_delay, w_delay,
++                     b_delay, low_cycles);
++    line = (offset + 8) % 8;
++    mask = 8'(1 << line) | 8'(1 << ((line + 5) % 8));
++    set_full_scale(8'(1 << line) | 8'(1 << ((line + 2) % 8)));
++    if (full_scale_model == 8'h00)
++      fail($sformatf("bench: %s: FULL_SCALE is 0 before the reset", what));
++
++    while (axi_aclk !== 1'b1 || write_busy || read_busy)
++      @(posedge clk);
++    issue = cycle + 8;
++    fall = issue + longint'(offset);
++    rise = fall + longint'(low_cycles);
++    while (cycle <= rise || cycle <= issue) begin
++      if (cycle == issue) begin
++        axi_write_start(REG_FULL_SCALE, {24'h0, mask}, 4'h1, aw_delay, w_delay);
++        write_action = ACTION_FULL_SCALE;
++        write_b_delay = b_delay;
++        axi_read_start(REG_FULL_SCALE, (aw_delay > w_delay ? aw_delay : w_delay) + 2);
++      end
++      if (cycle == fall)
++        core_assert_request = 1'b1;
++      if (cycle == rise)
++        core_release_request = 1'b1;
++      @(posedge clk);
++    end
++    axi_write_finish(response);
++    if (response !== OKAY)
++      fail($sformatf("%s: the write answered %b", what, response));
++    axi_read_finish(data, read_reply);
++    full_scale_read(data, read_reply, $sformatf("%s, read in cycle R + 1", what));
++    if (ar_cycle - 1 != bvalid_cycle + 1)
++      fail($sformatf("bench: %s: the read met cycle %0d, not cycle R + 1 = %0d", what, ar_cycle - 1, bvalid_cycle + 1));
++    if (core_assert_cycle != fall || core_release_cycle != rise)
++      fail($sformatf("bench: %s: rst_n fell in cycle %0d and rose in %0d, not %0d and %0d", what, core_assert_cycle, core_release_cycle, fall,
++                     rise));
++    check_full_scale($sformatf("%s, after the write", what), data);
++
++    // Full-scale outputs after the reset set their bits again
++    while (tone_in_ready !== 1'b1)
++      @(posedge clk);
++    check_full_scale($sformatf("%s, after the reset", what), data);
++    set_full_scale(8'(1 << ((line + 3) % 8)));
++    check_counters($sformatf("after a %s", what));
    endtask
 diff --git a/tb/housefly_vce_tb.sv b/tb/housefly_vce_tb.sv
-index fe9fc2c..3862f55 100644
+index fe9fc2c..47376be 100644
 --- a/tb/housefly_vce_tb.sv
 +++ b/tb/housefly_vce_tb.sv
 @@ -15,6 +15,7 @@ module housefly_vce_tb;
@@ -599,7 +729,15 @@ index fe9fc2c..3862f55 100644
    // Checks that follow the port levels
    bit                upd_block_expected;
    bit                level_reported[8];
-@@ -674,12 +683,38 @@ module housefly_vce_tb;
+@@ -301,6 +310,7 @@ module housefly_vce_tb;
+   longint            bvalid_cycle;
+   int                write_aw_delay;
+   int                write_w_delay;
++  int                write_b_delay;
+   bit                aw_fire;
+   bit                w_fire;
+   bit                aw_taken;
+@@ -674,12 +684,38 @@ module housefly_vce_tb;
      outputs_seen++;
    endfunction
  
@@ -638,7 +776,7 @@ index fe9fc2c..3862f55 100644
        if (expected.size() == 0)
          fail($sformatf("tone_out_valid with no processed tone outstanding, data %h", tone_out_data));
        else
-@@ -960,6 +995,9 @@ module housefly_vce_tb;
+@@ -960,6 +996,9 @@ module housefly_vce_tb;
        end
        ACTION_DROP:
          drop_count = 0;
@@ -648,7 +786,30 @@ index fe9fc2c..3862f55 100644
        ACTION_RELEASE: begin
          armed_index = int'(write_data[11:0]);
          if (write_data[31])
-@@ -1198,6 +1236,7 @@ module housefly_vce_tb;
+@@ -997,6 +1036,8 @@ module housefly_vce_tb;
+     s_axi_awvalid = 1'b0;
+     s_axi_wvalid = 1'b0;
+     s_axi_arvalid = 1'b0;
++    write_b_delay = 0;
++    s_axi_bready = 1'b1;
+   endfunction
+ 
+   function automatic void axi_drive();
+@@ -1024,6 +1065,13 @@ module housefly_vce_tb;
+         apply_write(cycle, s_axi_bresp);
+     end
+ 
++    // Response held back for write_b_delay axi_aclk cycles
++    if (write_busy && s_axi_bvalid === 1'b1 && write_b_delay > 0) begin
++      s_axi_bready = 1'b0;
++      write_b_delay--;
++    end else
++      s_axi_bready = 1'b1;
++
+     if (axi_aresetn) begin
+       if (write_busy && !aw_taken && !s_axi_awvalid) begin
+         if (write_aw_delay > 0)
+@@ -1198,6 +1246,7 @@ module housefly_vce_tb;
        end
  `endif
      end
@@ -656,7 +817,7 @@ index fe9fc2c..3862f55 100644
    endfunction
  
    // Core reset in test mode with both clocks stopped
-@@ -1221,6 +1260,7 @@ module housefly_vce_tb;
+@@ -1221,6 +1270,7 @@ module housefly_vce_tb;
      #1 test_mode = 1'b0;
      #1;
      reset_core_model(cycle, cycle);
@@ -664,7 +825,15 @@ index fe9fc2c..3862f55 100644
      test_resets++;
    endtask
  
-@@ -1357,6 +1397,37 @@ module housefly_vce_tb;
+@@ -1294,6 +1344,7 @@ module housefly_vce_tb;
+     bvalid_cycle = NEVER;
+     write_aw_delay = aw_delay;
+     write_w_delay = w_delay;
++    write_b_delay = 0;
+     write_age = 0;
+     aw_taken = 1'b0;
+     w_taken = 1'b0;
+@@ -1357,6 +1408,37 @@ module housefly_vce_tb;
        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
    endtask
  
@@ -702,7 +871,7 @@ index fe9fc2c..3862f55 100644
    // Engine control, applied to the model in the write's cycle R
    task automatic control_write(input logic [11:0] address, input logic [31:0] data, input int action);
      logic [1:0] response;
-@@ -1391,6 +1462,10 @@ module housefly_vce_tb;
+@@ -1391,6 +1473,10 @@ module housefly_vce_tb;
      control_write(REG_UPD_RELEASE, RELEASE_ARMED | index, ACTION_RELEASE);
    endtask
  
@@ -713,7 +882,7 @@ index fe9fc2c..3862f55 100644
    // Stimulus
    task automatic push_tone(input logic [223:0] data, input longint gap, input longint not_before);
      tone_item_t item;
-@@ -1500,6 +1575,7 @@ module housefly_vce_tb;
+@@ -1500,6 +1586,7 @@ module housefly_vce_tb;
      read_register(REG_STATUS, data);
      if (data[STATUS_RESYNC] !== resync)
        fail($sformatf("%s: STATUS.RESYNC %b, expected %b", what, data[STATUS_RESYNC], resync));
@@ -721,7 +890,7 @@ index fe9fc2c..3862f55 100644
    endtask
  
    // Model case files
-@@ -1640,6 +1716,7 @@ module housefly_vce_tb;
+@@ -1640,6 +1727,7 @@ module housefly_vce_tb;
      expect_register(REG_STATUS, 32'h0000_0111, 32'h01ff_01ff, "STATUS after reset");
      expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after reset");
      expect_register(REG_DROP_COUNT, 32'h0, 32'hffff_ffff, "DROP_COUNT after reset");
@@ -729,7 +898,7 @@ index fe9fc2c..3862f55 100644
    endtask
  
    task automatic finish_run();
-@@ -1649,6 +1726,7 @@ module housefly_vce_tb;
+@@ -1649,6 +1737,7 @@ module housefly_vce_tb;
      read_register(REG_FLAGS, data);
      if ((4'(data) & FLAG_GATHER) != 4'h0)
        fail("FLAGS.GATHER_MISMATCH is set");
@@ -737,7 +906,16 @@ index fe9fc2c..3862f55 100644
      if (processed_count == 0)
        fail("no tone was processed in this run");
      if (outputs_seen > 0)
-@@ -1755,6 +1833,11 @@ module housefly_vce_tb;
+@@ -1676,7 +1765,7 @@ module housefly_vce_tb;
+     if (!$value$plusargs("seed=%d", seed))
+       seed = 1;
+     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (seed * 64'h0000_0100_0000_01b3);
+-    cycle_limit = test_name == "bist" || test_name == "bist_faults" ? 400000 : 150000;
++    cycle_limit = test_name == "bist" || test_name == "bist_faults" || test_name == "full_scale_events" ? 400000 : 150000;
+ 
+     rst_n = 1'b0;
+     axi_aresetn = 1'b0;
+@@ -1755,6 +1844,11 @@ module housefly_vce_tb;
      last_update_cycle = NEVER;
      case_active = 1'b0;
      case_tone = 0;
@@ -749,6 +927,22 @@ index fe9fc2c..3862f55 100644
      upd_block_expected = 1'b0;
      for (int rule = 0; rule < 8; rule++)
        level_reported[rule] = 1'b0;
+@@ -1773,6 +1867,7 @@ module housefly_vce_tb;
+     w_taken = 1'b0;
+     ar_taken = 1'b0;
+     write_response = '0;
++    write_b_delay = 0;
+     write_action = ACTION_NONE;
+     bvalid_seen = 1'b0;
+     bvalid_cycle = NEVER;
+@@ -1804,6 +1899,7 @@ module housefly_vce_tb;
+       "bist_faults": run_bist_faults();
+       "queue": run_queue();
+       "registers": run_registers();
++      "full_scale_events": run_full_scale_events();
+       "one_lane": run_one_lane();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
 diff --git a/tb/sram_models.sv b/tb/sram_models.sv
 index 13ecea8..3043c55 100644
 --- a/tb/sram_models.sv
