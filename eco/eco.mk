@@ -41,3 +41,24 @@ $(ECO_EARLY)/passed: $(ECO_DIR)/1_synth.v
 eco-early: $(ECO_EARLY)/passed
 
 .PHONY: eco-early
+
+# Gather mismatch on the ECO's RTL
+# The run forces a partition's tone_out_valid pin, which sign-off's bench may
+# not do, so it stands behind GATHER_FORCE and runs here with the simulator.
+ECO_GATHER_DIR := $(BUILD)/eco/gather_mismatch
+
+$(ECO_GATHER_DIR)/files.f: eco/design.json $(ECO_SOURCE)/applied
+	mkdir -p $(ECO_GATHER_DIR)
+	{ echo '+define+GATHER_FORCE'; \
+	  echo '+define+PARTITION_PINS'; \
+	  python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["files"]))'; \
+	  echo '$(ECO_SOURCE)/tb/sram_models.sv'; \
+	  printf -- '-v %s\n' $(BENCH_LIBRARIES); \
+	  echo '+incdir+$(ECO_SOURCE)/tb'; \
+	  echo '$(ECO_SOURCE)/tb/housefly_vce_tb.sv'; } > $@
+
+eco-gather-mismatch: $(ECO_GATHER_DIR)/files.f
+	$(call SIM_RUN,$<,$(BENCH_TOP),$(ECO_GATHER_DIR)/sim_cache,+test=gather_mismatch +period_ns=$(BENCH_PERIOD_NS)) > $(ECO_GATHER_DIR)/gather_mismatch.log 2>&1 || true
+	$(call bench_verdict,$(ECO_GATHER_DIR)/gather_mismatch.log)
+
+.PHONY: eco-gather-mismatch

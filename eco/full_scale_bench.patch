@@ -144,7 +144,7 @@ index f5bd34e..8f916b2 100644
  	$(call SIM_RUN,$<,$(BENCH_TOP),$(BENCH_DIR)/sim_cache_one_lane,+test=one_lane +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/one_lane.log 2>&1 || true
  	$(call bench_verdict,$(BENCH_DIR)/one_lane.log)
 diff --git a/tb/housefly_vce_runs.svh b/tb/housefly_vce_runs.svh
-index 2d95f01..0e63f54 100644
+index 2d95f01..caa37b7 100644
 --- a/tb/housefly_vce_runs.svh
 +++ b/tb/housefly_vce_runs.svh
 @@ -23,6 +23,17 @@
@@ -235,7 +235,7 @@ index 2d95f01..0e63f54 100644
      foreach (refused[position]) begin
        axi_write(REG_TONE_COUNT, refused[position], 4'hf, response);
        if (response !== SLVERR)
-@@ -1168,8 +1187,452 @@
+@@ -1168,8 +1187,512 @@
      expect_register(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
      expect_register(REG_CONFIG, config_value, 32'hffff_ffff, "CONFIG after a write");
  
@@ -687,9 +687,69 @@ index 2d95f01..0e63f54 100644
 +    check_full_scale($sformatf("%s, after the reset", what), data);
 +    set_full_scale(8'(1 << ((line + 3) % 8)));
 +    check_counters($sformatf("after a %s", what));
++  endtask
++
++`ifdef GATHER_FORCE
++  // Gather mismatch forced at the partition pins
++  // Each case holds one partition's tone_out_valid low in the cycle in which all four results of
++  // a full-scale tone are at the pins, or raises one in an idle cycle. The output register then
++  // still holds a full-scale output whose bit has been cleared.
++  task automatic run_gather_mismatch();
++    load_full_scale_rows();
++    clear_full_scale(8'hff);
++    for (int partition = 0; partition < 4; partition++) begin
++      gather_mismatch_case(partition, 1'b0, 2 * partition + 1);
++      gather_mismatch_case(partition, 1'b0, (2 * partition + 4) % 8);
++    end
++    gather_mismatch_case(2, 1'b1, 6);
++    check_counters("at the end of the gather mismatch run");
    endtask
++
++  task automatic gather_mismatch_case(input int partition, input bit raised, input int line);
++    logic [31:0] held;
++    logic [31:0] kept;
++    longint tone_cycle;
++    longint pin_cycle;
++    bit lost;
++    string what;
++
++    what = raised ? $sformatf("partition %0d valid raised in an idle cycle after a full-scale output on line %0d", partition, (line + 2) % 8)
++                  : $sformatf("partition %0d valid held low with a full-scale tone on line %0d", partition, line);
++    set_full_scale(8'(1 << ((line + 1) % 8)));
++    push_tone(full_scale_tone((line + 2) % 8, 1'b0, -32768), min_spacing, 0);
++    wait_tones_idle();
++    clear_full_scale(8'(1 << ((line + 2) % 8)));
++    check_full_scale($sformatf("%s, before the force", what), held);
++
++    tone_cycle = cycle + 20;
++    pin_cycle = raised ? tone_cycle : tone_cycle + latency_expected - 1;
++    if (!raised)
++      push_tone(full_scale_tone(line, 1'b1, 32767), 0, tone_cycle);
++    wait_until_cycle(pin_cycle);
++    @(negedge clk);
++    if (!raised && last_tone_cycle != tone_cycle)
++      fail($sformatf("bench: %s: the tone was taken in cycle %0d, not %0d", what, last_tone_cycle, tone_cycle));
++    if (partition_valid(partition) !== !raised)
++      fail($sformatf("bench: %s: the pin is %b before the force", what, partition_valid(partition)));
++    force_partition_valid(partition, raised);
++    lost = gather_mismatch_model(pin_cycle);
++    @(negedge clk);
++    release_partition_valid(partition);
++    if (lost === raised)
++      fail($sformatf("bench: %s: %s", what, raised ? "an output was due in the cycle after the force" : "no output was due in the cycle after the force"));
++    wait_tones_idle();
++
++    check_full_scale($sformatf("%s, after the force", what), kept);
++    if (kept !== held)
++      fail($sformatf("%s: FULL_SCALE changed from %h to %h", what, held, kept));
++    check_counters($sformatf("after the %s", what));
++    clear_flags(FLAG_GATHER);
++    check_counters($sformatf("after clearing GATHER_MISMATCH of the %s", what));
++    clear_full_scale(8'hff);
++  endtask
++`endif
 diff --git a/tb/housefly_vce_tb.sv b/tb/housefly_vce_tb.sv
-index fe9fc2c..47376be 100644
+index fe9fc2c..33494c2 100644
 --- a/tb/housefly_vce_tb.sv
 +++ b/tb/housefly_vce_tb.sv
 @@ -15,6 +15,7 @@ module housefly_vce_tb;
@@ -716,7 +776,48 @@ index fe9fc2c..47376be 100644
  
    // Design ports
    logic         clk;
-@@ -282,6 +285,12 @@ module housefly_vce_tb;
+@@ -156,6 +159,40 @@ module housefly_vce_tb;
+   wire       core_reset_synchronized = dut.u_core_reset.rst_out_n;
+ `endif
+ 
++`ifdef GATHER_FORCE
++  // Partition valid pins forced for the gather mismatch run, on the RTL only
++  task automatic force_partition_valid(input int partition, input bit value);
++    case ({partition[1:0], value})
++      3'b00_0: force dut.u_part0.tone_out_valid = 1'b0;
++      3'b00_1: force dut.u_part0.tone_out_valid = 1'b1;
++      3'b01_0: force dut.u_part1.tone_out_valid = 1'b0;
++      3'b01_1: force dut.u_part1.tone_out_valid = 1'b1;
++      3'b10_0: force dut.u_part2.tone_out_valid = 1'b0;
++      3'b10_1: force dut.u_part2.tone_out_valid = 1'b1;
++      3'b11_0: force dut.u_part3.tone_out_valid = 1'b0;
++      default: force dut.u_part3.tone_out_valid = 1'b1;
++    endcase
++  endtask
++
++  task automatic release_partition_valid(input int partition);
++    case (partition)
++      0: release dut.u_part0.tone_out_valid;
++      1: release dut.u_part1.tone_out_valid;
++      2: release dut.u_part2.tone_out_valid;
++      default: release dut.u_part3.tone_out_valid;
++    endcase
++  endtask
++
++  function automatic logic partition_valid(int partition);
++    case (partition)
++      0: return dut.u_part0.tone_out_valid;
++      1: return dut.u_part1.tone_out_valid;
++      2: return dut.u_part2.tone_out_valid;
++      default: return dut.u_part3.tone_out_valid;
++    endcase
++  endfunction
++`endif
++
+   // Bench types
+   // Running values of one partition: 16 coefficients of {exponent, im, re}, lane 1 above lane 0
+   typedef logic [447:0] state_t;
+@@ -282,6 +319,12 @@ module housefly_vce_tb;
    int                case_expect_line[$];
    logic [255:0]      file_lines[$];
  
@@ -729,7 +830,7 @@ index fe9fc2c..47376be 100644
    // Checks that follow the port levels
    bit                upd_block_expected;
    bit                level_reported[8];
-@@ -301,6 +310,7 @@ module housefly_vce_tb;
+@@ -301,6 +344,7 @@ module housefly_vce_tb;
    longint            bvalid_cycle;
    int                write_aw_delay;
    int                write_w_delay;
@@ -737,7 +838,7 @@ index fe9fc2c..47376be 100644
    bit                aw_fire;
    bit                w_fire;
    bit                aw_taken;
-@@ -674,12 +684,38 @@ module housefly_vce_tb;
+@@ -674,12 +718,57 @@ module housefly_vce_tb;
      outputs_seen++;
    endfunction
  
@@ -766,6 +867,25 @@ index fe9fc2c..47376be 100644
 +    full_scale_found = '0;
 +  endfunction
 +
++`ifdef GATHER_FORCE
++  // Partition valids that differ in pin_cycle give no output in the next cycle, so the tone
++  // due then is lost, and they set GATHER_MISMATCH at the edge that ends pin_cycle. The lost
++  // tone's partitions still step their running coefficients, which the bench does not follow.
++  // Every tone of the gather run reads rows with zero deltas, so the state stays the same.
++  function automatic bit gather_mismatch_model(longint pin_cycle);
++    bit lost;
++    lost = 1'b0;
++    for (int item = 0; item < expected.size() && !lost; item++)
++      if (expected[item].cycle + latency_expected == pin_cycle + 1) begin
++        expected.delete(item);
++        lost = 1'b1;
++      end
++    flags_must |= FLAG_GATHER;
++    flags_may |= FLAG_GATHER;
++    return lost;
++  endfunction
++`endif
++
    function automatic void monitor_outputs();
      while (expected.size() > 0 && cycle > expected[0].cycle + latency_expected + 4) begin
        fail($sformatf("no output for tone index %0d accepted in cycle %0d", expected[0].index, expected[0].cycle));
@@ -776,7 +896,7 @@ index fe9fc2c..47376be 100644
        if (expected.size() == 0)
          fail($sformatf("tone_out_valid with no processed tone outstanding, data %h", tone_out_data));
        else
-@@ -960,6 +996,9 @@ module housefly_vce_tb;
+@@ -960,6 +1049,9 @@ module housefly_vce_tb;
        end
        ACTION_DROP:
          drop_count = 0;
@@ -786,7 +906,7 @@ index fe9fc2c..47376be 100644
        ACTION_RELEASE: begin
          armed_index = int'(write_data[11:0]);
          if (write_data[31])
-@@ -997,6 +1036,8 @@ module housefly_vce_tb;
+@@ -997,6 +1089,8 @@ module housefly_vce_tb;
      s_axi_awvalid = 1'b0;
      s_axi_wvalid = 1'b0;
      s_axi_arvalid = 1'b0;
@@ -795,7 +915,7 @@ index fe9fc2c..47376be 100644
    endfunction
  
    function automatic void axi_drive();
-@@ -1024,6 +1065,13 @@ module housefly_vce_tb;
+@@ -1024,6 +1118,13 @@ module housefly_vce_tb;
          apply_write(cycle, s_axi_bresp);
      end
  
@@ -809,7 +929,7 @@ index fe9fc2c..47376be 100644
      if (axi_aresetn) begin
        if (write_busy && !aw_taken && !s_axi_awvalid) begin
          if (write_aw_delay > 0)
-@@ -1198,6 +1246,7 @@ module housefly_vce_tb;
+@@ -1198,6 +1299,7 @@ module housefly_vce_tb;
        end
  `endif
      end
@@ -817,7 +937,7 @@ index fe9fc2c..47376be 100644
    endfunction
  
    // Core reset in test mode with both clocks stopped
-@@ -1221,6 +1270,7 @@ module housefly_vce_tb;
+@@ -1221,6 +1323,7 @@ module housefly_vce_tb;
      #1 test_mode = 1'b0;
      #1;
      reset_core_model(cycle, cycle);
@@ -825,7 +945,7 @@ index fe9fc2c..47376be 100644
      test_resets++;
    endtask
  
-@@ -1294,6 +1344,7 @@ module housefly_vce_tb;
+@@ -1294,6 +1397,7 @@ module housefly_vce_tb;
      bvalid_cycle = NEVER;
      write_aw_delay = aw_delay;
      write_w_delay = w_delay;
@@ -833,7 +953,7 @@ index fe9fc2c..47376be 100644
      write_age = 0;
      aw_taken = 1'b0;
      w_taken = 1'b0;
-@@ -1357,6 +1408,37 @@ module housefly_vce_tb;
+@@ -1357,6 +1461,37 @@ module housefly_vce_tb;
        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
    endtask
  
@@ -871,7 +991,7 @@ index fe9fc2c..47376be 100644
    // Engine control, applied to the model in the write's cycle R
    task automatic control_write(input logic [11:0] address, input logic [31:0] data, input int action);
      logic [1:0] response;
-@@ -1391,6 +1473,10 @@ module housefly_vce_tb;
+@@ -1391,6 +1526,10 @@ module housefly_vce_tb;
      control_write(REG_UPD_RELEASE, RELEASE_ARMED | index, ACTION_RELEASE);
    endtask
  
@@ -882,7 +1002,7 @@ index fe9fc2c..47376be 100644
    // Stimulus
    task automatic push_tone(input logic [223:0] data, input longint gap, input longint not_before);
      tone_item_t item;
-@@ -1500,6 +1586,7 @@ module housefly_vce_tb;
+@@ -1500,6 +1639,7 @@ module housefly_vce_tb;
      read_register(REG_STATUS, data);
      if (data[STATUS_RESYNC] !== resync)
        fail($sformatf("%s: STATUS.RESYNC %b, expected %b", what, data[STATUS_RESYNC], resync));
@@ -890,7 +1010,7 @@ index fe9fc2c..47376be 100644
    endtask
  
    // Model case files
-@@ -1640,6 +1727,7 @@ module housefly_vce_tb;
+@@ -1640,6 +1780,7 @@ module housefly_vce_tb;
      expect_register(REG_STATUS, 32'h0000_0111, 32'h01ff_01ff, "STATUS after reset");
      expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after reset");
      expect_register(REG_DROP_COUNT, 32'h0, 32'hffff_ffff, "DROP_COUNT after reset");
@@ -898,7 +1018,7 @@ index fe9fc2c..47376be 100644
    endtask
  
    task automatic finish_run();
-@@ -1649,6 +1737,7 @@ module housefly_vce_tb;
+@@ -1649,6 +1790,7 @@ module housefly_vce_tb;
      read_register(REG_FLAGS, data);
      if ((4'(data) & FLAG_GATHER) != 4'h0)
        fail("FLAGS.GATHER_MISMATCH is set");
@@ -906,7 +1026,7 @@ index fe9fc2c..47376be 100644
      if (processed_count == 0)
        fail("no tone was processed in this run");
      if (outputs_seen > 0)
-@@ -1676,7 +1765,7 @@ module housefly_vce_tb;
+@@ -1676,7 +1818,7 @@ module housefly_vce_tb;
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (seed * 64'h0000_0100_0000_01b3);
@@ -915,7 +1035,7 @@ index fe9fc2c..47376be 100644
  
      rst_n = 1'b0;
      axi_aresetn = 1'b0;
-@@ -1755,6 +1844,11 @@ module housefly_vce_tb;
+@@ -1755,6 +1897,11 @@ module housefly_vce_tb;
      last_update_cycle = NEVER;
      case_active = 1'b0;
      case_tone = 0;
@@ -927,7 +1047,7 @@ index fe9fc2c..47376be 100644
      upd_block_expected = 1'b0;
      for (int rule = 0; rule < 8; rule++)
        level_reported[rule] = 1'b0;
-@@ -1773,6 +1867,7 @@ module housefly_vce_tb;
+@@ -1773,6 +1920,7 @@ module housefly_vce_tb;
      w_taken = 1'b0;
      ar_taken = 1'b0;
      write_response = '0;
@@ -935,11 +1055,14 @@ index fe9fc2c..47376be 100644
      write_action = ACTION_NONE;
      bvalid_seen = 1'b0;
      bvalid_cycle = NEVER;
-@@ -1804,6 +1899,7 @@ module housefly_vce_tb;
+@@ -1804,6 +1952,10 @@ module housefly_vce_tb;
        "bist_faults": run_bist_faults();
        "queue": run_queue();
        "registers": run_registers();
 +      "full_scale_events": run_full_scale_events();
++`ifdef GATHER_FORCE
++      "gather_mismatch": run_gather_mismatch();
++`endif
        "one_lane": run_one_lane();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
