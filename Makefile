@@ -33,8 +33,9 @@ help:
 # sign-off run judges the ECO's layout against that start. Our own checks
 # follow, all of them even where one fails: the start and the partition's
 # views against release 1.2, flat timing, the clock report, areas,
-# floorplans, scan, reset, the IR drop under BIST, the SRAMs' counted power
-# and the port traces against release 1.2.
+# floorplans, scan, reset, the IR drop under BIST, the SRAMs' counted power,
+# the port traces against release 1.2, the forced gather mismatch and the
+# one-lane build of the ECO's RTL.
 SIGNOFF_DIR := $(BUILD)/signoff
 
 SIGNOFF_CORES := 8
@@ -54,7 +55,7 @@ signoff: part-route part-views top-route eco-route eco-views
 	  POWER_TOP_OUT=$(SIGNOFF_DIR)/$(SIGNOFF_TOP) CHECK_TOP=$(SIGNOFF_TOP) CHECK_TOP_DIR=$(ECO_DIR) \
 	  CHECK_TOP_RTL="$(ECO_TOP_RTL)" \
 	  check-base check-flat check-clock check-area check-floorplan check-floorplan-top check-floorplan-eco check-scan-part check-scan-top \
-	  check-reset-x check-ir-bist check-macro-power check-port-traces
+	  check-reset-x check-ir-bist check-macro-power check-port-traces eco-gather-mismatch eco-bench-one-lane
 
 # Release 1.2's top as it was signed off, for a run that shows that the
 # frozen flow still rebuilds it

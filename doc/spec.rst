@@ -1393,17 +1393,35 @@ Run                      Covers
                          sign-off runs
 =======================  ======================================================
 
-Release 1.3 adds FULL_SCALE to these runs, with no new run. Every run reads it
-after reset and at each of its counter checks and at its end, and compares
-it with the bench's own model in the cycle of the read. ``registers`` drives
-+32,767, -32,768, +32,766 and -32,767 onto the real and imaginary part of
-each line in turn, clears in cycles R - 2 to R + 1 of a full-scale output, and
-covers masks, strobes and the addresses around it. ``bist``, ``core_reset``
-and ``axi_reset`` cover BIST and each reset alone with bits set, an access
-during the core reset and a full-scale tone in the first cycle after it, and
-``make bench-one-lane BENCH_DESIGN=eco/design.json`` sets each line's bit in
-the one-lane build. A gather mismatch cannot be caused from the ports, so it
-is covered by the review alone (see *Housefly-VCE design review*).
+Release 1.3 adds FULL_SCALE to these runs. Every run reads it after reset
+and at each of its counter checks and at its end, and compares it with the
+bench's own model in the cycle of the read. ``registers`` drives +32,767,
+-32,768, +32,766 and -32,767 onto the real and imaginary part of each line in
+turn, clears in cycles R - 2 to R + 1 of a full-scale output, and covers
+masks, strobes and the addresses around it. ``bist``, ``core_reset`` and
+``axi_reset`` cover BIST and each reset alone with bits set, an access during
+the core reset and a full-scale tone in the first cycle after it, and ``make
+eco-bench-one-lane`` sets each line's bit in the one-lane build of the ECO's
+RTL.
+
+Release 1.3.1 adds the run ``full_scale_events``, with the cases that
+release 1.3 had left to its review. It sends full-scale tones in cycles R - 1
+and R + 1 of a BIST_START write, and in cycles R - 8 and R of a second one, so
+that the tone before cycle R is processed and sets its bit while BIST_BUSY is
+already 1 and the others are dropped with IDLE_DROP and set nothing. It then
+asserts ``rst_n`` at 59 points around a FULL_SCALE clear whose address,
+data and response are each held back for a few cycles, with resets of 4 and
+40 cycles, so that the reset's start and its end each fall in every phase of
+the write: address or data offered, accepted, the write performed, cycle R,
+the response held and the response taken. A gather mismatch cannot be caused
+from the ports, so ``make eco-gather-mismatch`` forces it inside the
+testbench (define ``GATHER_FORCE``). It holds each partition's
+``tone_out_valid`` pin low in the cycle of a full-scale tone's results, once
+on a line of that partition and once on another's, and raises one in an idle
+cycle. The model then drops the lost output and requires GATHER_MISMATCH, and
+FULL_SCALE must not change. Sign-off's testbench may not reach inside the
+design, so this run stands outside the sign-off runs and ``make signoff``
+runs it with our own checks.
 
 The testbench and its vectors are kept as they were in release 1.1, apart
 from the additions of release 1.3, which leave every earlier check in place.

@@ -57,8 +57,16 @@ $(ECO_GATHER_DIR)/files.f: eco/design.json $(ECO_SOURCE)/applied
 	  echo '+incdir+$(ECO_SOURCE)/tb'; \
 	  echo '$(ECO_SOURCE)/tb/housefly_vce_tb.sv'; } > $@
 
+# One-lane build of the ECO's RTL, outside the sign-off runs
+$(ECO_GATHER_DIR)/files_one_lane.f: $(ECO_GATHER_DIR)/files.f
+	{ echo '+define+ONE_LANE'; grep -v -e '+define+GATHER_FORCE' -e '+define+PARTITION_PINS' $<; } > $@
+
+eco-bench-one-lane: $(ECO_GATHER_DIR)/files_one_lane.f
+	$(call SIM_RUN,$<,$(BENCH_TOP),$(ECO_GATHER_DIR)/sim_cache_one_lane,+test=one_lane +period_ns=$(BENCH_PERIOD_NS)) > $(ECO_GATHER_DIR)/one_lane.log 2>&1 || true
+	$(call bench_verdict,$(ECO_GATHER_DIR)/one_lane.log)
+
 eco-gather-mismatch: $(ECO_GATHER_DIR)/files.f
 	$(call SIM_RUN,$<,$(BENCH_TOP),$(ECO_GATHER_DIR)/sim_cache,+test=gather_mismatch +period_ns=$(BENCH_PERIOD_NS)) > $(ECO_GATHER_DIR)/gather_mismatch.log 2>&1 || true
 	$(call bench_verdict,$(ECO_GATHER_DIR)/gather_mismatch.log)
 
-.PHONY: eco-gather-mismatch
+.PHONY: eco-gather-mismatch eco-bench-one-lane
