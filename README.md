@@ -112,12 +112,16 @@ bar, the same as in release 1.2 (no mutant of the new logic survives):
   `u_delta1.read_q` stuck at 1): the read register then loads in every cycle
   as it did in release 1.1, which holds the same word, so no port shows it.
   Only the power check would (runs/r22_release_1_2_candidate.rst).
-* In the top's update unit, mutant 2 (`coef_wr_valid` without reset): a
-  partition still running in the edge after the top enters reset takes a
-  word of zeros but is reset before it can write it, so nothing at the top's
-  ports shows it. The bench's own build kills it with a rule on the partition
-  pins, which sign-off's build of the bench may not include
-  (runs/r19_release_1_1_commit.rst).
+* In the top's update unit, mutant 2 (`coef_wr_valid` without reset). Our
+  own build of the testbench (`make bench`) kills it with a rule on the
+  partition pins (define `PARTITION_PINS`), and sign-off's build leaves that
+  rule out: its command line defines only `FUNCTIONAL` and `UNIT_DELAY`. A
+  cycle log of the mutant shows `u_part0` taking a word of zeros with
+  `coef_wr_ready` high in the first cycle of the top's reset, but the
+  partition's `rst_n` pin falls at the edge that ends that cycle and clears
+  its write register, so no SRAM sees a write. With the mutant, every top
+  port agrees with the ECO's RTL in every cycle of all ten sign-off runs, so
+  no port can show it (runs/r28_release_1_3_1.rst).
 
 ## Building
 
