@@ -405,6 +405,17 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - 0
      - 144,566 um2 (top)
      - sign-off
+   * - r28
+     - both
+     - release 1.3 rebuilt (same digests), stopped in the top's DRC; flat hold at ``upd_ready``
+       and the entry traced, flat check mended
+     - +0.432
+     - 0
+     - +0.047
+     - \-
+     - \-
+     - 144,566 um2 (top)
+     - flat
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
