@@ -172,12 +172,13 @@ if {$selects ne ""} {
 
 # Port references
 # Port delays count from the register nearest the mean clock arrival, which
-# the constraints pick afresh in every design. In the flat design they pick
-# another register than in the top's sign-off, whose choice the hand-off SDC
-# carries, and a register that shares more clock tree with a port's own
-# register gains pessimism removal that no clock outside the die shares. So
-# every port delay is set again against the register of the top's sign-off
-# run in the same mode and corner.
+# the constraints pick afresh in every session. In the flat design they pick
+# another register than in the top's sign-off, and a register that shares
+# more clock tree with a port's own register gains pessimism removal that no
+# clock outside the die shares. So every port delay is set again against the
+# register of the top's sign-off run in the same mode and corner. The
+# hand-off SDC is resolved in a session of its own and can name another
+# register near the mean.
 set signoff_sdc $top_out/timing/$mode/$parasitics/effective.sdc
 set delay_pattern {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{([^{}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^{}]+)\}\] \[get_ports \{([^{}]+)\}\]$}
 set port_delays {}
