@@ -26,8 +26,8 @@ ECO's nine new flops moved the mean just enough to change the choice from ``u_pa
 ``u_part1``. ``u_part1``'s clock runs through the same trunk buffers as ``upd_ready``'s
 register (``clk_trunk_west_0`` and ``_1``, ``clk_trunk_part1_0``, ``clk_trunk_leaf1``), so
 the timer removed 0.066 ns of pessimism on the common path in place of 0.031 ns, and the
-port gained 0.034 ns. The top's sign-off chooses among the top's registers, and the hand-off
-SDC carries its choice. Fast corner, func mode, in ns:
+port gained 0.034 ns. The top's sign-off, which times the partitions from their views,
+chose a top register in both releases. Fast corner, func mode, in ns:
 
 ====================================  ===================  ===================  ===================  ===================
 Item                                  1.2, flat's choice   1.3, flat's choice   1.2, sign-off's      1.3, sign-off's
@@ -45,10 +45,11 @@ slack                                 +0.0204              +0.0545              
 ====================================  ===================  ===================  ===================  ===================
 
 The flat check read the same constraint files as sign-off, but resolved the port delays
-against its own reference registers, which are not the handed ones, and the pessimism that it
-removes there belongs to no clock outside the die. It now sets every port delay again against
-the sign-off run's reference register of the same mode and corner, read from that run's SDC,
-and fails on a line it cannot read (commit 3301f30). On the unchanged layouts that gives:
+against reference registers of its own, which neither sign-off nor the hand-off uses, and the
+pessimism that it removes there belongs to no clock outside the die. It now sets every port
+delay again against the sign-off run's reference register of the same mode and corner, read
+from that run's SDC, and fails on a line it cannot read (commit 3301f30). On the unchanged
+layouts that gives:
 
 ==========================================  ==================  ==================
 Flat figure (78 checks)                     release 1.2         release 1.3

@@ -416,6 +416,17 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - \-
      - 144,566 um2 (top)
      - flat
+   * - r29
+     - both
+     - release run of 1.3.1: partition PASS (30), ECO top PASS (32), every own check, hand-off and
+       views test passed, checkout clean
+     - +0.432
+     - 0
+     - +0.049 (flat +0.047)
+     - \-
+     - 0
+     - 144,566 um2 (top)
+     - sign-off and flat
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
@@ -426,5 +437,7 @@ unchanged at placement and the top ends at +0.391 ns (commit 5d30dc5). In run r2
 +0.057 ns (commit 29b2e8a).
 
 ``runs/signoff.csv`` holds the figures that the last sign-off run of each level wrote with
-``--record``. The partition's rows and release 1.2's top (``housefly_vce``) are those of runs r22,
-r23 and r24, which are equal, and the ECO's top (``housefly_vce_eco``) those of run r27.
+``--record``, and since release 1.3.1 ``make signoff`` checks against it without writing it.
+The partition's rows and release 1.2's top (``housefly_vce``) are those of runs r22, r23 and
+r24, which are equal, and the ECO's top (``housefly_vce_eco``) those of run r27, which run r29
+repeated.
