@@ -477,9 +477,10 @@ R - 1, while the write is performed.
        set nothing, and that outputs of tones taken before cycle R of
        BIST_START still set their bits.
      - ``bist``: bits set before BIST stay, and tones sent while BIST runs
-       set nothing while the output register holds +32,767. A full-scale
-       tone in cycle R - 1 of BIST_START is not in the bench, so that half
-       rests on this review
+       set nothing while the output register holds +32,767.
+       ``full_scale_events``: full-scale tones in cycles R - 1 and R + 1 of
+       BIST_START, and R - 8 and R of a second start; the tone before cycle
+       R sets its bit while BIST_BUSY is 1 (run r29)
    * - F3
      - Case 5, core reset. The reset table of the specification lists what
        ``rst_n`` alone clears (STATUS, FLAGS, DROP_COUNT and UPD_RELEASE
@@ -542,8 +543,10 @@ R - 1, while the write is performed.
        also after software has cleared its bit.
      - none
      - None needed.
-     - not covered by a test: the bench drives the ports alone and cannot
-       make one partition's valid differ, so this case rests on the review
+     - ``make eco-gather-mismatch``: the testbench forces each partition's
+       ``tone_out_valid`` low in the cycle of a full-scale result, and
+       raises one in an idle cycle; GATHER_MISMATCH is set and FULL_SCALE
+       does not change (run r29)
    * - F8
      - Case 5, resets. A core reset clears the flags at the edge where it
        takes effect, and reads then return 0 with OKAY. An AXI reset alone
@@ -562,9 +565,10 @@ R - 1, while the write is performed.
      - None needed.
      - ``core_reset``: a write during the reset and a clear whose cycle R
        falls 2 cycles after ``rst_n`` rises, both lost. ``axi_reset``: bits
-       kept, and a read and a clear in the first AXI cycle after it. A reset
-       that takes effect in cycles R - 2 to R of a write is not in the
-       bench
+       kept, and a read and a clear in the first AXI cycle after it.
+       ``full_scale_events``: ``rst_n`` asserted at 59 points around a
+       FULL_SCALE clear, its start and its end in every phase of the write
+       (run r29)
    * - F9
      - Case 7, the register port. A read of ``0x030`` falls to the default
        of the read decode and returns 0 with SLVERR, and a write there gets
@@ -585,8 +589,8 @@ R - 1, while the write is performed.
        depend on tones at all.
      - none
      - None needed.
-     - ``make bench-one-lane BENCH_DESIGN=eco/design.json``: a full-scale
-       output on each line sets its bit. No clear is made in that run
+     - ``make eco-bench-one-lane``: a full-scale output on each line sets
+       its bit, with a clear after each (run r29)
    * - F11
      - Hazards met on the way. ``full_scale_write`` is decode logic after
        the register file's flops rather than a registered level, and it

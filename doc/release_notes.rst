@@ -2,6 +2,84 @@
 Housefly-VCE release notes
 ===============================
 
+Release 1.3.1
+=============
+
+Release 1.3.1 is commit 104e6b8, and it is signed off at both levels. It
+hands off release 1.3's layout again from a clean checkout and answers the
+questions that release 1.3 left open. The layout is that of release 1.3: the
+top's DEF has run r27's digest, the partition's GDS has release 1.2's, and no
+cell changed.
+``make signoff`` from a fresh clone of that commit with an empty build folder
+(run r29) gave SIGNOFF PASS for ``vce_partition`` (30 passed) and for the
+ECO's top (32 passed), every one of our own checks passed, and the run
+exited 0. ``make handoff`` and ``make check-views`` passed on it, and ``git
+status`` was empty after all three, so every handed file's header and the
+manifest name the commit alone. The commits after 104e6b8 add run records
+and documents, and correct one comment of ``checks/flat_timing.tcl``.
+
+Changes since release 1.3
+-------------------------
+
+* ``make signoff`` no longer rewrites ``runs/signoff.csv``. The sign-off
+  command holds each level's main figures to that record within 2%, and
+  ``make signoff SIGNOFF_RECORD=--record`` renews it. The README says how a
+  release run is made.
+* Flat timing (``make check-flat``) sets every port delay against the
+  reference register that the top's sign-off chose for the same mode and
+  corner. It used to take the register nearest the mean arrival of the flat
+  design, and for release 1.3 that was a partition register whose clock
+  shares four trunk buffers with ``upd_ready``'s register, which raised the
+  port's hold slack by 0.034 ns through pessimism removal (run r28). The
+  flat worst hold is now +0.047 ns at ``upd_ready``, where it read +0.049 ns
+  on another path, and no path misses. The hand-off SDC keeps the registers
+  of its own session, which can differ (see the integration notes).
+* The top's floorplan and scan check also runs on the ECO's routed DEF and
+  chain list (``make check-floorplan-eco``), and checks the keep-out round
+  every block at both stages.
+* The ECO's testbench adds the run ``full_scale_events`` (full-scale tones
+  next to cycle R of BIST_START, and ``rst_n`` in every phase of a FULL_SCALE
+  clear), and ``make eco-gather-mismatch`` forces a gather mismatch inside
+  the testbench. ``make eco-bench-one-lane`` runs the one-lane build of the
+  ECO's RTL, which the specification had named through a variable that the
+  frozen testbench makefile ignores. ``make signoff`` runs both.
+
+Figures
+-------
+
+The figures are those of run r29. Every sign-off figure equals release 1.3's
+(run r27) to the digits recorded.
+
+=============================================  ==================  ==================
+Figure                                         ``vce_partition``   ``housefly_vce``
+=============================================  ==================  ==================
+sign-off verdict                               PASS (30)           PASS (32)
+ECO against release 1.2 (frozen check)                             363 cells added,
+                                                                   0 removed, 0
+                                                                   resized, 0 moved,
+                                                                   724 nets routed
+                                                                   again
+setup slack, slow corner                       +0.905 ns           +0.432 ns
+hold slack, fast corner                        +0.047 ns           +0.049 ns (flat
+                                                                   +0.047 ns)
+flat timing, clock report, budgets                                 78, 58 and 56
+                                                                   passed
+least budget margins, setup and hold                               0.640, 0.081 ns
+floorplan and scan checks                      17                  13 (placed), 14
+                                                                   (routed)
+power, power check and SRAMs counted           13.442, 14.715 mW   61.79, 69.90 mW
+                                                                   whole
+bench runs, coverage (lines, branches)         99.7%, 98.6%        10 runs, 99.9%,
+                                                                   98.6%
+mutants caught                                 93.3%               96.7%
+=============================================  ==================  ==================
+
+The top's DEF has release 1.3's digest (``372aa1ea...``), and the partition's
+GDS release 1.2's. The top's GDS has the same content as in run r28, apart
+from the write dates. The survivors and their reasons are those of release
+1.3, and the README now shows from a cycle log why no port can show mutant 2
+of the top.
+
 Release 1.3
 ===========
 

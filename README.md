@@ -14,30 +14,35 @@ registers and the memory BIST controller.
 
 ## Status
 
-Release 1.3 adds the register FULL_SCALE (`0x02C`), which flags the lines
+Release 1.3 added the register FULL_SCALE (`0x02C`), which flags the lines
 whose precoded output reached full scale. It is made as a functional ECO on
 the routed top of release 1.2: the partition and its views are unchanged, and
 every cell of the top's release 1.2 layout stays where it is (`eco/`,
-`flow/housefly_vce/eco_function.tcl`). Release 1.3 is commit 092209b, and it
-is **signed off**. Its release run r27 (`make signoff` from a clean checkout
-of that commit with an empty build folder, 8 threads) gave SIGNOFF PASS for
-`vce_partition` (29 passed) and SIGNOFF PASS for the ECO's top
-`housefly_vce_eco` (31 passed, the frozen layout, the power goal, DRC and LVS
-included). Every one of our own checks passed (the release 1.2 digests 10 of
-10, flat timing 72, clock report 56, area 5, floorplans 17 and 12, scan shift
-8 and 36, reset 20 and 20, BIST IR 11, counted power, port traces), and the
-run exited 0. `make handoff` (43 files, 162 SDC readbacks) and `make
-check-views` (30 passed) then passed on it. Release 1.2 is commit dcbab43 and
-signed off (run r23, and rebuilt with every recorded figure unchanged in run
-r24). `signoff/pending` is empty. The outline is the frozen one: 1,245.6 x
-2,090.34 um for the partition and 5,114 x 2,557 um for the top.
+`flow/housefly_vce/eco_function.tcl`). Release 1.3.1 hands the same layout
+off again from a clean checkout and answers release 1.3's open questions
+with tests and mended checks; no cell changed. Release 1.3.1 is commit
+104e6b8, and it is **signed off**. Its release run r29 (`make signoff` from a
+fresh clone of that commit with an empty build folder, 8 threads) gave
+SIGNOFF PASS for `vce_partition` (30 passed) and SIGNOFF PASS for the ECO's
+top `housefly_vce_eco` (32 passed, the frozen layout, the power goal, the
+record, DRC and LVS included). Every one of our own checks passed (the
+release 1.2 digests 10 of 10, flat timing 78, clock report 58, area 5,
+floorplans 17, 13 and 14, scan shift 8 and 36, reset 20 and 20, BIST IR 11,
+counted power, port traces, the forced gather mismatch and the one-lane
+build), and the run exited 0. `make handoff` (43 files, 162 SDC readbacks)
+and `make check-views` (30 passed) then passed, and `git status` was empty
+after all three, so every handed file names the commit alone. The top's DEF
+has release 1.3's digest. Release 1.3 is commit 092209b (run r27), and
+release 1.2 is commit dcbab43 (run r23), both signed off. `signoff/pending`
+is empty. The outline is the frozen one: 1,245.6 x 2,090.34 um for the
+partition and 5,114 x 2,557 um for the top.
 
 The ECO, as sign-off's frozen check counts it against release 1.2's routed
-top in run r27: cells_added 363, cells_removed 0, cells_resized 0,
-cells_moved 0, nets_rerouted 724. Every figure below comes from run r27 at
-commit 092209b, apart from two rows. The placement slack is from release
+top in run r29: cells_added 363, cells_removed 0, cells_resized 0,
+cells_moved 0, nets_rerouted 724. Every figure below comes from run r29 at
+commit 104e6b8, apart from two rows. The placement slack is from release
 1.2's flow (run r22), which release 1.3 runs unchanged, and the placed cells
-are release 1.2's counts, whose layouts run r27 rebuilt with the same
+are release 1.2's counts, whose layouts run r29 rebuilt with the same
 digests, plus the ECO's 363.
 
 | Target | Specification | `vce_partition` | `housefly_vce` (1.3) / flat |
@@ -45,7 +50,7 @@ digests, plus the ECO's 363.
 | Power, sustained workload, typical corner (sign-off) | whole design 74.0 mW | 13.442 mW | 8.02 mW own, 61.79 mW whole (61.76 in 1.2) |
 | Power with the SRAMs' reads and writes counted (`make check-macro-power`) | whole design 74.0 mW | 14.715 mW | 11.04 mW own, 69.90 mW whole |
 | Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +0.905 ns | +0.432 ns / +0.432 ns |
-| Hold slack, slow and fast corners | >= 0 | +0.047 ns | +0.049 ns / +0.049 ns |
+| Hold slack, slow and fast corners | >= 0 | +0.047 ns | +0.049 ns / +0.047 ns |
 | Setup slack at placement (slow, ideal clock), release 1.2's flow (r22) | -0.47 ns or better | -0.386 ns | +0.057 ns |
 | Tone interval, sustained workload | 8 cycles | 8 | 8 |
 | Tone rate | 13.24 M tones/s | | 13.25 M tones/s |
@@ -54,7 +59,7 @@ digests, plus the ECO's 363.
 | Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.527 ns |
 | Skew over all core-clock sinks, both levels | 0.6 ns | | 0.460 ns (slow), 0.223 ns (fast) |
 | Partition clock entry, each placement | 1.8 ns budget | | 1.388 to 1.396 ns |
-| Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least setup margin 0.640 ns |
+| Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least margin 0.640 ns setup, 0.081 ns hold |
 | Hold buffers and delay cells, share of cell area | under 10% | 2.58% | 6.38% top alone, 2.96% whole design |
 | Partition utilization | 54% | 54.18% | |
 | Static IR drop per rail (1.5% each level) | 3% | 0.051% (workload), 0.077% under BIST, estimate | 0.088% |
@@ -63,7 +68,7 @@ digests, plus the ECO's 363.
 | Cells, placed | about 79,000 flat | 16,299 | 8,932 own in 1.2 and 363 added by the ECO, 74,128 + 363 flat |
 | SRAMs | 18 | 4 | 2 (18 flat) |
 | DRC, LVS, antennas | clean | clean | clean |
-| Coverage, lines and branches | 90% | 99.7%, 98.6% | 99.9%, 98.2% |
+| Coverage, lines and branches | 90% | 99.7%, 98.6% | 99.9%, 98.6% |
 | Mutants caught | sign-off's bar | 93.3% | 96.7% |
 
 Sign-off figures are from `signoff run` at both levels; flat, clock, budget,
@@ -84,26 +89,45 @@ records the counts.
 
 ## Closed and open
 
-Closed for release 1.3: the register's specification, its review (in
-*Housefly-VCE design review*), the reference model; the RTL change and the
-testbench's additions as patches on the frozen release 1.2 files; the ECO
-stage on the routed top of release 1.2, with nothing of release 1.2 moved,
-removed or resized; the release run r27 at commit 092209b with SIGNOFF PASS
-at both levels and every own check passing (flat timing in every mode at
-both corners, the clock report with all 56 budget figures, the scan shift and
-four-state reset simulations, the counted power, the port traces against
-release 1.2 and the rebuilt release 1.2 held to its digests); the hand-off
-and the top timed from its views. CI passed at commit 9a661b8 in 15 minutes;
-the later commits change documents, pictures, run records and the counted
-power check's tolerance.
+Closed for release 1.3.1, all in the release run r29 at commit 104e6b8:
 
-Open: nothing for release 1.3. Not run for it: a gather mismatch with a
-full-scale output (the ports cannot cause one), a full-scale tone in the
-cycle before BIST_START, and a reset during a FULL_SCALE write. These rest on
-the review.
+* A clean hand-off. `make signoff` no longer rewrites `runs/signoff.csv` but
+  holds the figures to it, so the checkout stays clean, and every handed
+  file's header and the manifest name the commit alone (see Release runs).
+* Flat hold. Release 1.3's flat worst hold of +0.049 ns and release 1.2's
+  +0.020 ns at `upd_ready` came from the reference register that the flat
+  run picked for the port delays: after the ECO it picked a partition
+  register that shares four trunk buffers with `upd_ready`'s register,
+  which added 0.034 ns of pessimism removal. The flat run now uses the
+  registers that the top's sign-off timed, and reads +0.047 ns at
+  `upd_ready`. With the hand-off SDC's registers it reads +0.049 ns, on the
+  `s_axi_arvalid` path as sign-off does. No path misses,
+  so no cell changed (runs/r28_release_1_3_questions.rst).
+* Tests that release 1.3 left to its review: full-scale tones next to cycle R
+  of BIST_START and `rst_n` in every phase of a FULL_SCALE clear (the bench
+  run `full_scale_events`), and a gather mismatch forced inside the
+  testbench (`make eco-gather-mismatch`). All pass. `make
+  check-port-traces` still passes against release 1.2.
+* The clock and budgets. The least budget margins are 0.640 ns of setup and
+  0.081 ns of hold (the gather of `u_part2`, fast corner). `u_part3`'s
+  entry moved 1 ps because a reset net that the ECO routed again runs beside
+  its trunk net and adds 1.1 fF to it.
+* The floorplan and scan check runs on the ECO's routed DEF and chain list as
+  well as on release 1.2's placed DEF, with the blocks' keep-outs and the
+  routed layers.
+
+CI passed at commit 104e6b8 in 11 minutes (`bash .ci/run`, empty HOME); the
+later commits change run records, documents and one comment.
+
+Open: the hand-off SDC of the top names other reference registers for `clk`
+than sign-off timed (both near the mean arrival), because it is resolved in
+a session of the router's timer. With sign-off's registers that timer reads
+the top's worst hold 2.6 ps below sign-off's, so the views test would fail,
+and the hand-off keeps its own registers (runs/r29_release_1_3_1.rst).
 
 Nothing is in `signoff/pending`. Three mutants survive, none below sign-off's
-bar, the same as in release 1.2 (no mutant of the new logic survives):
+bar, the same as in releases 1.2 and 1.3 (no mutant of the new logic
+survives):
 
 * In the partition's BIST collar, mutant 16 (a mismatch flag without reset):
   it changes only a value that every start clears before anything reads it
@@ -121,7 +145,7 @@ bar, the same as in release 1.2 (no mutant of the new logic survives):
   partition's `rst_n` pin falls at the edge that ends that cycle and clears
   its write register, so no SRAM sees a write. With the mutant, every top
   port agrees with the ECO's RTL in every cycle of all ten sign-off runs, so
-  no port can show it (runs/r28_release_1_3_1.rst).
+  no port can show it (runs/r28_release_1_3_questions.rst).
 
 ## Building
 
