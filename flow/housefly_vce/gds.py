@@ -44,7 +44,9 @@ if missing:
 if len(layout.top_cells()) != 1:
     raise RuntimeError("top cells: " + ", ".join(cell.name for cell in layout.top_cells()))
 
+# No dates in the file, so that a rebuild of the same layout gives the same bytes
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 layout.write(out, save)
 print("wrote %s, top cell %s, %d cells" % (out, top.name, layout.cells()))
