@@ -170,42 +170,9 @@ if {$selects ne ""} {
   }
 }
 
-# Port references
-# Port delays count from the register nearest the mean clock arrival, which
-# the constraints pick afresh in every session. In the flat design they pick
-# another register than in the top's sign-off, and a register that shares
-# more clock tree with a port's own register gains pessimism removal that no
-# clock outside the die shares. So every port delay is set again against the
-# register of the top's sign-off run in the same mode and corner. The
-# hand-off SDC is resolved in a session of its own and can name another
-# register near the mean.
-set signoff_sdc $top_out/timing/$mode/$parasitics/effective.sdc
-set delay_pattern {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{([^{}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^{}]+)\}\] \[get_ports \{([^{}]+)\}\]$}
-set port_delays {}
-set channel [open $signoff_sdc]
-while {[gets $channel line] >= 0} {
-  if {![regexp {^set_(input|output)_delay } $line]} continue
-  if {![regexp $delay_pattern $line -> kind value clock min_max pin port]} {
-    close $channel
-    error "$signoff_sdc: cannot read '$line'"
-  }
-  lappend port_delays [list $kind $value $clock $min_max $pin $port]
-}
-close $channel
-if {![llength $port_delays]} { error "$signoff_sdc sets no port delay" }
-set cleared {}
-set references {}
-foreach delay $port_delays {
-  lassign $delay kind value clock min_max pin port
-  if {![dict exists $cleared "$kind $clock $port"]} {
-    unset_${kind}_delay -clock [get_clocks $clock] [get_ports $port]
-    dict set cleared "$kind $clock $port" 1
-  }
-  set_${kind}_delay $value -clock [get_clocks $clock] -$min_max -add_delay -reference_pin [get_pins $pin] [get_ports $port]
-  dict set references $clock $pin 1
-}
-set reference_note "[llength $port_delays] port delays on [dict size $cleared] ports against the top's sign-off references:"
-dict for {clock pins} $references { append reference_note " $clock [join [dict keys $pins] {, }]" }
+# Port references, as the top's sign-off run timed them
+source $root/flow/common/port_references.tcl
+set reference_note [use_signoff_references $top_out/timing/$mode/$parasitics/effective.sdc]
 
 set_propagated_clock [all_clocks]
 read_parasitics
@@ -250,7 +217,7 @@ set label "$mode $corner"
 result "parasitics $label" [expr {![llength $loaded] && $partial == 0}] $annotation_note
 result "derates $label" [expr {abs($derate_ratio - 1.05 / 0.95) < 0.002}] \
   [format "late over early arrival at %s/clk %.4f, 1.05 / 0.95 expected" [lindex $partitions 0] $derate_ratio]
-result "port references $label" [expr {[dict size $cleared] > 0}] $reference_note
+result "port references $label" 1 $reference_note
 
 if {$check eq "clock"} {
   source $root/checks/clock_report.tcl

@@ -66,6 +66,7 @@ handoff_judged = python3 -c 'import json, sys; \
 handoff_sdc_session = SDC_STEP=$(1) SDC_LEVEL=$(2) SDC_MODE=$(3) SDC_CORNER=$(4) \
   SDC_LIBS="$(call handoff_libs,$(2),$(4))" SDC_NETLIST=$(HANDOFF_DIR)/$(2)/final.v \
   SDC_SPEF=$(HANDOFF_DIR)/$(2)/$(handoff_corner_$(4)).spef SDC_FILES="$(call handoff_mode_sdc,$(2),$(3))" \
+  SDC_REFERENCES=$(SIGNOFF_DIR)/$(handoff_signoff_$(2))/timing/$(3)/$(handoff_corner_$(4))/effective.sdc \
   SDC_OUT=$(HANDOFF_DIR)/$(2)/$(3)_$(4).sdc SDC_WORK=$(HANDOFF_WORK)/$(2) SDC_BUILD=$(BUILD) SDC_DROP='$(TOOL_LINES)' \
   SDC_HEADER="$(2), mode $(3), corner $(handoff_corner_$(4)), from $(call handoff_run,$(2)) at commit $(handoff_commit) $(handoff_tree)" \
   $(HANDOFF_TIMEOUT) $(PNR_RUN) flow/common/write_sdc.tcl > $(HANDOFF_WORK)/$(2)_$(3)_$(4).$(1).log 2>&1

@@ -147,7 +147,9 @@ proc read_lines {file} {
 # on the extracted layout with the clock tree built, and the timer writes the
 # constraints it holds. Port delays count from the mean clock arrival at the
 # registers, which the sign-off procedures give as a reference register pin
-# chosen at the session's corner, so each corner gets a file of its own.
+# chosen at the session's corner, so each corner gets a file of its own. The
+# pins are set again to those of the sign-off run, since this session can
+# choose others.
 if {$step eq "write"} {
   read_parasitics
   cd $root
@@ -156,6 +158,8 @@ if {$step eq "write"} {
   foreach file $::env(SDC_FILES) { read_sdc $file }
   set_propagated_clock [all_clocks]
   set recording 0
+  source $root/flow/common/port_references.tcl
+  puts [use_signoff_references $::env(SDC_REFERENCES)]
   read_parasitics
 
   write_lines $work/$name.original.records [lsort -unique $records]
@@ -164,7 +168,7 @@ if {$step eq "write"} {
   # The writer's own lines (SDC_DROP) give way to the project's header.
   write_sdc $handed.tmp
   set lines [concat [list "# $::env(SDC_HEADER)" \
-    "# Port delays count from the clock arrival at the register pin that -reference_pin names, the register nearest the mean arrival at this corner."] \
+    "# Port delays count from the clock arrival at the register pin that -reference_pin names, the register that sign-off timed as nearest the mean arrival at this corner."] \
     [lsearch -all -inline -not -regexp [read_lines $handed.tmp] $::env(SDC_DROP)]]
   write_lines $handed $lines
   file delete $handed.tmp
