@@ -70,18 +70,23 @@ Flat timing against the hand-off SDC
 ------------------------------------
 
 The flat check now times the ports against the sign-off run's reference registers. The
-hand-off SDC is resolved in a session of its own with the router's timer, and it names other
+hand-off SDC was resolved in a session of its own with the router's timer, and it named other
 registers near the mean: ``u_mbist.u_stage_collar.count[1]`` (fast) and
 ``u_update.write_pointer[6]`` (slow) for ``clk``, where sign-off took
-``u_gather.tone_out_data[8]`` and ``u_update.read_pointer[1]``. The ``axi_clk`` registers agree.
-Commit 3301f30's message calls the sign-off registers the hand-off SDC's, which this run shows
-to be wrong. We ran the flat sessions a second time with the handed SDC's registers, from a
-copy of the script: setup +0.432 ns and hold +0.049 ns in every mode, 78 passed, the worst hold
-being the ``s_axi_arvalid`` path, as at sign-off. With sign-off's registers the flat worst hold
-is +0.047 ns at ``upd_ready``. We also tried to make the hand-off write sign-off's registers.
-The router's timer then read the top's worst hold as +0.0466 ns, where sign-off reads +0.0492
-ns with the same registers, so ``make check-views`` would have failed. That change was not made,
-and the difference between the two timers on that port stays open.
+``u_gather.tone_out_data[8]`` and ``u_update.read_pointer[1]``. The ``axi_clk`` registers
+agreed. The partition's handed SDC named ``u_decomp.bank[10].value_q[9]`` where sign-off took
+``u_io.write_valid``. Commit 3301f30's message calls the sign-off registers the hand-off SDC's,
+which this run shows to be wrong. With the handed registers, from a copy of the flat script,
+the flat sessions read setup +0.432 ns and hold +0.049 ns in every mode (78 passed), the
+worst hold on the ``s_axi_arvalid`` path as at sign-off. With sign-off's registers the flat
+worst hold is +0.047 ns at ``upd_ready``.
+
+The hand-off now writes sign-off's registers (commit c0594d7). Rewritten from this run's
+sign-off folders, the top's six SDC files of the views test passed their readback, and ``make
+check-views`` on them gave 30 passed, every setup and hold equal to sign-off's, since the views
+test runs the same timer as sign-off. The router's timer, which writes the SDC and runs the
+flat check, reads the top's worst hold with those registers as +0.0466 ns, 2.6 ps below
+sign-off's +0.0492 ns. The top's GDS is now written without dates (commit 7764ae6).
 
 Not run: the hand-off views of release 1.3 (run r27) were not kept on this machine, so the
 handed files were compared with release 1.2's only through ``make check-base``.

@@ -418,8 +418,19 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - flat
    * - r29
      - both
-     - release run of 1.3.1: partition PASS (30), ECO top PASS (32), every own check, hand-off and
-       views test passed, checkout clean
+     - first release run of 1.3.1: partition PASS (30), ECO top PASS (32), every own check,
+       hand-off and views test passed, checkout clean; hand-off SDC named other registers
+     - +0.432
+     - 0
+     - +0.049 (flat +0.047)
+     - \-
+     - 0
+     - 144,566 um2 (top)
+     - sign-off and flat
+   * - r30
+     - both
+     - release run of 1.3.1 at its commit: partition PASS (30), ECO top PASS (32), every own
+       check, hand-off with sign-off's reference registers and views test passed, checkout clean
      - +0.432
      - 0
      - +0.049 (flat +0.047)
@@ -439,5 +450,5 @@ unchanged at placement and the top ends at +0.391 ns (commit 5d30dc5). In run r2
 ``runs/signoff.csv`` holds the figures that the last sign-off run of each level wrote with
 ``--record``, and since release 1.3.1 ``make signoff`` checks against it without writing it.
 The partition's rows and release 1.2's top (``housefly_vce``) are those of runs r22, r23 and
-r24, which are equal, and the ECO's top (``housefly_vce_eco``) those of run r27, which run r29
-repeated.
+r24, which are equal, and the ECO's top (``housefly_vce_eco``) those of run r27, which runs r29
+and r30 repeated.
