@@ -480,7 +480,7 @@ R - 1, while the write is performed.
        set nothing while the output register holds +32,767.
        ``full_scale_events``: full-scale tones in cycles R - 1 and R + 1 of
        BIST_START, and R - 8 and R of a second start; the tone before cycle
-       R sets its bit while BIST_BUSY is 1 (run r29)
+       R sets its bit while BIST_BUSY is 1 (runs r29 and r30)
    * - F3
      - Case 5, core reset. The reset table of the specification lists what
        ``rst_n`` alone clears (STATUS, FLAGS, DROP_COUNT and UPD_RELEASE
@@ -546,7 +546,7 @@ R - 1, while the write is performed.
      - ``make eco-gather-mismatch``: the testbench forces each partition's
        ``tone_out_valid`` low in the cycle of a full-scale result, and
        raises one in an idle cycle; GATHER_MISMATCH is set and FULL_SCALE
-       does not change (run r29)
+       does not change (runs r29 and r30)
    * - F8
      - Case 5, resets. A core reset clears the flags at the edge where it
        takes effect, and reads then return 0 with OKAY. An AXI reset alone
@@ -568,7 +568,7 @@ R - 1, while the write is performed.
        kept, and a read and a clear in the first AXI cycle after it.
        ``full_scale_events``: ``rst_n`` asserted at 59 points around a
        FULL_SCALE clear, its start and its end in every phase of the write
-       (run r29)
+       (runs r29 and r30)
    * - F9
      - Case 7, the register port. A read of ``0x030`` falls to the default
        of the read decode and returns 0 with SLVERR, and a write there gets
@@ -590,7 +590,7 @@ R - 1, while the write is performed.
      - none
      - None needed.
      - ``make eco-bench-one-lane``: a full-scale output on each line sets
-       its bit, with a clear after each (run r29)
+       its bit, with a clear after each (runs r29 and r30)
    * - F11
      - Hazards met on the way. ``full_scale_write`` is decode logic after
        the register file's flops rather than a registered level, and it

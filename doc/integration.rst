@@ -13,7 +13,7 @@ specification*. The figures below are those of release 1.2 (run r22, which
 runs r23 and r24 reproduced) unless they name another run. Release 1.3 leaves
 the partition as it was, and the top's figures that its ECO changes are given
 in Changes in release 1.3 and in the README, from its release run r27.
-Release 1.3.1 hands the same layout off again (run r29). Releases 1.3 and
+Release 1.3.1 hands the same layout off again (run r30). Releases 1.3 and
 1.3.1 are signed off (see Status).
 
 
@@ -22,7 +22,7 @@ Changes in release 1.3.1
 
 Release 1.3.1 carries release 1.3's layout. The top's DEF has release 1.3's
 digest, the partition's GDS and views have release 1.2's, and no cell
-changed. Its views were handed off from a clean checkout of commit 104e6b8,
+changed. Its views were handed off from a clean checkout of commit c0594d7,
 so the header line of every file and the manifest name that commit alone,
 where release 1.3's said "with local changes". The ports, registers, timing
 and clock figures are those of release 1.3. The views to take:
@@ -33,13 +33,14 @@ Level                    Views
 ``housefly_vce``         take every view of release 1.3.1 in place of release
                          1.3's: GDS, abstract, Liberty, netlist, SPEF, SDC,
                          scan chains and the clock report. They describe the
-                         same layout. The top's GDS differs from release
-                         1.3's in the write dates that the merge puts into
-                         the file.
+                         same layout. Release 1.3's GDS carried the dates of
+                         its writing, which the merge now leaves at zero, and
+                         its SDC files named other reference registers.
 ``vce_partition``        keep those of release 1.2, or take release 1.3.1's,
-                         whose GDS is byte for byte release 1.2's and whose
-                         other files differ only in the header line and the
-                         SPEF's date line (``make check-base``).
+                         whose GDS, abstract, Liberty, netlist and SPEF have
+                         release 1.2's content (``make check-base``), apart
+                         from the header line, and whose SDC files now name
+                         sign-off's reference registers.
 =======================  =====================================================
 
 The clock report and the flat run of release 1.3.1 time the ports against
@@ -142,13 +143,12 @@ a reference register of the handed netlist, and a header line names the run
 and the commit. The reference register differs between corners, so a file
 must be read at its own corner. The top's flow-only margins and budget bounds
 (``constraints/housefly_vce/hold_margins.sdc``) are not in them. Many
-registers lie within a picosecond of the mean, so the hand-off's session can
-name another one than sign-off's. In run r29 the top's files name
-``u_mbist.u_stage_collar.count[1]`` (fast) and ``u_update.write_pointer[6]``
-(slow) for ``clk``, where sign-off timed ``u_gather.tone_out_data[8]`` and
-``u_update.read_pointer[1]``. The flat run takes sign-off's registers. With
-the handed registers it reads the same setup (+0.432 ns) and a worst hold of
-+0.049 ns, on the same path as sign-off.
+registers lie within a picosecond of the mean, and another session or timer
+can pick another one, so each file names the register that sign-off timed in
+that mode and corner. Release 1.3's files, and those of run r29, named
+registers of their own session (for ``clk`` at the fast corner
+``u_mbist.u_stage_collar.count[1]``, where sign-off timed
+``u_gather.tone_out_data[8]``). The flat run also takes sign-off's registers.
 ``make check-views`` times the top from the handed partition views and the
 top's handed netlist, SPEF and SDC in every mode at the slow and fast corners
 and compares with sign-off: 30 of 30 items pass, with setup and hold equal to
@@ -156,7 +156,7 @@ sign-off's within 1 fs in every mode at both corners, because sign-off too
 times the top on the partition's Liberty views. What the views hide is the
 partition's inside. In release 1.2 (run r22) the flat run read setup 0.45 ns
 lower at the slow corner (1.058 ns, the partition's own worst path) and hold
-6 ps lower at the fast corner. In release 1.3.1 (run r29) it reads the top's
+6 ps lower at the fast corner. In release 1.3.1 (run r30) it reads the top's
 setup (+0.432 ns) and hold 2 ps lower (+0.047 ns at ``upd_ready``).
 
 
@@ -260,7 +260,7 @@ output registers hang 0.08 ns late at the slow corner and 0.05 ns at the fast
 corner, inside the 0.5 ns from the mean that sign-off allows port registers. The ``axi_aclk``
 trunk copies the core trunk's path as far as the middle of the strip. The
 chip sees only the pin loads of the two clock ports. The table gives release
-1.3's figures (run r27, repeated by run r29 for release 1.3.1). Release 1.2's
+1.3's figures (run r27, repeated by run r30 for release 1.3.1). Release 1.2's
 entries were 1.387 to 1.396 ns at the slow corner, and the others were the
 same. The 1 ps at ``u_part3`` comes from a reset net that the ECO routed
 again beside the trunk net ``clk_trunk_part3_0_out``, whose wires did not
@@ -384,7 +384,7 @@ mode at both corners, checks the same paths end to end: its worst boundary
 paths have 1.929 ns of setup at the slow corner (``u_part1``) and 0.095 ns of
 hold at the fast corner (``u_part3``), and all 72 flat checks pass. In
 releases 1.3 and 1.3.1 the least margins are 0.640 ns and 0.081 ns on the
-same groups, and in run r29 the worst boundary paths have 2.062 ns of setup
+same groups, and in run r30 the worst boundary paths have 2.062 ns of setup
 (``u_part1``) and 0.070 ns of hold (``u_part3``), and all 78 flat checks
 pass.
 
@@ -500,8 +500,8 @@ stream.
 Status
 ======
 
-Release 1.3.1, commit 104e6b8, is signed off. ``make signoff`` from a fresh
-clone with an empty build folder (run r29) gave SIGNOFF PASS for
+Release 1.3.1, commit c0594d7, is signed off. ``make signoff`` from a fresh
+clone with an empty build folder (run r30) gave SIGNOFF PASS for
 ``vce_partition`` and for the ECO's top, the frozen layout, the power goal
 and the record included, every one of our own checks passed and the run
 exited 0, ``make handoff`` and ``make check-views`` passed on it, and the

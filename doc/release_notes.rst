@@ -5,18 +5,20 @@ Housefly-VCE release notes
 Release 1.3.1
 =============
 
-Release 1.3.1 is commit 104e6b8, and it is signed off at both levels. It
+Release 1.3.1 is commit c0594d7, and it is signed off at both levels. It
 hands off release 1.3's layout again from a clean checkout and answers the
 questions that release 1.3 left open. The layout is that of release 1.3: the
 top's DEF has run r27's digest, the partition's GDS has release 1.2's, and no
 cell changed.
 ``make signoff`` from a fresh clone of that commit with an empty build folder
-(run r29) gave SIGNOFF PASS for ``vce_partition`` (30 passed) and for the
+(run r30) gave SIGNOFF PASS for ``vce_partition`` (30 passed) and for the
 ECO's top (32 passed), every one of our own checks passed, and the run
 exited 0. ``make handoff`` and ``make check-views`` passed on it, and ``git
 status`` was empty after all three, so every handed file's header and the
-manifest name the commit alone. The commits after 104e6b8 add run records
-and documents, and correct one comment of ``checks/flat_timing.tcl``.
+manifest name the commit alone. An earlier release run (r29, commit
+104e6b8) passed as well, but its hand-off SDC named other reference
+registers than sign-off had timed, which commit c0594d7 mends. The commits
+after c0594d7 add only run records and documents.
 
 Changes since release 1.3
 -------------------------
@@ -32,8 +34,13 @@ Changes since release 1.3
   shares four trunk buffers with ``upd_ready``'s register, which raised the
   port's hold slack by 0.034 ns through pessimism removal (run r28). The
   flat worst hold is now +0.047 ns at ``upd_ready``, where it read +0.049 ns
-  on another path, and no path misses. The hand-off SDC keeps the registers
-  of its own session, which can differ (see the integration notes).
+  on another path, and no path misses.
+* The hand-off SDC names the reference registers that sign-off timed. Its
+  own session had picked other registers near the mean, and so had release
+  1.3's files. One procedure (``flow/common/port_references.tcl``) serves
+  the hand-off and the flat run.
+* The top's GDS is written without dates, so that a rebuild of the same
+  layout gives the same bytes.
 * The top's floorplan and scan check also runs on the ECO's routed DEF and
   chain list (``make check-floorplan-eco``), and checks the keep-out round
   every block at both stages.
@@ -47,7 +54,7 @@ Changes since release 1.3
 Figures
 -------
 
-The figures are those of run r29. Every sign-off figure equals release 1.3's
+The figures are those of run r30. Every sign-off figure equals release 1.3's
 (run r27) to the digits recorded.
 
 =============================================  ==================  ==================
@@ -75,8 +82,8 @@ mutants caught                                 93.3%               96.7%
 =============================================  ==================  ==================
 
 The top's DEF has release 1.3's digest (``372aa1ea...``), and the partition's
-GDS release 1.2's. The top's GDS has the same content as in run r28, apart
-from the write dates. The survivors and their reasons are those of release
+GDS release 1.2's. The top's GDS has the content of run r28's, whose file
+still carried write dates. The survivors and their reasons are those of release
 1.3, and the README now shows from a cycle log why no port can show mutant 2
 of the top.
 

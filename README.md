@@ -21,7 +21,7 @@ every cell of the top's release 1.2 layout stays where it is (`eco/`,
 `flow/housefly_vce/eco_function.tcl`). Release 1.3.1 hands the same layout
 off again from a clean checkout and answers release 1.3's open questions
 with tests and mended checks; no cell changed. Release 1.3.1 is commit
-104e6b8, and it is **signed off**. Its release run r29 (`make signoff` from a
+c0594d7, and it is **signed off**. Its release run r30 (`make signoff` from a
 fresh clone of that commit with an empty build folder, 8 threads) gave
 SIGNOFF PASS for `vce_partition` (30 passed) and SIGNOFF PASS for the ECO's
 top `housefly_vce_eco` (32 passed, the frozen layout, the power goal, the
@@ -32,17 +32,19 @@ counted power, port traces, the forced gather mismatch and the one-lane
 build), and the run exited 0. `make handoff` (43 files, 162 SDC readbacks)
 and `make check-views` (30 passed) then passed, and `git status` was empty
 after all three, so every handed file names the commit alone. The top's DEF
-has release 1.3's digest. Release 1.3 is commit 092209b (run r27), and
+has release 1.3's digest. An earlier release run r29 at commit 104e6b8
+passed too, but its hand-off SDC named other reference registers than
+sign-off, which commit c0594d7 mends. Release 1.3 is commit 092209b (run r27), and
 release 1.2 is commit dcbab43 (run r23), both signed off. `signoff/pending`
 is empty. The outline is the frozen one: 1,245.6 x 2,090.34 um for the
 partition and 5,114 x 2,557 um for the top.
 
 The ECO, as sign-off's frozen check counts it against release 1.2's routed
-top in run r29: cells_added 363, cells_removed 0, cells_resized 0,
-cells_moved 0, nets_rerouted 724. Every figure below comes from run r29 at
-commit 104e6b8, apart from two rows. The placement slack is from release
+top in run r30: cells_added 363, cells_removed 0, cells_resized 0,
+cells_moved 0, nets_rerouted 724. Every figure below comes from run r30 at
+commit c0594d7, apart from two rows. The placement slack is from release
 1.2's flow (run r22), which release 1.3 runs unchanged, and the placed cells
-are release 1.2's counts, whose layouts run r29 rebuilt with the same
+are release 1.2's counts, whose layouts run r30 rebuilt with the same
 digests, plus the ECO's 363.
 
 | Target | Specification | `vce_partition` | `housefly_vce` (1.3) / flat |
@@ -89,7 +91,7 @@ records the counts.
 
 ## Closed and open
 
-Closed for release 1.3.1, all in the release run r29 at commit 104e6b8:
+Closed for release 1.3.1, all in the release run r30 at commit c0594d7:
 
 * A clean hand-off. `make signoff` no longer rewrites `runs/signoff.csv` but
   holds the figures to it, so the checkout stays clean, and every handed
@@ -98,11 +100,12 @@ Closed for release 1.3.1, all in the release run r29 at commit 104e6b8:
   +0.020 ns at `upd_ready` came from the reference register that the flat
   run picked for the port delays: after the ECO it picked a partition
   register that shares four trunk buffers with `upd_ready`'s register,
-  which added 0.034 ns of pessimism removal. The flat run now uses the
-  registers that the top's sign-off timed, and reads +0.047 ns at
-  `upd_ready`. With the hand-off SDC's registers it reads +0.049 ns, on the
-  `s_axi_arvalid` path as sign-off does. No path misses,
-  so no cell changed (runs/r28_release_1_3_questions.rst).
+  which added 0.034 ns of pessimism removal. The flat run and the hand-off
+  SDC now use the registers that the top's sign-off timed, and the flat run
+  reads +0.047 ns at `upd_ready`. Sign-off's timer, with the same register,
+  puts that port above its worst hold of +0.049 ns, so the router's timer
+  is about 2 ps more pessimistic there. No path misses, so no cell changed
+  (runs/r28_release_1_3_questions.rst, runs/r29_release_1_3_1.rst).
 * Tests that release 1.3 left to its review: full-scale tones next to cycle R
   of BIST_START and `rst_n` in every phase of a FULL_SCALE clear (the bench
   run `full_scale_events`), and a gather mismatch forced inside the
@@ -115,15 +118,12 @@ Closed for release 1.3.1, all in the release run r29 at commit 104e6b8:
 * The floorplan and scan check runs on the ECO's routed DEF and chain list as
   well as on release 1.2's placed DEF, with the blocks' keep-outs and the
   routed layers.
+* The top's GDS is written without dates, so a rebuild gives the same bytes.
 
-CI passed at commit 104e6b8 in 11 minutes (`bash .ci/run`, empty HOME); the
-later commits change run records, documents and one comment.
+CI passed at commit c0594d7 in 9 minutes (`bash .ci/run`, empty HOME); the later commits
+change run records and documents.
 
-Open: the hand-off SDC of the top names other reference registers for `clk`
-than sign-off timed (both near the mean arrival), because it is resolved in
-a session of the router's timer. With sign-off's registers that timer reads
-the top's worst hold 2.6 ps below sign-off's, so the views test would fail,
-and the hand-off keeps its own registers (runs/r29_release_1_3_1.rst).
+Open: nothing for release 1.3.1.
 
 Nothing is in `signoff/pending`. Three mutants survive, none below sign-off's
 bar, the same as in releases 1.2 and 1.3 (no mutant of the new logic
