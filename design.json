@@ -15,6 +15,7 @@
     "rtl/vce_tone_in.v",
     "rtl/vce_gather.v",
     "rtl/vce_update.v",
+    "rtl/vce_full_scale.v",
     "rtl/vce_axi_regs.v",
     "rtl/vce_mbist_ctrl.v",
     "rtl/housefly_vce.v"
@@ -64,7 +65,8 @@
       "+test=bist",
       "+test=bist_faults +sram_faults=bist_faults",
       "+test=queue",
-      "+test=registers"
+      "+test=registers",
+      "+test=full_scale_events"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,13 +26,13 @@ check-floorplan-top: $(TOP_DIR)/7_placed.odb
 	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/floorplan_top.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/floorplan_top.log; exit $$status
 
-# The ECO's routed top and its chain list, as chip integration takes them
-check-floorplan-eco: eco-route
+# The routed top and its chain list, as chip integration takes them
+check-floorplan-routed: top-route
 	mkdir -p $(CHECKS_DIR)
 	CHECK_LEVEL=top CHECK_STAGE=routed CHECK_FLOW=flow/housefly_vce CHECK_LEFS="$(TOP_LEFS)" \
-	  CHECK_DEF=$(ECO_DIR)/final.def CHECK_CHAINS=$(ECO_DIR)/scan_chains.tsv \
-	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/floorplan_eco.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/floorplan_eco.log; exit $$status
+	  CHECK_DEF=$(TOP_DIR)/final.def CHECK_CHAINS=$(TOP_DIR)/scan_chains.tsv \
+	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/floorplan_routed.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/floorplan_routed.log; exit $$status
 
 # Handed netlists
 # Scan shift and reset run on the routed netlists that sign-off exports and
@@ -40,8 +40,6 @@ check-floorplan-eco: eco-route
 # four instances. The chain lists are those that the flows write when they
 # stitch the chains, which no later stage reorders, and the shift run checks
 # every listed flop at its place in the netlist.
-# CHECK_TOP names the top's sign-off run and CHECK_TOP_DIR its build folder:
-# release 1.2's top by default, and the ECO's top in make signoff.
 CHECK_TOP ?= housefly_vce
 CHECK_TOP_DIR ?= $(TOP_DIR)
 CHECK_TOP_RTL ?= $(TOP_RTL)
@@ -123,4 +121,4 @@ check-reset-x: check-reset-x-rtl
 	  > $(CHECK_RESET)/netlist/run.log 2>&1; status=$$?; tail -n 23 $(CHECK_RESET)/netlist/run.log; \
 	  $(check_timed_out); exit $$status
 
-.PHONY: check-floorplan check-floorplan-top check-floorplan-eco check-scan-part check-scan-top check-reset-x-rtl check-reset-x
+.PHONY: check-floorplan check-floorplan-top check-floorplan-routed check-scan-part check-scan-top check-reset-x-rtl check-reset-x

@@ -1,9 +1,8 @@
-# Port traces of every bench run, release 1.3 against release 1.2
+# Port traces of every bench run against release 1.2
 
 # The bench, its data and the reference RTL all come from the release commit.
-# The new side is the ECO's RTL in build/eco/source, with the ECO's file list.
 PORT_TRACE_REF ?= dcbab43
-PORT_TRACE_NEW_DESIGN ?= eco/design.json
+PORT_TRACE_NEW_DESIGN ?= design.json
 PORT_TRACE_NEW_BASE ?= $(ROOT)
 PORT_TRACE_DIR := $(BUILD)/port_traces
 PORT_TRACE_BENCH := $(PORT_TRACE_DIR)/ref/src
@@ -35,7 +34,7 @@ PORT_TRACE_LIST = $(foreach entry,$(PORT_TRACE_ENTRIES),$(foreach side,ref new,$
 # The simulations run in the extracted release, because the bench reads
 # tests/cases relative to the folder it starts in.
 check-port-traces: THREADS = $(PORT_TRACE_THREADS)
-check-port-traces: eco-source
+check-port-traces:
 	rm -rf $(PORT_TRACE_DIR) && mkdir -p $(PORT_TRACE_BENCH) $(PORT_TRACE_DIR)/new
 	set -o pipefail; git archive $(PORT_TRACE_REF) rtl design.json tb tests/cases | tar -x -C $(PORT_TRACE_BENCH)
 	$(call port_trace_files,$(PORT_TRACE_BENCH)/design.json,$(PORT_TRACE_BENCH),$(PORT_TRACE_DIR)/ref/files.f)

@@ -12,11 +12,10 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/checks/handoff
 HANDOFF_LEVELS := vce_partition housefly_vce
 
-# The sign-off run and build folder behind each level's views. The top of
-# release 1.3 is the ECO's layout, handed under the top's own name.
+# The sign-off run and build folder behind each level's views
 handoff_signoff_vce_partition := vce_partition
 handoff_signoff_housefly_vce := $(SIGNOFF_TOP)
-HANDOFF_TOP_DIR := $(ECO_DIR)
+HANDOFF_TOP_DIR := $(TOP_DIR)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TIMEOUT := timeout 600
 
@@ -150,7 +149,7 @@ endef
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level) $(HANDOFF_WORK)/$(level))
 	$(foreach level,$(HANDOFF_LEVELS),test "$(call handoff_verdict,$(level))" = PASS && $(call handoff_judged,$(level)) && ) true
-	grep -q "$$(sha256sum < $(HANDOFF_TOP_DIR)/12_function.odb | cut -d ' ' -f 1)  " $(HANDOFF_TOP_DIR)/views.sum
+	grep -q "$$(sha256sum < $(HANDOFF_TOP_DIR)/11_eco.odb | cut -d ' ' -f 1)  " $(HANDOFF_TOP_DIR)/views.sum
 	grep -q "$$(sha256sum < $(PART_DIR)/9_route.odb | cut -d ' ' -f 1)  " $(PART_DIR)/views.sum
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(handoff_files_$(level)),echo "copy $(file)" && $(call handoff_copy,$(file),$(level)) && )) true
 	for report in $(filter %.rpt,$(HANDOFF_CLOCK)); do \

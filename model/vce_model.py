@@ -233,6 +233,39 @@ class Precoder:
         return pack_output(outputs)
 
 
+# FULL_SCALE register
+
+FULL_SCALE_CODES = (-(1 << (OUTPUT_BITS - 1)), (1 << (OUTPUT_BITS - 1)) - 1)
+
+
+def full_scale_lines(output):
+    """Bit l is set when line l's real or imaginary part is -32,768 or +32,767."""
+    lines = 0
+    for line, (real, imag) in enumerate(unpack_output(output)):
+        if real in FULL_SCALE_CODES or imag in FULL_SCALE_CODES:
+            lines |= 1 << line
+    return lines
+
+
+class FullScale:
+    """FULL_SCALE, one clk cycle per step.
+
+    A clear in cycle R removes the bits set before R, and an output in cycle R
+    is recorded after it. Cycles without tone_out_valid set nothing.
+    """
+
+    def __init__(self):
+        self.value = 0
+
+    def step(self, valid, output=None, clear_mask=0):
+        found = full_scale_lines(output) if valid else 0
+        self.value = (self.value & ~clear_mask & 0xFF) | found
+        return self.value
+
+    def core_reset(self):
+        self.value = 0
+
+
 # Tone acceptance
 
 class ToneAcceptance:
@@ -603,6 +636,39 @@ def test_tone_count(check):
     check.expect("bist", acceptance.accept(108), (2, IDLE_DROP))
 
 
+def test_full_scale(check):
+    def line_output(line, real, imag):
+        outputs = [(0, 0)] * LINES
+        outputs[line] = (real, imag)
+        return pack_output(outputs)
+
+    for line in range(LINES):
+        for value in (32767, -32768):
+            check.expect(f"line {line} real {value}", full_scale_lines(line_output(line, value, 0)), 1 << line)
+            check.expect(f"line {line} imag {value}", full_scale_lines(line_output(line, 0, value)), 1 << line)
+        for value in (32766, -32767):
+            check.expect(f"line {line} real {value}", full_scale_lines(line_output(line, value, 0)), 0)
+            check.expect(f"line {line} imag {value}", full_scale_lines(line_output(line, 0, value)), 0)
+
+    # With bit 3 set, a clear of 0x09 in the cycle of an output on line 0 leaves 0x01,
+    # and the same output a cycle earlier is cleared.
+    register = FullScale()
+    register.step(True, line_output(3, 32767, 0))
+    check.expect("bit 3 set", register.value, 0x08)
+    check.expect("no valid sets nothing", register.step(False, line_output(5, -32768, 0)), 0x08)
+    check.expect("output in cycle R", register.step(True, line_output(0, 0, 32767), 0x09), 0x01)
+    register.step(False, None, 0xFF)
+    register.step(True, line_output(3, 32767, 0))
+    register.step(True, line_output(0, -32768, 0))
+    check.expect("output before R", register.step(False, None, 0x09), 0x00)
+    register.step(True, line_output(7, 0, -32768))
+    register.core_reset()
+    check.expect("core reset", register.value, 0)
+
+    # The extremes case's saturating tones reach the register through the output.
+    check.expect("saturated output y0", full_scale_lines(pack_output([(32767, -32768)] + [(1, 2)] * 7)), 0x01)
+
+
 def self_test():
     check = Checker()
     test_layouts(check)
@@ -612,6 +678,7 @@ def self_test():
     test_rounding(check)
     test_resync(check)
     test_tone_count(check)
+    test_full_scale(check)
     print(f"self-test: {check.checks} checks, {check.failures} failed")
     return 1 if check.failures else 0
 

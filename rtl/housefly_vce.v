@@ -108,6 +108,9 @@ module housefly_vce #(
   wire [11:0] release_write_index;
   wire        release_write_armed;
   wire [2:0]  release_write_strobe;
+  wire        full_scale_write;
+  wire [7:0]  full_scale_clear_mask;
+  wire [7:0]  full_scale;
 
   wire        bist_busy;
   wire        bist_done;
@@ -159,6 +162,8 @@ module housefly_vce #(
     .release_write_index   (release_write_index),
     .release_write_armed   (release_write_armed),
     .release_write_strobe  (release_write_strobe),
+    .full_scale_write      (full_scale_write),
+    .full_scale_clear_mask (full_scale_clear_mask),
     .core_ready            (tone_in_ready),
     .bist_busy             (bist_busy),
     .bist_done             (bist_done),
@@ -171,6 +176,7 @@ module housefly_vce #(
     .resync                (resync),
     .writes_idle           (writes_idle),
     .flags                 ({gather_mismatch, drop_flags}),
+    .full_scale            (full_scale),
     .drop_count            (drop_count),
     .tone_index            (tone_index)
   );
@@ -383,6 +389,17 @@ module housefly_vce #(
     .tone_out_valid      (tone_out_valid),
     .tone_out_data       (tone_out_data),
     .gather_mismatch     (gather_mismatch)
+  );
+
+  // full-scale flags beside the output register
+  vce_full_scale u_full_scale (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .tone_out_valid (tone_out_valid),
+    .tone_out_data  (tone_out_data),
+    .clear_write    (full_scale_write),
+    .clear_mask     (full_scale_clear_mask),
+    .full_scale     (full_scale)
   );
 
   // The top's own chains are stitched after placement, so scan_in[35:32] is

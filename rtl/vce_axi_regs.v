@@ -51,6 +51,8 @@ module vce_axi_regs #(
   output wire [11:0] release_write_index,
   output wire        release_write_armed,
   output wire [2:0]  release_write_strobe,
+  output wire        full_scale_write,
+  output wire [7:0]  full_scale_clear_mask,
 
   input  wire        core_ready,
   input  wire        bist_busy,
@@ -64,6 +66,7 @@ module vce_axi_regs #(
   input  wire        resync,
   input  wire        writes_idle,
   input  wire [3:0]  flags,
+  input  wire [7:0]  full_scale,
   input  wire [31:0] drop_count,
   input  wire [11:0] tone_index
 );
@@ -83,6 +86,7 @@ module vce_axi_regs #(
   localparam [9:0] ADDR_DROP_COUNT  = 10'h008;
   localparam [9:0] ADDR_TONE_INDEX  = 10'h009;
   localparam [9:0] ADDR_BIST_FAIL   = 10'h00A;
+  localparam [9:0] ADDR_FULL_SCALE  = 10'h00B;
 
   localparam [1:0] RESP_OKAY   = 2'b00;
   localparam [1:0] RESP_SLVERR = 2'b10;
@@ -166,7 +170,8 @@ module vce_axi_regs #(
       ADDR_FLAGS,
       ADDR_DROP_COUNT,
       ADDR_TONE_INDEX,
-      ADDR_BIST_FAIL: write_mapped = 1'b1;
+      ADDR_BIST_FAIL,
+      ADDR_FULL_SCALE: write_mapped = 1'b1;
       default: write_mapped = 1'b0;
     endcase
   end
@@ -237,6 +242,11 @@ module vce_axi_regs #(
   assign release_write_armed = write_data_top;
   assign release_write_strobe = {write_strobe[3], write_strobe[1], write_strobe[0]};
 
+  // The FULL_SCALE clear is no registered command. The core sees the write
+  // while it is performed and acts in cycle R, with the data still held.
+  assign full_scale_write = write_fire & (write_word == ADDR_FULL_SCALE) & write_strobe[0];
+  assign full_scale_clear_mask = write_data_low[7:0];
+
   // read mux
   wire [31:0] status_value = {7'd0, queue_level, 7'd0, writes_idle, resync, release_armed, queue_full, queue_empty, |bist_fail, bist_done, bist_busy, core_ready};
 
@@ -257,6 +267,7 @@ module vce_axi_regs #(
       ADDR_DROP_COUNT: read_value = drop_count;
       ADDR_TONE_INDEX: read_value = {20'd0, tone_index};
       ADDR_BIST_FAIL: read_value = {14'd0, bist_fail};
+      ADDR_FULL_SCALE: read_value = {24'd0, full_scale};
       default: begin
         read_value = 32'd0;
         read_error = 1'b1;

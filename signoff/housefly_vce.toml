@@ -1,5 +1,4 @@
 # Housefly-VCE top level, as laid out by flow/housefly_vce
-
 include = "signoff/housefly_vce.limits.toml"
 design = "design.json"
 

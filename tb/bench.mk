@@ -4,10 +4,13 @@ BENCH_DIR := $(BUILD)/tb
 BENCH_TOP := housefly_vce_tb
 BENCH_PERIOD_NS := 9.435
 BENCH_SOURCES := tb/housefly_vce_tb.sv tb/housefly_vce_runs.svh
-BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_DESIGN := design.json
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
+BENCH_INC = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["inc"]))')
 # A run is named after its +test value. Its plusargs stand in BENCH_ENTRIES with @ for each space.
-BENCH_ENTRIES = $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", "@") for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(entry.split()[0].split("=", 1)[1] for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_ENTRIES = $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", "@") for entry in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(entry.split()[0].split("=", 1)[1] for entry in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 
 # Our own models of the macros, which sign-off takes as the [[macro]] models too,
 # and the kit's model of the clock gate cell
@@ -30,12 +33,12 @@ define bench_verdict
 	test $$failed -eq 0
 endef
 
-$(BENCH_DIR)/files.f: design.json tb/bench.mk
+$(BENCH_DIR)/files.f: $(BENCH_DESIGN) tb/bench.mk
 	mkdir -p $(BENCH_DIR)
 	{ printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS); \
 	  printf -- '-v %s\n' $(BENCH_LIBRARIES); \
-	  echo '+incdir+tb'; \
-	  echo 'tb/housefly_vce_tb.sv'; } > $@
+	  printf '+incdir+%s\n' $(BENCH_INC); \
+	  printf '%s\n' $(BENCH_FILES); } > $@
 
 $(BENCH_DIR)/files_one_lane.f: $(BENCH_DIR)/files.f
 	{ echo '+define+ONE_LANE'; cat $<; } > $@
@@ -77,4 +80,14 @@ bench-lint: $(BENCH_DIR)/files_pins.f
 	@grep -E '^%(Warning|Error)' $(BENCH_DIR)/lint.log || true
 	@! grep -qE '^%Error|^%Warning-[A-Z]+: tb/' $(BENCH_DIR)/lint.log
 
-.PHONY: bench bench-verilator bench-one-lane bench-lint
+# Gather mismatch
+# The run forces a partition's tone_out_valid pin, which sign-off's bench may
+# not do, so it stands behind GATHER_FORCE and runs here.
+$(BENCH_DIR)/files_gather.f: $(BENCH_DIR)/files.f
+	{ echo '+define+GATHER_FORCE'; echo '+define+PARTITION_PINS'; cat $<; } > $@
+
+bench-gather-mismatch: $(BENCH_DIR)/files_gather.f
+	$(call SIM_RUN,$<,$(BENCH_TOP),$(BENCH_DIR)/sim_cache_gather,+test=gather_mismatch +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/gather_mismatch.log 2>&1 || true
+	$(call bench_verdict,$(BENCH_DIR)/gather_mismatch.log)
+
+.PHONY: bench bench-verilator bench-one-lane bench-gather-mismatch bench-lint

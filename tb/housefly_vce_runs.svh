@@ -23,6 +23,17 @@
   task automatic run_one_lane();
     run_model_case("one_lane");
     check_counters("after the one-lane case");
+
+    // Full-scale outputs of both lanes of each partition
+    load_full_scale_rows();
+    clear_full_scale(8'hff);
+    for (int line = 0; line < 8; line++) begin
+      full_scale_output(line, line % 2 == 0, 32767, 8'(1 << line));
+      full_scale_output(line, line % 2 == 1, 32766, 8'(1 << line));
+      clear_full_scale(8'hff);
+    end
+    set_full_scale(8'h3c);
+    expect_full_scale(8'h3c, "at the end of the one-lane run");
   endtask
 
   // Dropped tones, enable in mid-symbol and realignment by RESTART
@@ -146,6 +157,7 @@
     expect_register(REG_STATUS, 32'h0000_0110, 32'h01ff_01ff, "STATUS in core reset");
     expect_register(REG_UPD_RELEASE, 32'h0, 32'hffff_ffff, "UPD_RELEASE in core reset");
     expect_register(REG_TONE_INDEX, 32'h0, 32'hffff_ffff, "TONE_INDEX in core reset");
+    expect_full_scale(8'h00, "in core reset");
     write_register(REG_UPD_RELEASE, RELEASE_ARMED | 32'd9);
     expect_register(REG_CTRL, CTRL_ENABLE | CTRL_HOLD, 32'hffff_ffff, "CTRL in core reset");
     core_release_request = 1'b1;
@@ -211,6 +223,7 @@
     expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after a test-mode reset");
     expect_register(REG_DROP_COUNT, 32'h0, 32'hffff_ffff, "DROP_COUNT after a test-mode reset");
     expect_register(REG_TONE_INDEX, 32'h0, 32'hffff_ffff, "TONE_INDEX after a test-mode reset");
+    expect_full_scale(8'h00, "after a test-mode reset");
 
     // The same in the cycle after a tone dropped while disabled
     set_ctrl(32'h0);
@@ -234,6 +247,7 @@
       reset_as_port_turns_ready(partition);
     end
     check_counters("at the end");
+    full_scale_core_reset();
   endtask
 
   // A core reset with a word and a tone in its first cycles
@@ -500,6 +514,7 @@
     first_axi_edge("the FLAGS write and read", aw_cycle, w_cycle, ar_cycle);
     expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after the clear in the first AXI cycle");
     check_counters("after the second AXI reset");
+    full_scale_axi_reset();
   endtask
 
   // AWREADY, WREADY and ARREADY rise at the third rising axi_aclk edge after axi_aresetn rises,
@@ -586,6 +601,7 @@
   // BIST started under traffic
   task automatic run_bist();
     logic [31:0] status;
+    logic [31:0] data;
     longint accepted_before;
 
     start_engine(64);
@@ -606,10 +622,12 @@
     if (status[STATUS_BIST_BUSY] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b0)
       fail($sformatf("STATUS during BIST: %h", status));
     control_write(REG_COMMAND, COMMAND_BIST_START, ACTION_COMMAND);
+    check_full_scale("during BIST", data);
 
     // The words still waiting are taken one edge after BIST_DONE, so the second read comes no
     // later than the cycle in which it is set.
     finish_bist(18'h0, 4);
+    check_full_scale("after BIST", data);
 
     // Zero coefficients until new ones are written
     wait_cycles(20);
@@ -620,6 +638,7 @@
     push_tones(70, min_spacing);
     wait_tones_idle();
     check_counters("at the end");
+    full_scale_bist();
   endtask
 
   // Fail bits that March C- must give in BIST run number run for the faults of tests/cases/NAME.txt
@@ -1076,7 +1095,7 @@
 
     // Tone count outside 32 to the maximum
     refused = '{0, 31, 3073, max_tones + 1};
-    unmapped = '{12'h02C, 12'h030, 12'h100, 12'hFFC};
+    unmapped = '{12'h030, 12'h034, 12'h100, 12'hFFC};
     foreach (refused[position]) begin
       axi_write(REG_TONE_COUNT, refused[position], 4'hf, response);
       if (response !== SLVERR)
@@ -1168,8 +1187,512 @@
     expect_register(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
     expect_register(REG_CONFIG, config_value, 32'hffff_ffff, "CONFIG after a write");
 
+    // FULL_SCALE is mapped: reads and writes answer OKAY
+    check_full_scale("FULL_SCALE read", data);
+    axi_write_start(REG_FULL_SCALE, 32'hffff_ffff, 4'hf, 0, 0);
+    write_action = ACTION_FULL_SCALE;
+    axi_write_finish(response);
+    if (response !== OKAY)
+      fail($sformatf("write to FULL_SCALE answered %b, expected OKAY", response));
+    expect_full_scale(8'h00, "FULL_SCALE after clearing every bit");
+
     // Tones still run on the kept count
     push_tones(70, min_spacing);
     wait_tones_idle();
     check_counters("at the end");
+    full_scale_rules();
   endtask
+
+  // Full-scale outputs
+  // Line l's row holds 1024 times row l of the 8x8 Hadamard matrix, with exponent 0 and zero
+  // deltas, so every tone of group 0 gives y = H·x exactly. The tone a·H(l) with e added in
+  // column 0 then gives 8a + e on line l and e, from 0 to 7, on every other line.
+  function automatic int hadamard(int line, int column);
+    return $countones(line & column) % 2 == 0 ? 1 : -1;
+  endfunction
+
+  task automatic load_full_scale_rows();
+    logic [63:0] word;
+    set_tone_count(32);
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int column = 0; column < 8; column++) begin
+        word = '0;
+        for (int lane = 0; lane < 2; lane++)
+          word[32*lane +: 28] = pack_coefficient(0, 1024 * hadamard(2 * partition + lane, column), 0);
+        push_update(base_address(partition, column), word, 0);
+      end
+      for (int index = 0; index < GROUP; index++)
+        push_update(delta_address(partition, index), 64'h0, 0);
+    end
+    wait_writes_idle();
+    restart();
+    set_ctrl(CTRL_ENABLE);
+  endtask
+
+  // Tone whose real or imaginary output on line is value, saturated to 16 bits
+  function automatic logic [223:0] full_scale_tone(int line, bit imaginary, int value);
+    logic [223:0] tone;
+    int scale;
+    int rest;
+    int symbol;
+    scale = value >= 0 ? value / 8 : -((7 - value) / 8);
+    rest = value - 8 * scale;
+    tone = '0;
+    for (int column = 0; column < 8; column++) begin
+      symbol = scale * hadamard(line, column) + (column == 0 ? rest : 0);
+      if (symbol < -8192 || symbol > 8191)
+        fail($sformatf("bench: no tone gives %0d on line %0d", value, line));
+      tone[28*column + (imaginary ? 14 : 0) +: 14] = 14'(symbol);
+    end
+    return tone;
+  endfunction
+
+  task automatic full_scale_output(input int line, input bit imaginary, input int value, input logic [7:0] wanted);
+    push_tone(full_scale_tone(line, imaginary, value), min_spacing, 0);
+    wait_tones_idle();
+    expect_full_scale(wanted, $sformatf("after %0d on the %s part of line %0d", value, imaginary ? "imaginary" : "real", line));
+  endtask
+
+  task automatic set_full_scale(input logic [7:0] lines);
+    for (int line = 0; line < 8; line++)
+      if (lines[line])
+        push_tone(full_scale_tone(line, line % 2 == 1, 32767), min_spacing, 0);
+    wait_tones_idle();
+  endtask
+
+  task automatic write_full_scale(input logic [31:0] data, input logic [3:0] strobe);
+    logic [1:0] response;
+    axi_write_start(REG_FULL_SCALE, data, strobe, 0, 0);
+    write_action = ACTION_FULL_SCALE;
+    axi_write_finish(response);
+    if (response !== OKAY)
+      fail($sformatf("FULL_SCALE write of %h with strobe %b answered %b", data, strobe, response));
+  endtask
+
+  // A clear of bits 0 and 3 whose cycle R is offset cycles after a full-scale output on line 0
+  // The write is issued in a cycle that starts with an axi_aclk edge, so its cycle R is 4 cycles
+  // later, and the tone is scheduled latency_expected cycles ahead of its output.
+  task automatic clear_next_to_output(input int offset);
+    logic [1:0] response;
+    longint issue;
+    longint clear_cycle;
+    longint tone_cycle;
+
+    set_full_scale(8'h08);
+    expect_full_scale(8'h08, "with bit 3 set");
+    while (axi_aclk !== 1'b1 || write_busy || read_busy)
+      @(posedge clk);
+    issue = cycle + 40;
+    clear_cycle = issue + 4;
+    tone_cycle = clear_cycle - longint'(offset) - latency_expected;
+    push_tone(full_scale_tone(0, 1'b0, 32767), 0, tone_cycle);
+    wait_until_cycle(issue);
+    axi_write_start(REG_FULL_SCALE, 32'h0000_0009, 4'h1, 0, 0);
+    write_action = ACTION_FULL_SCALE;
+    axi_write_finish(response);
+    if (response !== OKAY)
+      fail($sformatf("FULL_SCALE clear answered %b", response));
+    if (bvalid_cycle != clear_cycle)
+      fail($sformatf("bench: the FULL_SCALE clear has cycle R %0d, not %0d", bvalid_cycle, clear_cycle));
+    wait_tones_idle();
+    if (last_tone_cycle != tone_cycle)
+      fail($sformatf("bench: the full-scale tone was taken in cycle %0d, not %0d", last_tone_cycle, tone_cycle));
+    note($sformatf("FULL_SCALE clear of 0x09 in cycle R = %0d, full-scale output on line 0 in cycle R %s %0d", clear_cycle,
+                   offset > 0 ? "-" : "+", offset > 0 ? offset : -offset));
+    expect_full_scale(offset > 0 ? 8'h00 : 8'h01, $sformatf("after a clear %0d cycles after the output", offset));
+    clear_full_scale(8'hff);
+  endtask
+
+  // A clear with a read of FULL_SCALE, the read read_wait AXI cycles after the write
+  task automatic clear_with_read(input logic [7:0] mask, input int read_wait, output longint distance);
+    logic [31:0] data;
+    logic [1:0] write_reply;
+    logic [1:0] read_reply;
+    axi_write_start(REG_FULL_SCALE, {24'h0, mask}, 4'h1, 0, 0);
+    write_action = ACTION_FULL_SCALE;
+    axi_read_start(REG_FULL_SCALE, read_wait);
+    axi_write_finish(write_reply);
+    axi_read_finish(data, read_reply);
+    if (write_reply !== OKAY)
+      fail($sformatf("FULL_SCALE clear of %h answered %b", mask, write_reply));
+    distance = ar_cycle - bvalid_cycle;
+    full_scale_read(data, read_reply, $sformatf("FULL_SCALE read taken %0d cycles from the edge where BVALID of its clear rose", distance));
+    note($sformatf("FULL_SCALE read taken %0d cycles from the edge where BVALID of a clear of %h rose returned %h", distance, mask, data));
+  endtask
+
+  // FULL_SCALE set and clear rule, for every line and part
+  task automatic full_scale_rules();
+    logic [1:0] response;
+    logic [31:0] data;
+    longint distance;
+    bit before_seen;
+    bit after_seen;
+
+    load_full_scale_rows();
+    clear_full_scale(8'hff);
+
+    // Each line and part: only -32,768 and +32,767 set the line's bit, reached or saturated
+    for (int line = 0; line < 8; line++)
+      for (int imaginary = 0; imaginary < 2; imaginary++) begin
+        full_scale_output(line, imaginary[0], 32766, 8'h00);
+        full_scale_output(line, imaginary[0], -32767, 8'h00);
+        full_scale_output(line, imaginary[0], 32767, 8'(1 << line));
+        clear_full_scale(8'(1 << line));
+        expect_full_scale(8'h00, "after the clear, with the output still at +32,767");
+        full_scale_output(line, imaginary[0], -32768, 8'(1 << line));
+        clear_full_scale(8'hff);
+        full_scale_output(line, imaginary[0], 65528, 8'(1 << line));
+        clear_full_scale(8'(1 << line));
+        full_scale_output(line, imaginary[0], -65528, 8'(1 << line));
+        clear_full_scale(8'(1 << line));
+        expect_full_scale(8'h00, "after the clear, with the output still at -32,768");
+      end
+    check_counters("after every line and part");
+
+    // Output against a clear of bits 0 and 3: in cycle R or later it stays, before R it goes
+    for (int offset = -1; offset <= 2; offset++)
+      clear_next_to_output(offset);
+
+    // Partial masks, writes without byte 0 and the upper bytes
+    set_full_scale(8'hff);
+    expect_full_scale(8'hff, "with every line set");
+    clear_full_scale(8'h0f);
+    expect_full_scale(8'hf0, "after clearing bits 3 to 0");
+    write_full_scale(32'hffff_ffff, 4'he);
+    expect_full_scale(8'hf0, "after a write without byte 0");
+    write_full_scale(32'hffff_ff00, 4'hf);
+    expect_full_scale(8'hf0, "after a write of ones above byte 0");
+    write_full_scale(32'hffff_ffff, 4'h0);
+    expect_full_scale(8'hf0, "after a write with no strobe");
+    clear_full_scale(8'h30);
+    expect_full_scale(8'hc0, "after clearing bits 5 and 4");
+    clear_full_scale(8'h40);
+    expect_full_scale(8'h80, "after clearing bit 6");
+    write_full_scale(32'h0000_0080, 4'h1);
+    expect_full_scale(8'h00, "after clearing bit 7");
+
+    // A read at the edge where a clear's BVALID rises returns the value before it
+    set_full_scale(8'h0f);
+    before_seen = 1'b0;
+    after_seen = 1'b0;
+    for (int read_wait = 0; read_wait < 4; read_wait++) begin
+      clear_with_read(8'(1 << read_wait), read_wait, distance);
+      if (distance == 0)
+        before_seen = 1'b1;
+      if (distance > 0)
+        after_seen = 1'b1;
+    end
+    if (!before_seen || !after_seen)
+      fail("bench: no FULL_SCALE read met the edge of a clear's BVALID, or none came after it");
+    expect_full_scale(8'h00, "after four clears with reads");
+
+    // Register port: 0x02C is mapped, 0x030 is not
+    axi_read(12'h030, data, response);
+    if (response !== SLVERR || data !== 32'h0)
+      fail($sformatf("read of unmapped 030 gave %h with response %b", data, response));
+    axi_write(12'h030, 32'hffff_ffff, 4'hf, response);
+    if (response !== SLVERR)
+      fail($sformatf("write to unmapped 030 answered %b", response));
+    axi_read(12'h02F, data, response);
+    full_scale_read(data, response, "FULL_SCALE read at offset 0x02F");
+    check_counters("after the FULL_SCALE rules");
+  endtask
+
+  // FULL_SCALE over BIST
+  task automatic full_scale_bist();
+    load_full_scale_rows();
+    clear_full_scale(8'hff);
+
+    // BIST: bits set before it stay and none is set while it runs. The output register still
+    // holds +32,767 on line 4 after its bit is cleared, and the tones during BIST are dropped.
+    set_full_scale(8'h81);
+    set_full_scale(8'h10);
+    clear_full_scale(8'h10);
+    expect_full_scale(8'h81, "before BIST");
+    control_write(REG_COMMAND, COMMAND_BIST_START, ACTION_COMMAND);
+    for (int line = 0; line < 8; line++)
+      push_tone(full_scale_tone(line, 1'b0, -32768), min_spacing, 0);
+    wait_tones_idle();
+    expect_full_scale(8'h81, "during BIST, after full-scale tones");
+    clear_full_scale(8'h01);
+    expect_full_scale(8'h80, "during BIST, after clearing bit 0");
+    finish_bist(18'h0, 4);
+    expect_full_scale(8'h80, "after BIST");
+    wait_cycles(20);
+    set_full_scale(8'hff);
+    expect_full_scale(8'h80, "after tones on the zeroed coefficients");
+    check_counters("after BIST with FULL_SCALE set");
+  endtask
+
+  // FULL_SCALE over a core reset
+  task automatic full_scale_core_reset();
+    logic [1:0] response;
+    longint released;
+    longint first_ready;
+
+    load_full_scale_rows();
+    clear_full_scale(8'hff);
+
+    // Core reset with bits set: in reset FULL_SCALE reads 0 and a write to it is lost
+    set_full_scale(8'h5a);
+    expect_full_scale(8'h5a, "before the core reset");
+    core_assert_request = 1'b1;
+    while (rst_n !== 1'b0)
+      @(posedge clk);
+    wait_cycles(3);
+    expect_full_scale(8'h00, "in core reset");
+    write_full_scale(32'h0000_00ff, 4'hf);
+    expect_full_scale(8'h00, "after a write in core reset");
+
+    // A clear with cycle R two cycles after rst_n rises, then a full-scale tone on line 5 in the
+    // first cycle of tone_in_ready
+    wait_cycles(4);
+    while (axi_aclk !== 1'b1)
+      @(posedge clk);
+    axi_write_start(REG_FULL_SCALE, 32'h0000_00ff, 4'h1, 0, 0);
+    write_action = ACTION_FULL_SCALE;
+    wait_cycles(2);
+    core_release_request = 1'b1;
+    released = cycle;
+    first_ready = released + 3;
+    push_tone(full_scale_tone(5, 1'b1, -32768), 0, first_ready);
+    axi_write_finish(response);
+    if (response !== OKAY)
+      fail($sformatf("FULL_SCALE write just after the core reset answered %b", response));
+    if (bvalid_cycle != released + 2)
+      fail($sformatf("bench: the FULL_SCALE write has cycle R %0d cycles after rst_n rose, not 2", bvalid_cycle - released));
+    wait_tones_idle();
+    if (first_ready_cycle != first_ready)
+      fail($sformatf("bench: the first tone after the core reset was taken %0d cycles after rst_n rose, not 3", first_ready_cycle - released));
+    expect_full_scale(8'h20, "after a full-scale tone in the first cycle of tone_in_ready");
+    check_counters("after the core reset with FULL_SCALE set");
+  endtask
+
+  // FULL_SCALE over an AXI reset
+  task automatic full_scale_axi_reset();
+    logic [1:0] response;
+    logic [31:0] data;
+
+    load_full_scale_rows();
+    clear_full_scale(8'hff);
+
+    // AXI reset alone keeps the bits. A clear and a read in the first AXI cycle after it: the
+    // read still shows the bits and the clear removes bit 2.
+    set_full_scale(8'h24);
+    expect_full_scale(8'h24, "before the AXI reset");
+    axi_assert_request = 1'b1;
+    while (axi_aresetn !== 1'b0)
+      @(posedge clk);
+    wait_cycles(20);
+    axi_release_request = 1'b1;
+    axi_write_start(REG_FULL_SCALE, 32'h0000_0004, 4'h1, 0, 0);
+    write_action = ACTION_FULL_SCALE;
+    axi_read_start(REG_FULL_SCALE, 0);
+    axi_write_finish(response);
+    if (response !== OKAY)
+      fail($sformatf("FULL_SCALE write in the first AXI cycle after the reset answered %b", response));
+    axi_read_finish(data, response);
+    full_scale_read(data, response, "FULL_SCALE read in the first AXI cycle after the reset");
+    if (data !== 32'h24)
+      fail($sformatf("FULL_SCALE read in the first AXI cycle after the reset gave %h, expected 00000024 as before the reset", data));
+    first_axi_edge("the FULL_SCALE write and read", aw_cycle, w_cycle, ar_cycle);
+    expect_full_scale(8'h20, "after the clear in the first AXI cycle");
+
+    // Tones again after the AXI reset cleared CTRL and TONE_COUNT
+    set_tone_count(32);
+    restart();
+    set_ctrl(CTRL_ENABLE);
+    set_full_scale(8'h81);
+    expect_full_scale(8'ha1, "after tones again");
+    check_counters("after the AXI reset with FULL_SCALE set");
+  endtask
+
+  // FULL_SCALE next to BIST_START and core resets across FULL_SCALE writes
+  task automatic run_full_scale_events();
+    full_scale_around_bist(-1, 1);
+    full_scale_around_bist(-8, 0);
+
+    // A short reset whose fall and rise cross every phase of the write, then a long one that
+    // holds the core in reset through the rest of the write
+    load_full_scale_rows();
+    clear_full_scale(8'hff);
+    for (int offset = -6; offset <= 16; offset++) begin
+      reset_across_clear(offset, 4, 1, 3, 2);
+      reset_across_clear(offset, 40, 1, 3, 2);
+    end
+    for (int offset = -4; offset <= 8; offset++)
+      reset_across_clear(offset, 4, 0, 0, 0);
+    check_counters("after the resets across FULL_SCALE writes");
+  endtask
+
+  // Full-scale tones in cycles before and after cycle R of BIST_START
+  // A tone before cycle R is processed, and its output comes while BIST_BUSY is already 1. A tone
+  // in cycle R or later is dropped with IDLE_DROP. The write is issued in a cycle that starts
+  // with an axi_aclk edge, so its cycle R is 4 cycles later.
+  task automatic full_scale_around_bist(input longint early, input longint late);
+    logic [1:0] response;
+    logic [31:0] status;
+    logic [31:0] data;
+    longint issue;
+    longint start_cycle;
+    longint processed_before;
+
+    load_full_scale_rows();
+    clear_full_scale(8'hff);
+    while (axi_aclk !== 1'b1 || write_busy || read_busy)
+      @(posedge clk);
+    issue = cycle + 40;
+    start_cycle = issue + 4;
+    processed_before = processed_count;
+    push_tone(full_scale_tone(1, 1'b0, 32767), 0, start_cycle + early);
+    push_tone(full_scale_tone(6, 1'b1, -32768), 0, start_cycle + late);
+    wait_until_cycle(issue);
+    axi_write_start(REG_COMMAND, COMMAND_BIST_START, 4'hf, 0, 0);
+    write_action = ACTION_COMMAND;
+    axi_write_finish(response);
+    if (response !== OKAY)
+      fail($sformatf("BIST_START answered %b", response));
+    if (bvalid_cycle != start_cycle)
+      fail($sformatf("bench: BIST_START has cycle R %0d, not %0d", bvalid_cycle, start_cycle));
+    wait_until_cycle(start_cycle + late + 1);
+    if (last_tone_cycle != start_cycle + late)
+      fail($sformatf("bench: the tone meant for cycle R %s %0d was taken in cycle %0d", late < 0 ? "-" : "+", late < 0 ? -late : late,
+                     last_tone_cycle));
+    wait_tones_idle();
+    if (processed_count - processed_before != 1 || full_scale_model[1] !== 1'b1)
+      fail($sformatf("bench: the tone in cycle R - %0d gave no full-scale output on line 1", -early));
+
+    read_register(REG_STATUS, status);
+    if (status[STATUS_BIST_BUSY] !== 1'b1)
+      fail($sformatf("STATUS after the outputs of the tones next to BIST_START: %h, expected BIST_BUSY", status));
+    check_full_scale($sformatf("during BIST, tones in cycles R - %0d and R + %0d", -early, late), data);
+    finish_bist(18'h0, 4);
+    check_full_scale("after BIST", data);
+    check_counters($sformatf("after BIST with tones in cycles R - %0d and R + %0d", -early, late));
+    clear_flags(4'hf);
+  endtask
+
+  // A core reset against a FULL_SCALE clear
+  // rst_n falls offset cycles after the cycle in which the write is issued, which starts with an
+  // axi_aclk edge, and stays low for low_cycles. The address waits aw_delay and the data w_delay
+  // axi_aclk cycles before they are offered, and the response is held for b_delay axi_aclk
+  // cycles. With delays of 1, 3 and 2 the address is offered in cycles 2 and 3, the data in 6
+  // and 7, the write is performed in 8 and 9, cycle R is 10 and the response is taken at the end
+  // of cycle 15. The core's own logic follows rst_n two edges later. A read issued with the
+  // write returns the value of cycle R + 1, the first after the clear.
+  task automatic reset_across_clear(input int offset, input int low_cycles, input int aw_delay, input int w_delay, input int b_delay);
+    logic [1:0] response;
+    logic [1:0] read_reply;
+    logic [31:0] data;
+    logic [7:0] mask;
+    longint issue;
+    longint fall;
+    longint rise;
+    int line;
+    string what;
+
+    what = $sformatf("core reset %0d cycles from a FULL_SCALE write with delays %0d, %0d and %0d, low for %0d cycles", offset, aw_delay, w_delay,
+                     b_delay, low_cycles);
+    line = (offset + 8) % 8;
+    mask = 8'(1 << line) | 8'(1 << ((line + 5) % 8));
+    set_full_scale(8'(1 << line) | 8'(1 << ((line + 2) % 8)));
+    if (full_scale_model == 8'h00)
+      fail($sformatf("bench: %s: FULL_SCALE is 0 before the reset", what));
+
+    while (axi_aclk !== 1'b1 || write_busy || read_busy)
+      @(posedge clk);
+    issue = cycle + 8;
+    fall = issue + longint'(offset);
+    rise = fall + longint'(low_cycles);
+    while (cycle <= rise || cycle <= issue) begin
+      if (cycle == issue) begin
+        axi_write_start(REG_FULL_SCALE, {24'h0, mask}, 4'h1, aw_delay, w_delay);
+        write_action = ACTION_FULL_SCALE;
+        write_b_delay = b_delay;
+        axi_read_start(REG_FULL_SCALE, (aw_delay > w_delay ? aw_delay : w_delay) + 2);
+      end
+      if (cycle == fall)
+        core_assert_request = 1'b1;
+      if (cycle == rise)
+        core_release_request = 1'b1;
+      @(posedge clk);
+    end
+    axi_write_finish(response);
+    if (response !== OKAY)
+      fail($sformatf("%s: the write answered %b", what, response));
+    axi_read_finish(data, read_reply);
+    full_scale_read(data, read_reply, $sformatf("%s, read in cycle R + 1", what));
+    if (ar_cycle - 1 != bvalid_cycle + 1)
+      fail($sformatf("bench: %s: the read met cycle %0d, not cycle R + 1 = %0d", what, ar_cycle - 1, bvalid_cycle + 1));
+    if (core_assert_cycle != fall || core_release_cycle != rise)
+      fail($sformatf("bench: %s: rst_n fell in cycle %0d and rose in %0d, not %0d and %0d", what, core_assert_cycle, core_release_cycle, fall,
+                     rise));
+    check_full_scale($sformatf("%s, after the write", what), data);
+
+    // Full-scale outputs after the reset set their bits again
+    while (tone_in_ready !== 1'b1)
+      @(posedge clk);
+    check_full_scale($sformatf("%s, after the reset", what), data);
+    set_full_scale(8'(1 << ((line + 3) % 8)));
+    check_counters($sformatf("after a %s", what));
+  endtask
+
+`ifdef GATHER_FORCE
+  // Gather mismatch forced at the partition pins
+  // Each case holds one partition's tone_out_valid low in the cycle in which all four results of
+  // a full-scale tone are at the pins, or raises one in an idle cycle. The output register then
+  // still holds a full-scale output whose bit has been cleared.
+  task automatic run_gather_mismatch();
+    load_full_scale_rows();
+    clear_full_scale(8'hff);
+    for (int partition = 0; partition < 4; partition++) begin
+      gather_mismatch_case(partition, 1'b0, 2 * partition + 1);
+      gather_mismatch_case(partition, 1'b0, (2 * partition + 4) % 8);
+    end
+    gather_mismatch_case(2, 1'b1, 6);
+    check_counters("at the end of the gather mismatch run");
+  endtask
+
+  task automatic gather_mismatch_case(input int partition, input bit raised, input int line);
+    logic [31:0] held;
+    logic [31:0] kept;
+    longint tone_cycle;
+    longint pin_cycle;
+    bit lost;
+    string what;
+
+    what = raised ? $sformatf("partition %0d valid raised in an idle cycle after a full-scale output on line %0d", partition, (line + 2) % 8)
+                  : $sformatf("partition %0d valid held low with a full-scale tone on line %0d", partition, line);
+    set_full_scale(8'(1 << ((line + 1) % 8)));
+    push_tone(full_scale_tone((line + 2) % 8, 1'b0, -32768), min_spacing, 0);
+    wait_tones_idle();
+    clear_full_scale(8'(1 << ((line + 2) % 8)));
+    check_full_scale($sformatf("%s, before the force", what), held);
+
+    tone_cycle = cycle + 20;
+    pin_cycle = raised ? tone_cycle : tone_cycle + latency_expected - 1;
+    if (!raised)
+      push_tone(full_scale_tone(line, 1'b1, 32767), 0, tone_cycle);
+    wait_until_cycle(pin_cycle);
+    @(negedge clk);
+    if (!raised && last_tone_cycle != tone_cycle)
+      fail($sformatf("bench: %s: the tone was taken in cycle %0d, not %0d", what, last_tone_cycle, tone_cycle));
+    if (partition_valid(partition) !== !raised)
+      fail($sformatf("bench: %s: the pin is %b before the force", what, partition_valid(partition)));
+    force_partition_valid(partition, raised);
+    lost = gather_mismatch_model(pin_cycle);
+    @(negedge clk);
+    release_partition_valid(partition);
+    if (lost === raised)
+      fail($sformatf("bench: %s: %s", what, raised ? "an output was due in the cycle after the force" : "no output was due in the cycle after the force"));
+    wait_tones_idle();
+
+    check_full_scale($sformatf("%s, after the force", what), kept);
+    if (kept !== held)
+      fail($sformatf("%s: FULL_SCALE changed from %h to %h", what, held, kept));
+    check_counters($sformatf("after the %s", what));
+    clear_flags(FLAG_GATHER);
+    check_counters($sformatf("after clearing GATHER_MISMATCH of the %s", what));
+    clear_full_scale(8'hff);
+  endtask
+`endif

@@ -15,6 +15,7 @@ module housefly_vce_tb;
   localparam logic [11:0] REG_DROP_COUNT  = 12'h020;
   localparam logic [11:0] REG_TONE_INDEX  = 12'h024;
   localparam logic [11:0] REG_BIST_FAIL   = 12'h028;
+  localparam logic [11:0] REG_FULL_SCALE  = 12'h02C;
 
   localparam logic [31:0] ID_VALUE = 32'h5643_4501;
   localparam logic [1:0]  OKAY = 2'b00;
@@ -48,6 +49,7 @@ module housefly_vce_tb;
   localparam int ACTION_FLAGS = 4;
   localparam int ACTION_DROP = 5;
   localparam int ACTION_RELEASE = 6;
+  localparam int ACTION_FULL_SCALE = 7;
 
   // BIST length from cycle R of BIST_START
   // The start is registered, the drain runs, the partitions' pin register and the collar's
@@ -60,6 +62,7 @@ module housefly_vce_tb;
   localparam int GROUP = 32;
   localparam int QUEUE_DEPTH = 256;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+  localparam int FULL_SCALE_HISTORY = 256;
 
   // Design ports
   logic         clk;
@@ -154,6 +157,40 @@ module housefly_vce_tb;
   wire [3:0] partition_write_ready = {dut.u_part3.coef_wr_ready, dut.u_part2.coef_wr_ready, dut.u_part1.coef_wr_ready,
                                       dut.u_part0.coef_wr_ready};
   wire       core_reset_synchronized = dut.u_core_reset.rst_out_n;
+`endif
+
+`ifdef GATHER_FORCE
+  // Partition valid pins forced for the gather mismatch run, on the RTL only
+  task automatic force_partition_valid(input int partition, input bit value);
+    case ({partition[1:0], value})
+      3'b00_0: force dut.u_part0.tone_out_valid = 1'b0;
+      3'b00_1: force dut.u_part0.tone_out_valid = 1'b1;
+      3'b01_0: force dut.u_part1.tone_out_valid = 1'b0;
+      3'b01_1: force dut.u_part1.tone_out_valid = 1'b1;
+      3'b10_0: force dut.u_part2.tone_out_valid = 1'b0;
+      3'b10_1: force dut.u_part2.tone_out_valid = 1'b1;
+      3'b11_0: force dut.u_part3.tone_out_valid = 1'b0;
+      default: force dut.u_part3.tone_out_valid = 1'b1;
+    endcase
+  endtask
+
+  task automatic release_partition_valid(input int partition);
+    case (partition)
+      0: release dut.u_part0.tone_out_valid;
+      1: release dut.u_part1.tone_out_valid;
+      2: release dut.u_part2.tone_out_valid;
+      default: release dut.u_part3.tone_out_valid;
+    endcase
+  endtask
+
+  function automatic logic partition_valid(int partition);
+    case (partition)
+      0: return dut.u_part0.tone_out_valid;
+      1: return dut.u_part1.tone_out_valid;
+      2: return dut.u_part2.tone_out_valid;
+      default: return dut.u_part3.tone_out_valid;
+    endcase
+  endfunction
 `endif
 
   // Bench types
@@ -282,6 +319,12 @@ module housefly_vce_tb;
   int                case_expect_line[$];
   logic [255:0]      file_lines[$];
 
+  // FULL_SCALE as the core holds it, by cycle
+  logic [7:0]        full_scale_model;
+  logic [7:0]        full_scale_found;
+  logic [7:0]        full_scale_clear;
+  logic [7:0]        full_scale_history[FULL_SCALE_HISTORY];
+
   // Checks that follow the port levels
   bit                upd_block_expected;
   bit                level_reported[8];
@@ -301,6 +344,7 @@ module housefly_vce_tb;
   longint            bvalid_cycle;
   int                write_aw_delay;
   int                write_w_delay;
+  int                write_b_delay;
   bit                aw_fire;
   bit                w_fire;
   bit                aw_taken;
@@ -674,12 +718,57 @@ module housefly_vce_tb;
     outputs_seen++;
   endfunction
 
+  // Lines whose real or imaginary part is at -32,768 or +32,767
+  function automatic logic [7:0] full_scale_lines(logic [255:0] data);
+    logic [7:0] lines;
+    logic [15:0] part;
+    lines = '0;
+    for (int line = 0; line < 8; line++)
+      for (int half = 0; half < 2; half++) begin
+        part = data[32*line + 16*half +: 16];
+        if (part === 16'h7fff || part === 16'h8000)
+          lines[line] = 1'b1;
+      end
+    return lines;
+  endfunction
+
+  // The register of the next cycle: a clear in cycle R removes what was set before R, and an
+  // output in cycle R is recorded after it. The core reset holds it at 0.
+  function automatic void step_full_scale();
+    bit held;
+    full_scale_history[cycle[7:0]] = full_scale_model;
+    held = (rst_n == 1'b0 && cycle + 1 >= core_assert_cycle + 2) || (rst_n == 1'b1 && cycle + 1 <= core_release_cycle + 2);
+    full_scale_model = held ? 8'h0 : (full_scale_model & ~full_scale_clear) | full_scale_found;
+    full_scale_clear = '0;
+    full_scale_found = '0;
+  endfunction
+
+`ifdef GATHER_FORCE
+  // Partition valids that differ in pin_cycle give no output in the next cycle, so the tone
+  // due then is lost, and they set GATHER_MISMATCH at the edge that ends pin_cycle. The lost
+  // tone's partitions still step their running coefficients, which the bench does not follow.
+  // Every tone of the gather run reads rows with zero deltas, so the state stays the same.
+  function automatic bit gather_mismatch_model(longint pin_cycle);
+    bit lost;
+    lost = 1'b0;
+    for (int item = 0; item < expected.size() && !lost; item++)
+      if (expected[item].cycle + latency_expected == pin_cycle + 1) begin
+        expected.delete(item);
+        lost = 1'b1;
+      end
+    flags_must |= FLAG_GATHER;
+    flags_may |= FLAG_GATHER;
+    return lost;
+  endfunction
+`endif
+
   function automatic void monitor_outputs();
     while (expected.size() > 0 && cycle > expected[0].cycle + latency_expected + 4) begin
       fail($sformatf("no output for tone index %0d accepted in cycle %0d", expected[0].index, expected[0].cycle));
       void'(expected.pop_front());
     end
     if (tone_out_valid === 1'b1) begin
+      full_scale_found |= full_scale_lines(tone_out_data);
       if (expected.size() == 0)
         fail($sformatf("tone_out_valid with no processed tone outstanding, data %h", tone_out_data));
       else
@@ -960,6 +1049,9 @@ module housefly_vce_tb;
       end
       ACTION_DROP:
         drop_count = 0;
+      ACTION_FULL_SCALE:
+        if (write_strobe[0])
+          full_scale_clear = write_data[7:0];
       ACTION_RELEASE: begin
         armed_index = int'(write_data[11:0]);
         if (write_data[31])
@@ -997,6 +1089,8 @@ module housefly_vce_tb;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
+    write_b_delay = 0;
+    s_axi_bready = 1'b1;
   endfunction
 
   function automatic void axi_drive();
@@ -1023,6 +1117,13 @@ module housefly_vce_tb;
       if (aw_taken && w_taken)
         apply_write(cycle, s_axi_bresp);
     end
+
+    // Response held back for write_b_delay axi_aclk cycles
+    if (write_busy && s_axi_bvalid === 1'b1 && write_b_delay > 0) begin
+      s_axi_bready = 1'b0;
+      write_b_delay--;
+    end else
+      s_axi_bready = 1'b1;
 
     if (axi_aresetn) begin
       if (write_busy && !aw_taken && !s_axi_awvalid) begin
@@ -1198,6 +1299,7 @@ module housefly_vce_tb;
       end
 `endif
     end
+    step_full_scale();
   endfunction
 
   // Core reset in test mode with both clocks stopped
@@ -1221,6 +1323,7 @@ module housefly_vce_tb;
     #1 test_mode = 1'b0;
     #1;
     reset_core_model(cycle, cycle);
+    full_scale_model = '0;
     test_resets++;
   endtask
 
@@ -1294,6 +1397,7 @@ module housefly_vce_tb;
     bvalid_cycle = NEVER;
     write_aw_delay = aw_delay;
     write_w_delay = w_delay;
+    write_b_delay = 0;
     write_age = 0;
     aw_taken = 1'b0;
     w_taken = 1'b0;
@@ -1357,6 +1461,37 @@ module housefly_vce_tb;
       fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
   endtask
 
+  // FULL_SCALE reads, each against the model's value in the clk cycle that ends at the edge of
+  // its AR handshake
+  function automatic void full_scale_read(logic [31:0] data, logic [1:0] response, string what);
+    logic [7:0] wanted;
+    longint sample;
+    if (ar_cycle == NEVER || cycle - ar_cycle > longint'(FULL_SCALE_HISTORY) - 8) begin
+      fail($sformatf("bench: %s: the FULL_SCALE read has no cycle within the model's history", what));
+      return;
+    end
+    // The low byte of the cycle indexes the history, as an unsigned number
+    sample = ar_cycle - 1;
+    wanted = full_scale_history[sample[7:0]];
+    if (response !== OKAY || data !== {24'h0, wanted})
+      fail($sformatf("%s: FULL_SCALE read in cycle %0d gave %h with response %b, expected %h with OKAY", what, ar_cycle - 1, data,
+                     response, {24'h0, wanted}));
+  endfunction
+
+  task automatic check_full_scale(input string what, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(REG_FULL_SCALE, data, response);
+    full_scale_read(data, response, what);
+  endtask
+
+  // The same read, also held to a value that the test's outputs must have given
+  task automatic expect_full_scale(input logic [7:0] value, input string what);
+    logic [31:0] data;
+    check_full_scale(what, data);
+    if (data !== {24'h0, value})
+      fail($sformatf("%s: FULL_SCALE reads %h, the test's outputs should give %h", what, data, {24'h0, value}));
+  endtask
+
   // Engine control, applied to the model in the write's cycle R
   task automatic control_write(input logic [11:0] address, input logic [31:0] data, input int action);
     logic [1:0] response;
@@ -1389,6 +1524,10 @@ module housefly_vce_tb;
 
   task automatic arm_release(input int index);
     control_write(REG_UPD_RELEASE, RELEASE_ARMED | index, ACTION_RELEASE);
+  endtask
+
+  task automatic clear_full_scale(input logic [7:0] mask);
+    control_write(REG_FULL_SCALE, {24'h0, mask}, ACTION_FULL_SCALE);
   endtask
 
   // Stimulus
@@ -1500,6 +1639,7 @@ module housefly_vce_tb;
     read_register(REG_STATUS, data);
     if (data[STATUS_RESYNC] !== resync)
       fail($sformatf("%s: STATUS.RESYNC %b, expected %b", what, data[STATUS_RESYNC], resync));
+    check_full_scale(what, data);
   endtask
 
   // Model case files
@@ -1640,6 +1780,7 @@ module housefly_vce_tb;
     expect_register(REG_STATUS, 32'h0000_0111, 32'h01ff_01ff, "STATUS after reset");
     expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, "FLAGS after reset");
     expect_register(REG_DROP_COUNT, 32'h0, 32'hffff_ffff, "DROP_COUNT after reset");
+    expect_register(REG_FULL_SCALE, 32'h0, 32'hffff_ffff, "FULL_SCALE after reset");
   endtask
 
   task automatic finish_run();
@@ -1649,6 +1790,7 @@ module housefly_vce_tb;
     read_register(REG_FLAGS, data);
     if ((4'(data) & FLAG_GATHER) != 4'h0)
       fail("FLAGS.GATHER_MISMATCH is set");
+    check_full_scale("at the end of the run", data);
     if (processed_count == 0)
       fail("no tone was processed in this run");
     if (outputs_seen > 0)
@@ -1676,7 +1818,7 @@ module housefly_vce_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (seed * 64'h0000_0100_0000_01b3);
-    cycle_limit = test_name == "bist" || test_name == "bist_faults" ? 400000 : 150000;
+    cycle_limit = test_name == "bist" || test_name == "bist_faults" || test_name == "full_scale_events" ? 400000 : 150000;
 
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
@@ -1755,6 +1897,11 @@ module housefly_vce_tb;
     last_update_cycle = NEVER;
     case_active = 1'b0;
     case_tone = 0;
+    full_scale_model = '0;
+    full_scale_found = '0;
+    full_scale_clear = '0;
+    for (int position = 0; position < FULL_SCALE_HISTORY; position++)
+      full_scale_history[position] = '0;
     upd_block_expected = 1'b0;
     for (int rule = 0; rule < 8; rule++)
       level_reported[rule] = 1'b0;
@@ -1773,6 +1920,7 @@ module housefly_vce_tb;
     w_taken = 1'b0;
     ar_taken = 1'b0;
     write_response = '0;
+    write_b_delay = 0;
     write_action = ACTION_NONE;
     bvalid_seen = 1'b0;
     bvalid_cycle = NEVER;
@@ -1804,6 +1952,10 @@ module housefly_vce_tb;
       "bist_faults": run_bist_faults();
       "queue": run_queue();
       "registers": run_registers();
+      "full_scale_events": run_full_scale_events();
+`ifdef GATHER_FORCE
+      "gather_mismatch": run_gather_mismatch();
+`endif
       "one_lane": run_one_lane();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -161,6 +161,7 @@ module vce_sram_model #(
   int last_run [MOST_FAULTS];
   int bist_runs;
   logic bist_before;
+  int   edges_seen;
 
   // Synthesized netlists may print an instance as an escaped name or with '/' between levels
   function automatic string plain_path(string path);
@@ -221,6 +222,7 @@ module vce_sram_model #(
     fault_count = 0;
     bist_runs = 0;
     bist_before = 1'b1;
+    edges_seen = 0;
     if ($value$plusargs("sram_faults=%s", list)) begin
       // The path of the macro, one level above this array
       macro_path = plain_path($sformatf("%m"));
@@ -289,9 +291,14 @@ module vce_sram_model #(
 
   // BIST runs, counted at each rise of A_BIST_EN. It starts as if high, so
   // that a netlist whose BIST enable powers up high before reset counts no run.
+  // A netlist from a random state can also toggle the enable in the few edges
+  // before the core reset reaches the partitions, so rises in the first
+  // 16 edges are not counted. A real run starts thousands of edges later.
   always @(posedge port_clk) begin
     bist_before <= bist;
-    if (bist && !bist_before)
+    if (edges_seen < 16)
+      edges_seen <= edges_seen + 1;
+    else if (bist && !bist_before)
       bist_runs <= bist_runs + 1;
   end
 

@@ -37,7 +37,7 @@ TOP_LEFS := $(TOP_VIEWS)/lef/sg13g2_tech.lef \
   $(TOP_PARTITION_LEF)
 
 # The partition's RTL only declares its ports here: it stays a black box.
-TOP_RTL := rtl/housefly_vce.v rtl/vce_tone_in.v rtl/vce_gather.v rtl/vce_update.v \
+TOP_RTL := rtl/housefly_vce.v rtl/vce_tone_in.v rtl/vce_gather.v rtl/vce_update.v rtl/vce_full_scale.v \
   rtl/vce_axi_regs.v rtl/vce_mbist_ctrl.v rtl/vce_mbist_collar.v rtl/vce_sram_256x64.v \
   rtl/vce_reset_sync.v rtl/vce_reset_stage.v rtl/vce_clock_gate.v rtl/vce_partition.v
 TOP_SDC := constraints/housefly_vce/func.sdc constraints/housefly_vce/clocks.sdc \
