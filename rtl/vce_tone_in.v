@@ -120,7 +120,9 @@ module vce_tone_in #(
         spacing_wait <= spacing_wait - 4'd1;
       end
 
-      if (drop) begin
+      // BIST rewrites every macro under the running values, so the start
+      // sets RESYNC too, even when no tone comes while BIST runs.
+      if (drop | bist_start) begin
         resync <= 1'b1;
       end else if (processed & group_start) begin
         resync <= 1'b0;
