@@ -6,9 +6,12 @@ set axi_period 40.0
 source constraints/housefly_vce/clocks.sdc
 
 # Mode
-# Every scan flop and clock gate sees the shift enable, and the reset
-# synchronizers are bypassed so that the resets come from the ports.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The reset synchronizers are bypassed so that the resets come from the ports.
+# scan_en is left free, because the tester switches it between shift and
+# capture, so its paths to every scan flop, clock gate and partition pin are
+# timed against its budget. The scan and functional data paths are both timed
+# at the shift clock.
+set_case_analysis 1 [get_ports test_mode]
 
 # Budgets in ns from the mean clock arrival at the registers
 # Every port gets 40% of the shift period.

@@ -20,4 +20,8 @@ set clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
+# The functional mode holds scan_en at 0, which would leave the pin without
+# checks. The chip's shift mode times it, so the view must carry them.
+unset_case_analysis [get_ports scan_en]
+
 write_timing_model -library_name ${design}_$corners -cell_name $design $::env(VIEW_LIB)
