@@ -160,9 +160,9 @@ the next tone index. Whether it is processed or dropped follows the rules in
 For each processed tone, ``tone_out_valid`` is high for one cycle, exactly 20
 cycles after the tone was at the port (28 with one lane). A dropped tone
 produces no output. ``tone_out_data`` holds the last result between outputs,
-and only cycles with ``tone_out_valid`` high carry a new one. If the four
-partitions' valids ever differ, no output is given for that cycle and
-FLAGS.GATHER_MISMATCH is set.
+and is 0 after a core reset until the first output. Only cycles with
+``tone_out_valid`` high carry a new one. If the four partitions' valids ever
+differ, no output is given for that cycle and FLAGS.GATHER_MISMATCH is set.
 
 
 Framer rules
@@ -272,10 +272,10 @@ TONE_COUNT   [11:0]   N           MAX_N  tone count, 32 to MAX_N. A write whose
 UPD_RELEASE  [11:0]   INDEX       0      tone index that releases the queue.
                                          Byte 0 writes bits [7:0] and byte 1
                                          bits [11:8].
-UPD_RELEASE  [31]     ARMED       0      while 1 the queue does not drain. The
-                                         core clears it when a tone (processed
-                                         or dropped) with index INDEX enters.
-                                         Written with byte 3.
+UPD_RELEASE  [31]     ARMED       0      while 1 the queue does not drain.
+                                         Cleared by a tone (processed or
+                                         dropped) with index INDEX. Written
+                                         with byte 3.
 ===========  =======  ==========  =====  ======================================
 
 CTRL, COMMAND, FLAGS and FULL_SCALE are written with byte 0. TONE_COUNT merges bytes 0
@@ -289,7 +289,9 @@ STATUS         [0]      CORE_READY        0      core domain out of reset
                                                  (same as ``tone_in_ready``)
 STATUS         [1]      BIST_BUSY         0      from the cycle after
                                                  BIST_START until BIST_DONE
-STATUS         [2]      BIST_DONE         0      BIST finished, results valid
+STATUS         [2]      BIST_DONE         0      BIST finished, results
+                                                 valid. 0 from the cycle after
+                                                 BIST_START.
 STATUS         [3]      BIST_FAIL         0      any macro failed
 STATUS         [4]      QUEUE_EMPTY       1      the update queue is empty
 STATUS         [5]      QUEUE_FULL        0      the update queue holds 256
@@ -320,7 +322,8 @@ FULL_SCALE     [7:0]    LINE              0      bit l: line l was given a
 
 Out of reset STATUS reads ``0x0000_0111`` and FULL_SCALE reads 0. CONFIG reads ``0x0C00_0002`` with
 two lanes and ``0x0600_0001`` with one. BIST_FAIL is valid while BIST_DONE is
-set. The FLAGS and FULL_SCALE bits are cleared by writing 1 to them.
+set, and is 0 from the cycle after BIST_START. The FLAGS and FULL_SCALE bits
+are cleared by writing 1 to them.
 
 FULL_SCALE tells the adaptation processor which lines were driven to the
 rails, which clips the IFFT's input. Bit l is set at the edge after a cycle in
@@ -334,9 +337,9 @@ still give their outputs, and these can set bits while BIST_BUSY is already
 and BIST leaves FULL_SCALE as it is. Bits [31:8] read 0.
 A bit stays set until software clears it or the core is reset.
 
-A tone changes TONE_INDEX and STATUS.RESYNC at the edge that takes it. A
-dropped tone shows in FLAGS and DROP_COUNT one edge later, because the drop
-is registered before it reaches the 32-bit counter.
+A tone changes TONE_INDEX, STATUS.RESYNC and UPD_RELEASE.ARMED at the edge
+that takes it. A dropped tone shows in FLAGS and DROP_COUNT one edge later,
+because the drop is registered before it reaches the 32-bit counter.
 
 
 When requests meet
@@ -376,6 +379,14 @@ base word of column 0              P ≥ T - 6   P = T - 7            P ≤ T - 
 base word of columns 1 to 7        P ≥ T + 2   T - 6 ≤ P ≤ T + 1    P ≤ T - 7
 =================================  ==========  ===================  ==========
 
+Three or more such tones in a row, each 8 cycles after the one before (a
+RESTART after each), read the base table in every cycle from the first tone's
+third cycle at the partition to the last tone's ninth. No base word is written
+in that time. A base word taken meanwhile waits in its partition, and the
+queue stops at the next word for a partition that holds a waiting word. The
+chain's third and later tones use the base words that were in the macro
+before the first tone's third cycle.
+
 At the top's ports, take a word taken at the update port in cycle A while the
 queue is empty and not held, no other word is on its way to a partition and
 BIST is not running. It is offered at its partition's write port from cycle
@@ -394,10 +405,11 @@ For base words this table assumes that tones whose index is a multiple of 32
 come at least 10 cycles apart, as above. In any other state the word cannot
 arrive sooner, so the old-word column holds as it is, and the new word is
 bounded instead. A word is in its memory, and every later tone uses it, no
-later than 40 cycles after the later of two cycles: the cycle in which it was
-taken (or released, see below) and the cycle by which the word ahead of it in
-the queue was in its memory. In between, a tone may use either word, and the
-choice can differ between tones and partitions.
+later than 40 cycles after the latest of these cycles: the cycle in which it
+was taken (or released, see below), the cycle by which the word ahead of it in
+the queue was in its memory and, for a base word that meets a chain of first
+tones 8 cycles apart as above, the chain's last tone. In between, a tone may
+use either word, and the choice can differ between tones and partitions.
 
 
 Writes idle
@@ -410,9 +422,9 @@ macro. The top counts a word as held from the cycle after the partition
 takes it up to and including the first later cycle in which the partition's
 ``coef_wr_ready`` is high, and the partition raises it only in the cycle after
 the word is written into its macro. WRITES_IDLE therefore rises two cycles
-after the write at the earliest. So every tone that enters the
-tone port after a read of STATUS returned WRITES_IDLE = 1 uses every word
-pushed before that read.
+after the write at the earliest. So every tone at the tone port from the
+cycle that a STATUS read samples with WRITES_IDLE = 1 uses every word taken
+at the update port before that cycle.
 
 
 Held queue and release
@@ -582,6 +594,9 @@ Reset                     What is seen at the ports
                           and ARREADY rise at the third rising ``axi_aclk``
                           edge after ``axi_aresetn`` rises. A transaction in
                           progress gets no response and must be started again.
+                          A write whose ``s_axi_bvalid`` has risen was
+                          performed, so a command or clear that is started
+                          again acts twice.
                           FULL_SCALE and the other core-domain registers keep
                           their values. CTRL and TONE_COUNT return to their reset values at
                           the edge where the reset takes effect, so tones from
