@@ -297,8 +297,10 @@ STATUS         [4]      QUEUE_EMPTY       1      the update queue is empty
 STATUS         [5]      QUEUE_FULL        0      the update queue holds 256
                                                  words
 STATUS         [6]      RELEASE_WAIT      0      equal to UPD_RELEASE.ARMED
-STATUS         [7]      RESYNC            0      tones are dropped until an
-                                                 index that is a multiple of 32
+STATUS         [7]      RESYNC            0      set by a dropped tone and by
+                                                 BIST_START. Tones are dropped
+                                                 until an index that is a
+                                                 multiple of 32.
 STATUS         [8]      WRITES_IDLE       1      queue empty and no word on
                                                  its way to a partition or
                                                  held in one
@@ -554,11 +556,11 @@ in cycle R or earlier is lost, either discarded from the queue or written and
 then overwritten by the march. BIST_START while BIST runs is ignored.
 
 BIST_DONE is set at a ``clk`` edge. Tones from the cycle that begins at that
-edge are judged normally. Because the tones during BIST were dropped, RESYNC
-is set and processing resumes at the next index that is a multiple of 32.
-``upd_ready`` rises one edge later. All coefficients are zero, and processed
-tones give zero outputs until the coefficients are loaded again. UPD_RELEASE
-is left as it was.
+edge are judged normally. BIST_START has set RESYNC at the edge that ends
+cycle R, whether or not tones came during BIST, and processing resumes at the
+next index that is a multiple of 32. ``upd_ready`` rises one edge later. All
+coefficients are zero, and processed tones give zero outputs until the
+coefficients are loaded again. UPD_RELEASE is left as it was.
 
 
 Resets

@@ -450,11 +450,13 @@ restart the count.
 Any other tone is dropped. A dropped tone produces no output, but it still
 advances the index, which keeps the count aligned with the framer. Every
 dropped tone sets RESYNC, whatever the reason, and also when its own index is
-a multiple of 32. RESYNC is cleared only when a tone whose index is a multiple
-of 32 is processed. RESYNC is needed because a dropped tone's deltas are never
-added, so the rest of its group would run on wrong coefficients. With RESYNC
-the engine restarts cleanly at the next group's base. RESTART changes neither
-RESYNC nor the spacing count.
+a multiple of 32. BIST_START sets it too, at the edge that ends the write's
+cycle R, whether or not tones come during BIST. RESYNC is cleared only when a
+tone whose index is a multiple of 32 is processed. RESYNC is needed because a
+dropped tone's deltas are never added, so the rest of its group would run on
+wrong coefficients, and because BIST rewrites the macros with zeros under the
+decompressor's running values. With RESYNC the engine restarts cleanly at the
+next group's base. RESTART changes neither RESYNC nor the spacing count.
 
 Dropped tones are counted in DROP_COUNT and flagged in FLAGS with one reason,
 chosen in this order:
