@@ -1,4 +1,5 @@
 # Release 1.2 as the ECO's start
+# Release 1.3.2 lays the top out again, so this stands outside the build and runs at commit c0594d7.
 #
 # The ECO edits the routed top that the frozen RTL and flow rebuild, and
 # leaves the partition alone. Both must come out as in release 1.2, byte for

@@ -1,4 +1,5 @@
 # Release 1.3: the FULL_SCALE register, added by a functional ECO on the top
+# Release 1.3.2 lays the top out again, so this stands outside the build and runs at commit c0594d7.
 #
 # The frozen top of release 1.2 is built from rtl/ and flow/housefly_vce as it
 # stands. Its changed RTL, model and testbench are patches here, applied to a

@@ -1,5 +1,6 @@
 # Housefly-VCE top level of release 1.3: the routed top of release 1.2 with
 # the FULL_SCALE register added by the function ECO
+# Release 1.3.2 lays the top out again, so this stands outside the build and runs at commit c0594d7.
 
 include = "signoff/housefly_vce.limits.toml"
 design = "eco/design.json"

@@ -1,4 +1,5 @@
 # housefly_vce release 1.3: the FULL_SCALE register by a function ECO on the routed top of release 1.2
+# Release 1.3.2 lays the top out again, so this stands outside the build and runs at commit c0594d7.
 #
 # The changed RTL is synthesized as the top's own synthesis stage does it. The
 # ECO stage then edits the routed database of release 1.2, which the unchanged

@@ -1,4 +1,5 @@
 # Function ECO of the routed housefly_vce: the FULL_SCALE register of release 1.3
+# Release 1.3.2 lays the top out again, so this stands outside the build and runs at commit c0594d7.
 
 source flow/housefly_vce/setup.tcl
 source flow/housefly_vce/scan.tcl

@@ -1,4 +1,5 @@
 # Picture of the top's east end with the function ECO's cells marked, from a DEF
+# Release 1.3.2 lays the top out again, so this stands outside the build and runs at commit c0594d7.
 
 # Run it as openroad -gui with QT_QPA_PLATFORM=offscreen, as the flow's
 # picture script is run.
