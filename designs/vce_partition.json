@@ -31,6 +31,7 @@
       "rtl/vce_tone_in.v",
       "rtl/vce_gather.v",
       "rtl/vce_update.v",
+      "rtl/vce_full_scale.v",
       "rtl/vce_axi_regs.v",
       "rtl/vce_mbist_ctrl.v",
       "rtl/housefly_vce.v",
