@@ -327,6 +327,10 @@ class ToneAcceptance:
 
     def set_bist(self, cycle, running):
         self.advance(cycle)
+        # BIST rewrites every macro under the running values, so its start sets
+        # RESYNC as a dropped tone does, even if no tone comes while it runs.
+        if running:
+            self.resync = True
         self.bist_running = bool(running)
 
     def clear_flags(self, cycle, mask):
@@ -636,6 +640,69 @@ def test_tone_count(check):
     check.expect("bist", acceptance.accept(108), (2, IDLE_DROP))
 
 
+def test_bist_pause(check):
+    tone = pack_tone([(1000, -700), (-300, 250), (8191, 0), (0, -8192), (17, 19), (-5, 4000), (600, 600), (-1, 1)])
+    coefficients = {}
+    deltas = {}
+    for partition in range(PARTITIONS):
+        for lane in range(LANES_PER_PARTITION):
+            for column in range(COLUMNS):
+                coefficients[(partition, lane, column)] = (1, 200 - 30 * column, 50 * lane - 90)
+        for index in range(GROUP_TONES):
+            row = zero_deltas()
+            row[index % 2][index % COLUMNS] = (1, -1)
+            deltas[(partition, index)] = row
+
+    # The framers stop after tone k-1 and resume with tone k after BIST. Tones
+    # k to 31 are dropped by RESYNC, and from tone 32 on the outputs are zero.
+    for pause in (10, 3, 28):
+        model = running_model()
+        load_group_zero(model, coefficients, deltas)
+        cycle = 0
+        seen = []
+        for _ in range(pause):
+            cycle += 8
+            seen.append(model.tone(cycle, tone))
+        check.expect(f"k {pause}: tones before BIST processed", all(result.processed for result in seen), True)
+        check.expect(f"k {pause}: outputs before BIST", any(result.output for result in seen), True)
+
+        start = cycle + 100
+        model.bist_start(start)
+        check.expect(f"k {pause}: RESYNC after BIST_START", model.acceptance.resync, True)
+        model.bist_done(start + 41021)
+        check.expect(f"k {pause}: RESYNC after BIST_DONE", model.acceptance.resync, True)
+        check.expect(f"k {pause}: no drops during BIST", (model.acceptance.drop_count, model.acceptance.flags), (0, 0))
+
+        cycle = start + 41040
+        seen = []
+        for _ in range(pause, 2 * GROUP_TONES):
+            cycle += 8
+            seen.append(model.tone(cycle, tone))
+        dropped = GROUP_TONES - pause
+        check.expect(f"k {pause}: tone k dropped", (seen[0].index, seen[0].reason), (pause, RESYNC_DROP))
+        check.expect(f"k {pause}: tones k to 31", [result.reason for result in seen[:dropped]], [RESYNC_DROP] * dropped)
+        check.expect(f"k {pause}: tone 32 processed", (seen[dropped].index, seen[dropped].processed), (32, True))
+        check.expect(f"k {pause}: zero outputs", {result.output for result in seen if result.processed}, {0})
+        check.expect(f"k {pause}: drop count", model.acceptance.drop_count, dropped)
+        check.expect(f"k {pause}: flags", model.acceptance.flags, 1 << FLAG_BITS[RESYNC_DROP])
+        check.expect(f"k {pause}: RESYNC cleared", model.acceptance.resync, False)
+
+        # Coefficients loaded again give the outputs of a fresh engine
+        load_group_zero(model, coefficients, deltas)
+        fresh = running_model()
+        load_group_zero(fresh, coefficients, deltas)
+        for step in range(2):
+            cycle += 8
+            check.expect(f"k {pause}: reloaded tone {step}", model.tone(cycle, tone).output, fresh.tone(cycle, tone).output)
+
+    # A tone in cycle R is dropped as idle
+    acceptance = ToneAcceptance(2)
+    acceptance.set_enable(0, 1)
+    acceptance.accept(8)
+    acceptance.set_bist(16, True)
+    check.expect("tone in cycle R", acceptance.accept(16), (1, IDLE_DROP))
+
+
 def test_full_scale(check):
     def line_output(line, real, imag):
         outputs = [(0, 0)] * LINES
@@ -678,6 +745,7 @@ def self_test():
     test_rounding(check)
     test_resync(check)
     test_tone_count(check)
+    test_bist_pause(check)
     test_full_scale(check)
     print(f"self-test: {check.checks} checks, {check.failures} failed")
     return 1 if check.failures else 0

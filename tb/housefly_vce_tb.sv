@@ -1036,8 +1036,11 @@ module housefly_vce_tb;
           model_index = 0;
           working_count = register_count;
         end
+        // BIST rewrites every macro under the running coefficients, so its start sets RESYNC
+        // at the edge that ends cycle R, as a dropped tone would
         if (write_data[1] && !bist_model) begin
           bist_model = 1'b1;
+          resync = 1'b1;
           bist_effect_cycle = at_cycle + 1;
           bist_first_upd_cycle = NEVER;
           bist_watch = 1'b1;
