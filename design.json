@@ -66,7 +66,8 @@
       "+test=bist_faults +sram_faults=bist_faults",
       "+test=queue",
       "+test=registers",
-      "+test=full_scale_events"
+      "+test=full_scale_events",
+      "+test=bist_pause"
     ]
   },
   "spec": "doc/spec.rst",

@@ -744,6 +744,91 @@
     check_counters("at the end");
   endtask
 
+  // Framers paused across BIST
+  // Each case sends tones 0 to k-1 of a symbol on loaded coefficients, stops, runs BIST with no
+  // tone coming and resumes with tone k. BIST leaves the decompressor's running values behind,
+  // so tones k to 31 must be dropped by RESYNC and tones 32 to 63 must give zero outputs. The
+  // coefficients are then loaded again for a whole symbol, which the next case starts.
+  task automatic run_bist_pause();
+    int pauses[3] = '{10, 3, 28};
+    start_engine(64);
+    foreach (pauses[item])
+      bist_pause_case(pauses[item]);
+  endtask
+
+  task automatic bist_pause_case(input int pause);
+    logic [1:0] response;
+    logic [1:0] read_reply;
+    logic [31:0] status;
+    longint processed_before;
+    longint valid_before;
+    string what;
+
+    what = $sformatf("pause after tone %0d", pause - 1);
+    if (model_index != 0)
+      fail($sformatf("bench: %s: the symbol starts at index %0d, not 0", what, model_index));
+    clear_flags(4'hf);
+    clear_drop_count();
+
+    // Tones 0 to k-1
+    processed_before = processed_count;
+    push_tones(pause, min_spacing);
+    wait_tones_idle();
+    if (processed_count - processed_before != longint'(pause))
+      fail($sformatf("%s: %0d of the %0d tones before BIST were processed", what, processed_count - processed_before, pause));
+    expect_register(REG_STATUS, 32'h0, 32'h1 << STATUS_RESYNC, $sformatf("%s: STATUS before BIST", what));
+
+    // BIST_START with a STATUS read of cycle R + 1
+    // The write is issued in a cycle that starts with an axi_aclk edge, and the read waits two
+    // axi_aclk cycles, so its AR handshake meets the edge that ends cycle R + 1.
+    while (axi_aclk !== 1'b1 || write_busy || read_busy)
+      @(posedge clk);
+    axi_write_start(REG_COMMAND, COMMAND_BIST_START, 4'hf, 0, 0);
+    write_action = ACTION_COMMAND;
+    axi_read_start(REG_STATUS, 2);
+    axi_write_finish(response);
+    axi_read_finish(status, read_reply);
+    if (response !== OKAY || read_reply !== OKAY)
+      fail($sformatf("%s: BIST_START answered %b and the STATUS read %b", what, response, read_reply));
+    if (ar_cycle - 1 != bvalid_cycle + 1)
+      fail($sformatf("bench: %s: the STATUS read met cycle %0d, not cycle R + 1 = %0d", what, ar_cycle - 1, bvalid_cycle + 1));
+    if (status[STATUS_RESYNC] !== 1'b1 || status[STATUS_BIST_BUSY] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b0)
+      fail($sformatf("%s: STATUS in cycle R + 1 of BIST_START reads %h, expected RESYNC 1, BIST_BUSY 1 and BIST_DONE 0", what, status));
+
+    // No tone while BIST runs
+    finish_bist(18'h0, 4);
+    read_register(REG_STATUS, status);
+    if ((status & 32'h01ff_01ff) !== 32'h0000_0195)
+      fail($sformatf("%s: STATUS after BIST_DONE reads %h, expected 00000195 (RESYNC still set from BIST_START)", what, status));
+    expect_register(REG_FLAGS, 32'h0, 32'hffff_ffff, $sformatf("%s: FLAGS after BIST with no tone", what));
+    expect_register(REG_DROP_COUNT, 32'h0, 32'hffff_ffff, $sformatf("%s: DROP_COUNT after BIST with no tone", what));
+
+    // Tones k to 63 without new coefficients
+    processed_before = processed_count;
+    valid_before = valid_outputs;
+    zero_outputs = 1'b1;
+    push_tones(2 * GROUP - pause, min_spacing);
+    wait_tones_idle();
+    zero_outputs = 1'b0;
+    if (valid_outputs - valid_before != longint'(GROUP) || processed_count - processed_before != longint'(GROUP))
+      fail($sformatf("%s: %0d outputs after BIST, expected %0d for tones 32 to 63, with tones %0d to 31 dropped", what,
+                     valid_outputs - valid_before, GROUP, pause));
+    expect_register(REG_FLAGS, {28'h0, FLAG_RESYNC}, 32'hffff_ffff, $sformatf("%s: FLAGS after resuming", what));
+    expect_register(REG_DROP_COUNT, GROUP - pause, 32'hffff_ffff, $sformatf("%s: DROP_COUNT after resuming", what));
+    expect_register(REG_STATUS, 32'h0, 32'h1 << STATUS_RESYNC, $sformatf("%s: STATUS after tone 32", what));
+    check_counters($sformatf("%s: after resuming", what));
+
+    // Coefficients again, then a whole symbol on them
+    load_coefficients(2 * GROUP);
+    processed_before = processed_count;
+    push_tones(2 * GROUP, min_spacing);
+    wait_tones_idle();
+    if (processed_count - processed_before != longint'(2 * GROUP))
+      fail($sformatf("%s: %0d of %0d tones processed after the coefficients were loaded again", what, processed_count - processed_before,
+                     2 * GROUP));
+    check_counters($sformatf("%s: after loading the coefficients again", what));
+  endtask
+
   // A base word held in its partition behind base reads
   // With N = 33 tone 32 is a group of its own, and tone 0 follows it 8 cycles later, so group 0's
   // column 0 read waits a cycle and the base tables are read in every cycle from t + 4 to t + 18,

@@ -294,6 +294,8 @@ module housefly_vce_tb;
   state_t            candidates[4][$];
   bit                state_valid[4];
   longint            outputs_seen;
+  longint            valid_outputs;
+  bit                zero_outputs;
   longint            window_reads;
   longint            first_output_cycle;
   longint            last_output_cycle;
@@ -708,6 +710,9 @@ module housefly_vce_tb;
       fail($sformatf("tone index %0d: output holds unknown bits: %h", record.index, seen));
       return;
     end
+    if (zero_outputs && seen !== '0)
+      fail($sformatf("tone index %0d accepted in cycle %0d gave %h after BIST, expected zero until the coefficients are loaded again",
+                     record.index, record.cycle, seen));
     for (int partition = 0; partition < 4; partition++)
       check_partition(partition, record, seen[64*partition +: 64]);
     if (record.has_model && seen != record.model)
@@ -768,6 +773,7 @@ module housefly_vce_tb;
       void'(expected.pop_front());
     end
     if (tone_out_valid === 1'b1) begin
+      valid_outputs++;
       full_scale_found |= full_scale_lines(tone_out_data);
       if (expected.size() == 0)
         fail($sformatf("tone_out_valid with no processed tone outstanding, data %h", tone_out_data));
@@ -1821,7 +1827,7 @@ module housefly_vce_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (seed * 64'h0000_0100_0000_01b3);
-    cycle_limit = test_name == "bist" || test_name == "bist_faults" || test_name == "full_scale_events" ? 400000 : 150000;
+    cycle_limit = test_name == "bist" || test_name == "bist_faults" || test_name == "bist_pause" || test_name == "full_scale_events" ? 400000 : 150000;
 
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
@@ -1882,6 +1888,8 @@ module housefly_vce_tb;
     for (int partition = 0; partition < 4; partition++)
       state_valid[partition] = 1'b0;
     outputs_seen = 0;
+    valid_outputs = 0;
+    zero_outputs = 1'b0;
     window_reads = 0;
     first_output_cycle = 0;
     last_output_cycle = 0;
@@ -1953,6 +1961,7 @@ module housefly_vce_tb;
       "axi_reset": run_axi_reset();
       "bist": run_bist();
       "bist_faults": run_bist_faults();
+      "bist_pause": run_bist_pause();
       "queue": run_queue();
       "registers": run_registers();
       "full_scale_events": run_full_scale_events();
