@@ -343,4 +343,21 @@ foreach partition $partitions {
     }
   }
 }
+
+# Scan enable in shift
+# The tester switches scan_en in shift, so every scan enable pin of both
+# levels, the flops' and the clock gates', must be timed from the port.
+if {$mode eq "shift"} {
+  set enables [lsort -unique [lmap pin [get_pins -hierarchical */SCE] { get_full_name $pin }]]
+  foreach {check_name delay} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $delay -from [get_ports scan_en] \
+      -group_path_count [expr {2 * [llength $enables]}] -endpoint_path_count 1 -sort_by_slack]
+    set reached [lsort -unique [lmap end $ends { get_full_name [get_property $end endpoint] }]]
+    set untimed [llength [lmap pin $enables { if {$pin in $reached} continue; set pin }]]
+    set slack [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+    puts $out "scan_en $check_name: [llength $enables] enable pins, [llength $reached] endpoints timed, $untimed enable pins untimed, worst slack $slack"
+    result "scan_en $check_name $label" [expr {[llength $enables] > 0 && $untimed == 0 && [string is double -strict $slack] && $slack >= 0}] \
+      "[llength $enables] enable pins, $untimed untimed, worst slack [expr {[string is double -strict $slack] ? [ns $slack] : $slack}] ns"
+  }
+}
 finish
