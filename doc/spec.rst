@@ -301,9 +301,7 @@ with the mask from the write data register, which holds through cycle R.
 So the unit adds only core-domain registers, eight flags and one that holds
 ``full_scale_write`` for a cycle. They are scan flops in the east core-clock
 chain (see Scan). Unlike the other register banks the flags have no clock
-gate. They are nine flops, and a gate would be a new clock-tree cell in the
-ECO. The unit came with release 1.3, as a
-functional ECO on the routed top (see Release 1.3 ECO).
+gate, because they are only nine flops.
 
 
 Pipeline and latency
@@ -664,9 +662,16 @@ Mode       Settings                            Purpose
            BIST select 0                       capture
 ``bist``   BIST select 1, ``scan_en`` 0,       the collars' paths into the
            ``test_mode`` 0                     macros' BIST ports
-``shift``  ``scan_en`` 1, ``test_mode`` 1,     scan shift
-           both clocks at 25 MHz
+``shift``  ``test_mode`` 1, both clocks at     scan shift, and ``scan_en``
+           25 MHz                              against its budget
 =========  ==================================  ================================
+
+In ``shift`` the tester switches ``scan_en`` between shift and capture, so it
+is not a constant there. Its paths from the port to the scan enable of every
+scan flop and the test enable of every clock gate are timed against its port
+budget, and the scan and functional data paths are both timed at the shift
+clock. The partitions' timing views are written with ``scan_en`` free for the
+same reason, so the top finds its checks at the partition pin.
 
 The BIST select is set by case analysis on the wrappers' select register
 ``bist_sel_q``, not on ``A_BIST_EN``, because the macro's Liberty gives
@@ -714,10 +719,8 @@ exist in the RTL from the start, with outputs tied low, to keep the RTL and
 the abstract in agreement. Capture is timed by ``func``.
 
 The placed partition holds 2,635 flops in chains of 330 and 329, and the
-placed top 990 core-clock flops in chains of 330 and 90 AXI-clock flops
-(``make check-floorplan check-floorplan-top``, run r22). The ECO of release
-1.3 adds nine core-clock flops to the east chain, bit 34, which then holds
-339 (run r25).
+placed top 999 core-clock flops in three chains of 333 and 90 AXI-clock flops
+(``make check-floorplan check-floorplan-top``, run r31).
 
 
 Floorplan
@@ -1391,6 +1394,13 @@ Run                      Covers
 ``registers``            each register and field, responses, strobes,
                          TONE_COUNT limits, lowering N while tones run, and a
                          read with a write of the same register
+``full_scale_events``    full-scale tones next to cycle R of BIST_START, and
+                         ``rst_n`` in every phase of a FULL_SCALE clear
+``bist_pause``           framers paused across BIST with no tone arriving
+                         (after tones 0 to k - 1, for k = 10, 3 and 28) and
+                         resuming with tone k: RESYNC from cycle R + 1, tones
+                         k to 31 dropped, zero outputs until the coefficients
+                         are loaded again
 ``make bench-one-lane``  a short run of the one-lane build, outside the
                          sign-off runs
 =======================  ======================================================
@@ -1403,8 +1413,7 @@ turn, clears in cycles R - 2 to R + 1 of a full-scale output, and covers
 masks, strobes and the addresses around it. ``bist``, ``core_reset`` and
 ``axi_reset`` cover BIST and each reset alone with bits set, an access during
 the core reset and a full-scale tone in the first cycle after it, and ``make
-eco-bench-one-lane`` sets each line's bit in the one-lane build of the ECO's
-RTL.
+bench-one-lane`` sets each line's bit in the one-lane build.
 
 Release 1.3.1 adds the run ``full_scale_events``, with the cases that
 release 1.3 had left to its review. It sends full-scale tones in cycles R - 1
@@ -1416,7 +1425,7 @@ data and response are each held back for a few cycles, with resets of 4 and
 40 cycles, so that the reset's start and its end each fall in every phase of
 the write: address or data offered, accepted, the write performed, cycle R,
 the response held and the response taken. A gather mismatch cannot be caused
-from the ports, so ``make eco-gather-mismatch`` forces it inside the
+from the ports, so ``make bench-gather-mismatch`` forces it inside the
 testbench (define ``GATHER_FORCE``). It holds each partition's
 ``tone_out_valid`` pin low in the cycle of a full-scale tone's results, once
 on a line of that partition and once on another's, and raises one in an idle
@@ -1431,8 +1440,8 @@ The unmapped addresses of ``registers`` are now ``0x030``, ``0x034``,
 ``0x100`` and ``0xFFC``. Release
 1.2 was compared with release 1.1 in all nine runs and matched in every cycle
 of every run. ``make check-port-traces`` now runs the nine runs of release
-1.2's testbench on the RTL of release 1.2 (commit dcbab43) and on the RTL of
-release 1.3, and compares every top-level port, bit by bit with unknowns kept,
+1.2's testbench on the RTL of release 1.2 (commit dcbab43) and on the current
+RTL, and compares every top-level port, bit by bit with unknowns kept,
 once in every ``clk`` cycle at the falling edge. Release 1.2 answered
 FULL_SCALE's address with SLVERR, so the check allows ``s_axi_rresp`` and
 ``s_axi_rdata`` to differ from the read of ``0x02C`` until the next read's
@@ -1442,64 +1451,3 @@ those ports. It lists each of these differences, and accepts on the new
 side only the testbench's failure lines for those same accesses. The check
 sees only values settled at the falling edge, so a change that lasts from a
 rising edge to the next falling edge, or a glitch, is not compared.
-
-
-Release 1.3 ECO
-===============
-
-Release 1.3 adds the full-scale unit to a top that chip integration already
-holds, so it is made the way a hardened block is changed after hand-off: on
-the signed-off layout. The four partitions' layouts and views stay exactly
-those of release 1.2, and every cell of the top's release 1.2 layout stays
-where it is. We keep the RTL and flow of release 1.2 as they are, so that make
-still rebuilds that layout, and hold the change in ``eco/``.
-
-``make`` builds the ECO in four steps.
-
-#. The unchanged flow rebuilds release 1.2's routed top
-   (``build/housefly_vce/11_eco.odb``, after its routing and antenna ECO).
-   ``make check-base`` compares its DEF and the partition's views with the
-   digests of release 1.2 in ``eco/release_1p2.sha256``.
-#. ``make eco-source`` copies ``rtl/``, ``tb/`` and ``model/`` into
-   ``build/eco/source`` and applies the patches ``eco/full_scale_rtl.patch``
-   and ``eco/full_scale_bench.patch``. ``eco/design.json`` describes that copy.
-#. ``make eco-synth`` synthesizes the patched top exactly as the top's own
-   synthesis does. Its netlist is the one against which sign-off proves the
-   edited layout.
-#. ``make eco-function`` runs ``flow/housefly_vce/eco_function.tcl`` on the
-   routed database.
-
-The stage copies the nine new registers and the 223 gates in front of them
-from the synthesized netlist, under new instance names. The registers keep
-the names that synthesis gives them, so that the equivalence check pairs
-them. Where the copied logic ends, at the gather's output register and the
-AXI write data register, the stage finds the nets in the database by the
-registers' names. The glue in the register file is written in the script
-itself (22 gates): the two decodes of word ``0x00B``, the flags ORed into
-``s_axi_rdata[7:0]``, the error bits of ``s_axi_rresp`` and ``s_axi_bresp``
-cleared for that word, and ``full_scale_write``. Each of these gates stands in
-front of the release 1.2 register that it changes, and the old cone stays as
-its input.
-
-The detectors are placed between the output registers that they read. A net
-that now crosses the strip gets a ``sg13g2_buf_4`` every 500 um. The cells of
-release 1.2 are locked while the new cells are legalized and while hold and
-slew are repaired, so only new cells move or grow. Fillers give way where a
-new cell lands and come back elsewhere under their own names. Each new flop
-hangs on the nearest ungated leaf of the core clock tree that has fewer than
-eight sinks, and stands among that leaf's sinks, because a flop 600 um from
-its leaf broke the clock slew limit (run r25). The flops are scan flops and
-join chain 34 after the retiming register of ``u_part2``. The stage then
-deletes the wires of the nets whose pins changed, and the router routes only
-those nets again.
-
-.. figure:: images/housefly_vce_eco_east.png
-
-   The top's strip after the ECO (run r26), its new cells marked
-
-Sign-off judges the ECO with ``signoff/housefly_vce_eco.toml``. It has the
-top's limits, the changed RTL and netlist, and a ``[frozen]`` table that holds
-placement, pins, pin order and outline to release 1.2's routed DEF. Its own
-goals allow no cell to move or go. Sign-off's frozen check does not count
-fillers.
-
