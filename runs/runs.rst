@@ -438,6 +438,17 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - 0
      - 144,566 um2 (top)
      - sign-off and flat
+   * - r31
+     - both
+     - release 1.3.2 laid out again by both flows (RESYNC on BIST_START, ``scan_en`` timed in
+       ``shift``): partition PASS (29), top PASS (30), every own check, record renewed
+     - +0.484
+     - 0
+     - +0.082 (flat +0.052)
+     - 2 / 0
+     - 0
+     - 318,115 / 139,941 um2
+     - sign-off and flat
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into
@@ -445,10 +456,11 @@ in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recove
 unchanged at placement and the top ends at +0.797 ns (commit 6d942ff). In run r18 the partition is again
 unchanged at placement and the top ends at +0.391 ns (commit 5d30dc5). In run r22 the partition ends at
 -0.386 ns (TNS -11.93 ns, again on the ``rst_n`` recovery paths into ``u_base``) and the top at
-+0.057 ns (commit 29b2e8a).
++0.057 ns (commit 29b2e8a). In run r31 the partition is unchanged at placement and the top ends at
+-0.032 ns (commit d85e638).
 
 ``runs/signoff.csv`` holds the figures that the last sign-off run of each level wrote with
 ``--record``, and since release 1.3.1 ``make signoff`` checks against it without writing it.
-The partition's rows and release 1.2's top (``housefly_vce``) are those of runs r22, r23 and
-r24, which are equal, and the ECO's top (``housefly_vce_eco``) those of run r27, which runs r29
-and r30 repeated.
+The partition's rows and the top's (``housefly_vce``) are those of run r31. The rows of release
+1.3's ECO top (``housefly_vce_eco``) are those of run r27, which runs r29 and r30 repeated, and
+no run of the build reads them now.
