@@ -136,12 +136,15 @@ row below changed the design as its fix says.
    * - S1
      - Tone 40 arrives 7 cycles after tone 39 and is dropped. Its deltas are
        never added, so tones 41 to 63 run on coefficients that miss them, and
-       their outputs are wrong though marked valid.
+       their outputs are wrong though marked valid. The same happens after
+       BIST, which zeroes the macros under the running values.
      - high
      - After any dropped tone, tones are dropped until one whose index is a
        multiple of 32, which reloads all coefficients from their bases
-       (RESYNC).
-     - ``drops_and_realign``
+       (RESYNC). BIST_START sets RESYNC too, so the rule also holds when no
+       tone comes while BIST runs.
+     - ``drops_and_realign``, and ``bist_pause`` (framers paused across
+       BIST, resuming in mid-group)
    * - S2
      - ``rst_n`` falls 0.3 ns after a ``clk`` edge at which ``u_delta1`` is
        written. With asynchronous assertion the flops driving its address and
