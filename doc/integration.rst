@@ -9,83 +9,38 @@ chip, on IHP SG13G2 at 105.984 MHz. It is delivered as one hard block,
 give the chip team what it needs to place the block, clock it, feed it and
 test it. The behaviour at the ports is in *Housefly-VCE ports and registers*,
 and the floorplan, clocking and budgets are derived in *Housefly-VCE
-specification*. The figures below are those of release 1.2 (run r22, which
-runs r23 and r24 reproduced) unless they name another run. Release 1.3 leaves
-the partition as it was, and the top's figures that its ECO changes are given
-in Changes in release 1.3 and in the README, from its release run r27.
-Release 1.3.1 hands the same layout off again (run r30). Releases 1.3 and
-1.3.1 are signed off (see Status).
+specification*. The figures below are those of release 1.3.2 (run r31)
+unless they name another run. Earlier releases are described in
+*Housefly-VCE release notes*.
 
 
-Changes in release 1.3.1
+Changes in release 1.3.2
 ========================
 
-Release 1.3.1 carries release 1.3's layout. The top's DEF has release 1.3's
-digest, the partition's GDS and views have release 1.2's, and no cell
-changed. Its views were handed off from a clean checkout of commit c0594d7,
-so the header line of every file and the manifest name that commit alone,
-where release 1.3's said "with local changes". The ports, registers, timing
-and clock figures are those of release 1.3. The views to take:
+Release 1.3.2 mends two faults of release 1.3.1, and both levels were laid
+out again by their own flows for it.
 
-=======================  =====================================================
-Level                    Views
-=======================  =====================================================
-``housefly_vce``         take every view of release 1.3.1 in place of release
-                         1.3's: GDS, abstract, Liberty, netlist, SPEF, SDC,
-                         scan chains and the clock report. They describe the
-                         same layout. Release 1.3's GDS carried the dates of
-                         its writing, which the merge now leaves at zero, and
-                         its SDC files named other reference registers.
-``vce_partition``        keep those of release 1.2, or take release 1.3.1's,
-                         whose GDS, abstract, Liberty, netlist and SPEF have
-                         release 1.2's content (``make check-base``), apart
-                         from the header line, and whose SDC files now name
-                         sign-off's reference registers.
-=======================  =====================================================
+* BIST_START now sets STATUS.RESYNC, from the cycle after the write's cycle
+  R. After BIST, tones are dropped with RESYNC_DROP up to the next index that
+  is a multiple of 32 whether or not tones came while BIST ran, and
+  processing resumes there on the zeroed coefficients. Before, a symbol that
+  the framers paused across BIST resumed in mid-group on the running values
+  from before BIST, with nonzero outputs. The rules are in *Housefly-VCE
+  ports and registers*, section BIST start and end against traffic.
+* The ``shift`` mode times ``scan_en`` against its budget (40% of the
+  shift period). It held ``scan_en`` at 1 before, and the other modes hold it
+  at 0, so no mode timed it. The handed ``shift_*.sdc`` files set only
+  ``test_mode`` to 1, and every Liberty view carries setup and hold checks on
+  ``scan_en``. At the block's pin the worst paths from ``scan_en`` have
+  12.243 ns of setup at the slow corner and 0.175 ns of hold at the fast
+  corner.
 
-The clock report and the flat run of release 1.3.1 time the ports against
-the reference registers of the top's sign-off, which the flat run used to
-pick for itself (see Hand-off views). Its flat worst hold is +0.047 ns at
-``upd_ready``, where release 1.3's read +0.049 ns on another path, and no
-path misses.
-
-
-Changes in release 1.3
-======================
-
-Release 1.3 adds one register, FULL_SCALE at ``0x02C``. Bit l is set when a
-precoded output of line l has its real or imaginary part at -32,768 or
-+32,767, and software clears it by writing 1. Its rules are in *Housefly-VCE
-ports and registers*, section Register map. Nothing else at the ports
-changes. Every port of the block agrees with release 1.2 in every ``clk``
-cycle of every run of release 1.2's testbench, apart from the answers to
-reads and writes of ``0x02C``, which answered SLVERR before (``make
-check-port-traces``).
-
-The register was added as an ECO on the routed top of release 1.2, so the
-block keeps its outline, pins, pin order and every placed cell. Sign-off's
-frozen check compares the layout with release 1.2's: 363 cells were added, and
-none was removed, resized or moved. The router laid the wires of 724 nets
-again, at the east end of the strip and along the way to the register port.
-On that layout (run r27) setup slack stays +0.432 ns, hold slack is +0.049 ns
-(+0.086 ns in release 1.2, now on a new path through the read response), the
-clock window and every budget figure are as in release 1.2, and the whole
-design draws 61.79 mW by the power check and 69.90 mW with the SRAMs
-counted. The views to take:
-
-=======================  =====================================================
-Level                    Views
-=======================  =====================================================
-``vce_partition``        keep those of release 1.2. The partition's GDS,
-                         abstract, Liberty, netlist and SPEF of release 1.3
-                         are byte for byte those of release 1.2's rebuild
-                         (run r24), apart from the hand-off's header line and
-                         the SPEF's date line (``make check-base``).
-``housefly_vce``         take every view of release 1.3: GDS, abstract,
-                         Liberty, netlist, SPEF, SDC, scan chains and the
-                         clock report. The new flops lengthen chain 34 to 339.
-=======================  =====================================================
-
+The outline, every pin's name, layer and position, and the partitions'
+macro placement are those of release 1.3.1, and the ports and registers
+behave as before apart from RESYNC. Every cell was placed and routed again,
+so every view of both levels changes: take the GDS, abstracts, Liberty,
+netlists, SPEF, SDC, scan chain lists and clock reports of release 1.3.2 at
+both levels. The top's core-clock chains are now 333 flops each.
 
 Hand-off views
 ==============
@@ -145,10 +100,7 @@ must be read at its own corner. The top's flow-only margins and budget bounds
 (``constraints/housefly_vce/hold_margins.sdc``) are not in them. Many
 registers lie within a picosecond of the mean, and another session or timer
 can pick another one, so each file names the register that sign-off timed in
-that mode and corner. Release 1.3's files, and those of run r29, named
-registers of their own session (for ``clk`` at the fast corner
-``u_mbist.u_stage_collar.count[1]``, where sign-off timed
-``u_gather.tone_out_data[8]``). The flat run also takes sign-off's registers.
+that mode and corner. The flat run also takes sign-off's registers.
 ``make check-views`` times the top from the handed partition views and the
 top's handed netlist, SPEF and SDC in every mode at the slow and fast corners
 and compares with sign-off: 30 of 30 items pass, with setup and hold equal to
@@ -156,8 +108,9 @@ sign-off's within 1 fs in every mode at both corners, because sign-off too
 times the top on the partition's Liberty views. What the views hide is the
 partition's inside. In release 1.2 (run r22) the flat run read setup 0.45 ns
 lower at the slow corner (1.058 ns, the partition's own worst path) and hold
-6 ps lower at the fast corner. In release 1.3.1 (run r30) it reads the top's
-setup (+0.432 ns) and hold 2 ps lower (+0.047 ns at ``upd_ready``).
+6 ps lower at the fast corner. In run r31 it reads the top's setup (+0.485
+ns against +0.484 ns), and its worst hold (+0.052 ns at the fast corner) lies
+inside the partitions, on the write data of ``u_delta1``.
 
 
 Outline and pins
@@ -210,7 +163,7 @@ Metal1 rails. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on VDD.
 The specification allows a static drop of 3% per rail, and the drops of the
 two levels add, so each level gets 1.5% (18 mV at 1.20 V) from its supply pins
 down. The chip's grid above the TopMetal2 straps has its own budget. Sign-off
-measured 0.051% in the partition and 0.088% in the top with the workload's activity, and our own BIST analysis of
+measured 0.049% in the partition and 0.123% in the top with the workload's activity, and our own BIST analysis of
 the partition at most 0.077% on VDD and 0.035% on VSS with each SRAM under BIST in turn (typical corner,
 estimates). BIST puts 11.65 mW into the SRAM under test and 14.35 mW into a
 partition's four SRAMs, by their Liberty views.
@@ -220,12 +173,12 @@ Power
 =====
 
 On the sustained workload (functional mode, typical corner, 105.984 MHz) the
-sign-off power check gives 13.442 mW for each partition and 7.998 mW for the
-top's own logic, 61.76 mW for the whole block, against a goal of 74.0 mW
-(run r22). That check undercounts the SRAMs' reads and writes, because it
-weighs their enables as independent. With the reads and writes counted from
-the same activity (``make check-macro-power``) the figures are 14.715 mW,
-11.024 mW and 69.88 mW. About 45% of the workload's cycles load
+sign-off power check gives 13.381 mW for each partition and 7.931 mW for the
+top's own logic, 61.46 mW for the whole block, against a goal of 74.0 mW.
+That check undercounts the SRAMs' reads and writes, because it weighs their
+enables as independent. With the reads and writes counted from the same
+activity (``make check-macro-power``) the figures are 14.648 mW, 10.950 mW
+and 69.54 mW. About 45% of the workload's cycles load
 coefficient updates through the staging SRAMs, so a pure tone stream draws a
 different figure, which was not measured. BIST puts about 11.65 mW into the
 SRAM under test and 14.35 mW into a partition's four SRAMs, and the staging
@@ -256,27 +209,23 @@ have no synchronizer. In scan shift both run at 25 MHz.
 The block distributes its own clock. A balanced trunk runs from the ``clk``
 port along the strip to the four partition clock pins, and the top's registers
 hang from the trunk's leaves, padded to the partitions' latency. The precoded
-output registers hang 0.08 ns late at the slow corner and 0.05 ns at the fast
-corner, inside the 0.5 ns from the mean that sign-off allows port registers. The ``axi_aclk``
-trunk copies the core trunk's path as far as the middle of the strip. The
-chip sees only the pin loads of the two clock ports. The table gives release
-1.3's figures (run r27, repeated by run r30 for release 1.3.1). Release 1.2's
-entries were 1.387 to 1.396 ns at the slow corner, and the others were the
-same. The 1 ps at ``u_part3`` comes from a reset net that the ECO routed
-again beside the trunk net ``clk_trunk_part3_0_out``, whose wires did not
-change but whose extracted capacitance grew by 1.1 fF, so the trunk's last
-two buffers before the partition's pin are 1 ps slower (run r28).
+output registers hang 0.07 ns late on average at the slow corner and 0.02 ns
+early at the fast corner, inside the 0.5 ns from the mean that sign-off allows
+port registers. The ``axi_aclk`` trunk copies the core trunk's path as far as
+the middle of the strip. The chip sees only the pin loads of the two clock
+ports.
 
 =========================================  ================  ==================  ==================
 Item                                       Budget            Slow corner         Fast corner
 =========================================  ================  ==================  ==================
-clock port to each partition ``clk`` pin   1.8 ns            1.388 to 1.396 ns   0.655 to 0.659 ns
-spread of the four entries                 0.1 ns            0.008 ns            0.004 ns
-partition pin to its flops and SRAM        2.0 ns mean,      mean 1.833 ns,      mean 0.818 ns,
-clock pins                                 spread 0.32 ns    spread 0.298 ns     spread 0.135 ns
-insertion, every flop and SRAM clock pin   5.1 ns            3.527 ns            1.579 ns
-window over all core-clock sinks           0.6 ns            0.460 ns            0.223 ns
-top's share of the window                  0.23 ns           0.162 ns            0.088 ns
+clock port to each partition ``clk`` pin   1.8 ns            1.409 to 1.435 ns   0.672 to 0.690 ns
+spread of the four entries                 0.1 ns            0.026 ns            0.018 ns
+partition pin to its flops and SRAM        2.0 ns mean,      mean 1.840 to       mean 0.825 to
+clock pins                                 spread 0.32 ns    1.846 ns, spread    0.828 ns, spread
+                                                             0.309 ns            0.127 ns
+insertion, every flop and SRAM clock pin   5.1 ns            3.542 ns            1.623 ns
+window over all core-clock sinks           0.6 ns            0.484 ns            0.254 ns
+top's share of the window                  0.23 ns           0.175 ns            0.127 ns
 =========================================  ================  ==================  ==================
 
 The clock report in the hand-off (``make check-clock``) lists, at each corner,
@@ -353,40 +302,37 @@ arrival at the partition's first cell after the partition's mean (inputs), or
 the period less the time from that mean to the latest required arrival at
 the top's first cell (outputs), and the hold figure, the earliest arrival
 after the mean (inputs) or the latest time after the mean at which the top
-still needs the old value (outputs). Values in ns, from ``make check-clock`` in run r22.
+still needs the old value (outputs). Values in ns, from ``make check-clock`` in run r31.
 
 ===========  ==========  ===============  ===============  ===============  ===============
 Placement    Group       Share, slow      Hold, slow       Share, fast      Hold, fast
 ===========  ==========  ===============  ===============  ===============  ===============
-``u_part0``  broadcast   3.712            +1.187           1.254            +0.393
-``u_part0``  gather      3.626            -0.441           1.611            -0.183
-``u_part0``  write       3.403            +0.909           1.150            +0.296
-``u_part0``  status      3.938            -0.615           1.746            -0.320
-``u_part1``  broadcast   2.629            +0.614           0.875            +0.159
-``u_part1``  gather      2.417            -0.174           1.198            -0.071
-``u_part1``  write       2.180            +0.797           0.714            +0.223
-``u_part1``  status      3.558            -0.234           1.505            -0.103
-``u_part2``  broadcast   2.633            +0.655           0.871            +0.197
-``u_part2``  gather      3.471            -0.107           1.540            -0.039
-``u_part2``  write       2.549            +0.848           0.846            +0.248
-``u_part2``  status      3.460            -0.485           1.503            -0.235
-``u_part3``  broadcast   3.797            +1.331           1.292            +0.429
-``u_part3``  gather      3.479            -0.066           1.668            -0.051
-``u_part3``  write       3.473            +1.477           1.163            +0.494
-``u_part3``  status      4.079            -1.020           1.860            -0.465
+``u_part0``  broadcast   3.760            +1.095           1.286            +0.353
+``u_part0``  gather      3.208            -0.427           1.425            -0.175
+``u_part0``  write       3.403            +0.492           1.137            +0.145
+``u_part0``  status      3.125            -0.751           1.497            -0.305
+``u_part1``  broadcast   2.980            +0.583           0.971            +0.158
+``u_part1``  gather      2.290            -0.089           1.114            -0.049
+``u_part1``  write       2.304            +0.603           0.759            +0.167
+``u_part1``  status      2.643            -0.304           1.239            -0.128
+``u_part2``  broadcast   2.742            +0.548           0.867            +0.136
+``u_part2``  gather      3.113            -0.111           1.391            -0.076
+``u_part2``  write       2.400            +0.569           0.785            +0.140
+``u_part2``  status      2.722            -0.703           1.304            -0.304
+``u_part3``  broadcast   3.718            +1.056           1.262            +0.345
+``u_part3``  gather      2.931            -0.061           1.406            -0.042
+``u_part3``  write       3.416            +1.145           1.153            +0.390
+``u_part3``  status      2.841            -0.729           1.406            -0.318
 ===========  ==========  ===============  ===============  ===============  ===============
 
 Every figure is within its budget in all four placements at both corners
-(run r22). The least margin is 0.641 ns on the status group of ``u_part3`` at
-the slow corner and 0.089 ns on the gather's hold of ``u_part2`` at the fast
+(run r31). The least margin is 1.304 ns on the write group of ``u_part3`` at
+the slow corner and 0.092 ns on the gather's hold of ``u_part3`` at the fast
 corner. The flat run across both levels with extracted parasitics, in every
 mode at both corners, checks the same paths end to end: its worst boundary
-paths have 1.929 ns of setup at the slow corner (``u_part1``) and 0.095 ns of
-hold at the fast corner (``u_part3``), and all 72 flat checks pass. In
-releases 1.3 and 1.3.1 the least margins are 0.640 ns and 0.081 ns on the
-same groups, and in run r30 the worst boundary paths have 2.062 ns of setup
-(``u_part1``) and 0.070 ns of hold (``u_part3``), and all 78 flat checks
-pass.
+paths have 2.308 ns of setup at the slow corner (``u_part1``) and 0.076 ns of
+hold at the fast corner (``u_part2``), and all 82 flat checks pass in run
+r32, the ``scan_en`` checks of ``shift`` included.
 
 
 Resets and the framer
@@ -440,15 +386,15 @@ chain n.
 ==========  ==================================  ============  ===============
 Chains      Flops                               Clock         Length, placed
 ==========  ==================================  ============  ===============
-8p to 8p+7  partition p, its chains 0 to 7      ``clk``       329 (one of 328)
-32 to 34    the top's core-clock flops, west    ``clk``       330, 330, 339
+8p to 8p+7  partition p, its chains 0 to 7      ``clk``       330 or 329
+32 to 34    the top's core-clock flops, west    ``clk``       333 each
             to east along the strip
 35          the top's AXI-clock flops           ``axi_aclk``  90
 ==========  ==================================  ============  ===============
 
 The lengths are from the floorplan and scan checks (``make check-floorplan
-check-floorplan-top``) and, for chain 34, from the ECO's chain list. No chain is longer than 600 flops, and none mixes
-clocks. Every flop is a scan flop except the first stage of each reset
+check-floorplan-top check-floorplan-routed``, run r31). No chain is longer
+than 600 flops, and none mixes clocks. Every flop is a scan flop except the first stage of each reset
 synchronizer. Chains are stitched by location, and the hand-off's chain lists
 give every flop with its chain and position. Each chain ends in a buffer at
 its ``scan_out`` pin.
@@ -457,7 +403,9 @@ The procedure: hold ``test_mode`` at 1, which bypasses both reset
 synchronizers so that the resets come straight from their ports; hold the
 clocks while a reset changes; set ``scan_en`` to 1 and shift at up to 25 MHz;
 set ``scan_en`` to 0 for capture, which is timed in the functional mode.
-``scan_en`` is also the test enable of every clock gate. Leave test mode with
+``scan_en`` is also the test enable of every clock gate, and the ``shift``
+mode times it from the port to every scan flop and clock gate against its
+budget. Leave test mode with
 ``rst_n`` and ``axi_aresetn`` low, and hold them low for at least 3 cycles of
 their clocks after ``test_mode`` falls: a scan load leaves the synchronizers
 and the partitions' reset retiming registers at any value, and the reset
@@ -500,13 +448,13 @@ stream.
 Status
 ======
 
-Release 1.3.1, commit c0594d7, is signed off. ``make signoff`` from a fresh
-clone with an empty build folder (run r30) gave SIGNOFF PASS for
-``vce_partition`` and for the ECO's top, the frozen layout, the power goal
-and the record included, every one of our own checks passed and the run
-exited 0, ``make handoff`` and ``make check-views`` passed on it, and the
-checkout stayed clean. ``signoff/pending`` is empty. Release 1.3, commit
-092209b, is signed off too (run r27), with the same layout.
+Release 1.3.2, commit b407681, is signed off. ``make signoff`` from a fresh
+clone with an empty build folder (run r32) gave SIGNOFF PASS for
+``vce_partition`` and ``housefly_vce``, the power goal and the record
+included, every one of our own checks passed and the run exited 0, ``make
+handoff`` and ``make check-views`` passed on it, and the checkout stayed
+clean. ``signoff/pending`` is empty. Releases 1.3.1 (commit c0594d7, run r30)
+and 1.3 (commit 092209b, run r27) are signed off too.
 
 Release 1.2, commit dcbab43 (see *Housefly-VCE release notes*), is signed
 off: ``make signoff`` from a clean checkout with an empty build folder (run

@@ -2,6 +2,70 @@
 Housefly-VCE release notes
 ===============================
 
+Release 1.3.2
+=============
+
+Release 1.3.2 is commit b407681, and it is signed off at both levels. It mends
+two faults of release 1.3.1, and both levels are laid out again by their own
+flows. ``make signoff`` from a fresh clone of that commit with an empty build
+folder (run r32) gave SIGNOFF PASS for ``vce_partition`` and ``housefly_vce``,
+every one of our own checks passed, and the run exited 0. ``make handoff`` and
+``make check-views`` passed on it, and ``git status`` was empty after all
+three. The commits after b407681 add only run records and documents.
+
+Changes since release 1.3.1
+---------------------------
+
+* BIST_START sets RESYNC at the edge that ends its cycle R, so STATUS.RESYNC
+  reads 1 from cycle R + 1. When the framers paused across BIST, no tone was
+  dropped, RESYNC stayed 0, and the rest of the interrupted group was
+  precoded on the running values from before BIST, with nonzero outputs. Now
+  tones up to the next multiple of 32 are dropped with RESYNC_DROP and the
+  outputs are zero until the coefficients are loaded again. The bench run
+  ``bist_pause`` covers it (k = 10, 3 and 28), and the reference model and the
+  bench's own reference follow the rule.
+* ``shift`` times ``scan_en`` as data at both levels. ``test_mode`` stays at 1
+  and ``scan_en`` is no longer a constant, so its 16 ns budget constrains the
+  paths to the 11,791 scan enable pins of the flops and clock gates and the
+  partitions' pins. The timing views of both levels carry its checks, and the
+  flat run checks that every enable pin is timed from the port.
+* Release 1.3's RTL, model and testbench are in ``rtl/``, ``model/`` and
+  ``tb/``. The new ``shift`` constraints move the flows' repair, so release
+  1.2's top could no longer be rebuilt as the start of a function ECO. Both
+  levels are laid out by their flows, with the outline, every pin and the
+  partitions' macros as in release 1.3.1. The function ECO's files stay in the
+  tree outside the build and run at commit c0594d7.
+* The forced gather mismatch is ``make bench-gather-mismatch`` and the
+  routed floorplan check ``make check-floorplan-routed``.
+
+Figures
+-------
+
+The figures are those of run r32, which repeated run r31 (commit d85e638, the
+same design files and flows) to the digits recorded.
+
+=============================================  ==================  ==================
+Figure                                         ``vce_partition``   ``housefly_vce``
+=============================================  ==================  ==================
+sign-off verdict                               PASS (30)           PASS (31)
+setup slack, slow corner                       +1.030 ns           +0.484 ns
+hold slack, fast corner                        +0.051 ns           +0.082 ns (flat
+                                                                   +0.052 ns)
+``scan_en`` in ``shift``, setup slow and hold  18.739, 0.105 ns    12.243, 0.175 ns
+fast                                                               (flat 12.099,
+                                                                   0.176 ns)
+flat timing, clock report, budgets                                 82, 58 and 56
+                                                                   passed
+least budget margins, setup and hold                               1.304, 0.092 ns
+power, power check and SRAMs counted           13.381, 14.648 mW   61.46, 69.54 mW
+                                                                   whole
+placed cells                                   16,350              9,149 own
+bench runs, coverage (lines, branches)         99.7%, 98.6%        11 runs, 99.9%,
+                                                                   98.6%
+mutants caught                                 93.3%               96.7%
+=============================================  ==================  ==================
+
+
 Release 1.3.1
 =============
 
@@ -69,7 +133,7 @@ ECO against release 1.2 (frozen check)                             363 cells add
 setup slack, slow corner                       +0.905 ns           +0.432 ns
 hold slack, fast corner                        +0.047 ns           +0.049 ns (flat
                                                                    +0.047 ns)
-flat timing, clock report, budgets                                 78, 58 and 56
+flat timing, clock report, budgets                                 82, 58 and 56
                                                                    passed
 least budget margins, setup and hold                               0.640, 0.081 ns
 floorplan and scan checks                      17                  13 (placed), 14

@@ -1435,7 +1435,8 @@ design, so this run stands outside the sign-off runs and ``make signoff``
 runs it with our own checks.
 
 The testbench and its vectors are kept as they were in release 1.1, apart
-from the additions of release 1.3, which leave every earlier check in place.
+from the additions of releases 1.3 and 1.3.2 and the RESYNC set by
+BIST_START, which leave every earlier check in place.
 The unmapped addresses of ``registers`` are now ``0x030``, ``0x034``,
 ``0x100`` and ``0xFFC``. Release
 1.2 was compared with release 1.1 in all nine runs and matched in every cycle

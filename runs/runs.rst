@@ -449,6 +449,17 @@ the standard cells' area without fill. A dash means the run did not reach or mea
      - 0
      - 318,115 / 139,941 um2
      - sign-off and flat
+   * - r32
+     - both
+     - release run of 1.3.2 at its commit: partition PASS (30), top PASS (31), every own check
+       (flat 82 with ``scan_en``), hand-off and views test passed, checkout clean
+     - +0.484
+     - 0
+     - +0.082 (flat +0.052)
+     - 2 / 0
+     - 0
+     - 318,115 / 139,941 um2
+     - sign-off and flat
 
 At placement, where the 5% target of the trial netlist applies (slow corner, ideal clocks, scan flops
 in), the partition ends at -0.197 ns (TNS -1.718 ns, all on the ``rst_n`` recovery paths into

@@ -14,60 +14,58 @@ registers and the memory BIST controller.
 
 ## Status
 
-Release 1.3 added the register FULL_SCALE (`0x02C`), which flags the lines
-whose precoded output reached full scale. It is made as a functional ECO on
-the routed top of release 1.2: the partition and its views are unchanged, and
-every cell of the top's release 1.2 layout stays where it is (`eco/`,
-`flow/housefly_vce/eco_function.tcl`). Release 1.3.1 hands the same layout
-off again from a clean checkout and answers release 1.3's open questions
-with tests and mended checks; no cell changed. Release 1.3.1 is commit
-c0594d7, and it is **signed off**. Its release run r30 (`make signoff` from a
-fresh clone of that commit with an empty build folder, 8 threads) gave
-SIGNOFF PASS for `vce_partition` (30 passed) and SIGNOFF PASS for the ECO's
-top `housefly_vce_eco` (32 passed, the frozen layout, the power goal, the
-record, DRC and LVS included). Every one of our own checks passed (the
-release 1.2 digests 10 of 10, flat timing 78, clock report 58, area 5,
-floorplans 17, 13 and 14, scan shift 8 and 36, reset 20 and 20, BIST IR 11,
-counted power, port traces, the forced gather mismatch and the one-lane
-build), and the run exited 0. `make handoff` (43 files, 162 SDC readbacks)
-and `make check-views` (30 passed) then passed, and `git status` was empty
-after all three, so every handed file names the commit alone. The top's DEF
-has release 1.3's digest. An earlier release run r29 at commit 104e6b8
-passed too, but its hand-off SDC named other reference registers than
-sign-off, which commit c0594d7 mends. Release 1.3 is commit 092209b (run r27), and
-release 1.2 is commit dcbab43 (run r23), both signed off. `signoff/pending`
-is empty. The outline is the frozen one: 1,245.6 x 2,090.34 um for the
-partition and 5,114 x 2,557 um for the top.
+Release 1.3.2 is commit b407681, and it is **signed off**. It mends two
+faults of release 1.3.1. BIST_START now sets RESYNC, so a symbol that the
+framers pause across BIST resumes on zero coefficients at the next group
+instead of on the running values from before BIST. And the scan shift mode
+now times `scan_en` against its budget at both levels, where every mode had
+held it constant. Both levels are laid out again by their own flows, with the
+outline, every pin and the partitions' SRAM placement of release 1.3.1 (the
+register FULL_SCALE of release 1.3 is part of the RTL now). Its release run
+r32 (`make signoff` from a fresh clone of that commit with an empty build
+folder, 8 threads) gave SIGNOFF PASS for `vce_partition` and `housefly_vce`
+(30 and 31 passed, DRC, LVS, the power goal and the record included), every one of our own
+checks passed (flat timing 82, clock report 58, area 5, floorplans 17, 13 and
+14, scan shift 8 and 36, reset 20 and 20, BIST IR 11, counted power, port
+traces, the forced gather mismatch and the one-lane build), and the run
+exited 0. `make handoff` (43 files, 162 SDC readbacks) and `make check-views`
+(30 passed) then passed, and `git status` was empty after all three, so every
+handed file names the commit alone. `signoff/pending` is empty. The outline is 1,245.6
+x 2,090.34 um for the partition and 5,114 x 2,557 um for the top.
 
-The ECO, as sign-off's frozen check counts it against release 1.2's routed
-top in run r30: cells_added 363, cells_removed 0, cells_resized 0,
-cells_moved 0, nets_rerouted 724. Every figure below comes from run r30 at
-commit c0594d7, apart from two rows. The placement slack is from release
-1.2's flow (run r22), which release 1.3 runs unchanged, and the placed cells
-are release 1.2's counts, whose layouts run r30 rebuilt with the same
-digests, plus the ECO's 363.
+Releases 1.3.1 (commit c0594d7, run r30), 1.3 (092209b, r27) and 1.2 (dcbab43,
+r23) are signed off too. Releases 1.3 and 1.3.1 were a function ECO on
+release 1.2's routed top. Its make includes, script, patches and sign-off
+configuration (`eco/`, `flow/housefly_vce/eco_function.*`,
+`flow/housefly_vce/eco_picture.tcl`, `checks/base.mk`,
+`signoff/housefly_vce_eco.toml`) stay in the tree outside the build and CI,
+and run at commit c0594d7.
 
-| Target | Specification | `vce_partition` | `housefly_vce` (1.3) / flat |
+Every figure below comes from run r32 at commit b407681, apart from the
+placement slack, which is from the flows' own reports of the same build.
+
+| Target | Specification | `vce_partition` | `housefly_vce` / flat |
 |---|---|---|---|
-| Power, sustained workload, typical corner (sign-off) | whole design 74.0 mW | 13.442 mW | 8.02 mW own, 61.79 mW whole (61.76 in 1.2) |
-| Power with the SRAMs' reads and writes counted (`make check-macro-power`) | whole design 74.0 mW | 14.715 mW | 11.04 mW own, 69.90 mW whole |
-| Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +0.905 ns | +0.432 ns / +0.432 ns |
-| Hold slack, slow and fast corners | >= 0 | +0.047 ns | +0.049 ns / +0.047 ns |
-| Setup slack at placement (slow, ideal clock), release 1.2's flow (r22) | -0.47 ns or better | -0.386 ns | +0.057 ns |
+| Power, sustained workload, typical corner (sign-off) | whole design 74.0 mW | 13.381 mW | 7.93 mW own, 61.46 mW whole |
+| Power with the SRAMs' reads and writes counted (`make check-macro-power`) | whole design 74.0 mW | 14.648 mW | 10.95 mW own, 69.54 mW whole |
+| Clock `clk`, setup slack at slow corner, 5% OCV | 9.435 ns, slack >= 0 | +1.030 ns | +0.484 ns / +0.485 ns |
+| Hold slack, slow and fast corners | >= 0 | +0.051 ns | +0.082 ns / +0.052 ns |
+| `scan_en` in shift (40% of 40 ns), setup slow and hold fast | slack >= 0 | 18.739 ns, 0.105 ns | 12.243 ns, 0.175 ns / 12.099 ns, 0.176 ns over 11,791 enable pins |
+| Setup slack at placement (slow, ideal clock) | -0.47 ns or better | -0.386 ns | -0.032 ns |
 | Tone interval, sustained workload | 8 cycles | 8 | 8 |
 | Tone rate | 13.24 M tones/s | | 13.25 M tones/s |
 | Latency, port to port | 12 cycles + interval, fixed | 20 in every run | 20 in every run |
 | Ports against release 1.2, every clk cycle of every run of 1.2's bench | unchanged but for `0x02C` | | 8 of 9 runs identical, `registers` equal but for the 20 cycles that answer `0x02C` |
-| Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.527 ns |
-| Skew over all core-clock sinks, both levels | 0.6 ns | | 0.460 ns (slow), 0.223 ns (fast) |
-| Partition clock entry, each placement | 1.8 ns budget | | 1.388 to 1.396 ns |
-| Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least margin 0.640 ns setup, 0.081 ns hold |
-| Hold buffers and delay cells, share of cell area | under 10% | 2.58% | 6.38% top alone, 2.96% whole design |
+| Clock insertion, flat, every flop and SRAM pin | 5.1 ns | | 3.542 ns |
+| Skew over all core-clock sinks, both levels | 0.6 ns | | 0.484 ns (slow), 0.254 ns (fast) |
+| Partition clock entry, each placement | 1.8 ns budget | | 1.409 to 1.435 ns |
+| Partition port budgets, four placements, both corners | hold in all four | | 56 of 56, least margin 1.304 ns setup, 0.092 ns hold |
+| Hold buffers and delay cells, share of cell area | under 10% | 2.55% | 6.18% top alone, 2.91% whole design |
 | Partition utilization | 54% | 54.18% | |
-| Static IR drop per rail (1.5% each level) | 3% | 0.051% (workload), 0.077% under BIST, estimate | 0.088% |
+| Static IR drop per rail (1.5% each level) | 3% | 0.049% (workload), 0.077% under BIST, estimate | 0.123% |
 | Outline | 2:1 | 1,245.6 x 2,090.34 um | 5,114 x 2,557 um |
 | Plain channels between partitions | 40 um | | 29.76 to 30.24 um |
-| Cells, placed | about 79,000 flat | 16,299 | 8,932 own in 1.2 and 363 added by the ECO, 74,128 + 363 flat |
+| Cells, placed | about 79,000 flat | 16,350 | 9,149 own, 74,549 flat |
 | SRAMs | 18 | 4 | 2 (18 flat) |
 | DRC, LVS, antennas | clean | clean | clean |
 | Coverage, lines and branches | 90% | 99.7%, 98.6% | 99.9%, 98.6% |
@@ -76,58 +74,41 @@ digests, plus the ECO's 363.
 Sign-off figures are from `signoff run` at both levels; flat, clock, budget,
 area, BIST IR, port trace and counted power figures from our own scripts in
 `checks/` (`make check-flat`, `check-clock`, `check-area`, `check-ir-bist`,
-`check-port-traces`, `check-macro-power`). The whole design's power is the
-top's own cells plus four partitions. Sign-off's power check weighs an SRAM's
-enables as if independent, which with this release's enables drops most of
-the SRAMs' real reads and writes. Our count of them from the same activity
-gives the second power row, and both rows meet the goal. The placement slack
-is from the flows' own timing at placement, and at the partition it lies on
-the `rst_n` recovery paths into `u_base`. The top's worst setup path is the
-bound on the `rst_n` port's wire, not a register path. The IR drop under BIST
-rests on the typical corner only and is an estimate. The cell estimates of the
-plan (17,000 per partition, 11,000 of the top's own) were written before the
-RTL; the design is not padded to reach them, and runs/r01_first_synthesis.rst
+`check-port-traces`, `check-macro-power`). The per-level `scan_en` figures
+come from OpenROAD's timer on each level's sign-off inputs (runs/r31). The
+whole design's power is the top's own cells plus four partitions. Sign-off's
+power check weighs an SRAM's enables as if independent, which with this
+design's enables drops most of the SRAMs' real reads and writes. Our count of
+them from the same activity gives the second power row, and both rows meet
+the goal. The placement slack at the partition lies on the `rst_n` recovery
+paths into `u_base`. The top's worst setup path is `tone_in_valid` to the
+broadcast register in the middle of the strip. The IR drop under BIST rests on
+the typical corner only and is an estimate. The cell estimates of the plan
+(17,000 per partition, 11,000 of the top's own) were written before the RTL;
+the design is not padded to reach them, and runs/r01_first_synthesis.rst
 records the counts.
 
 ## Closed and open
 
-Closed for release 1.3.1, all in the release run r30 at commit c0594d7:
+Closed for release 1.3.2, in the release run r32 at commit b407681:
 
-* A clean hand-off. `make signoff` no longer rewrites `runs/signoff.csv` but
-  holds the figures to it, so the checkout stays clean, and every handed
-  file's header and the manifest name the commit alone (see Release runs).
-* Flat hold. Release 1.3's flat worst hold of +0.049 ns and release 1.2's
-  +0.020 ns at `upd_ready` came from the reference register that the flat
-  run picked for the port delays: after the ECO it picked a partition
-  register that shares four trunk buffers with `upd_ready`'s register,
-  which added 0.034 ns of pessimism removal. The flat run and the hand-off
-  SDC now use the registers that the top's sign-off timed, and the flat run
-  reads +0.047 ns at `upd_ready`. Sign-off's timer, with the same register,
-  puts that port above its worst hold of +0.049 ns, so the router's timer
-  is about 2 ps more pessimistic there. No path misses, so no cell changed
-  (runs/r28_release_1_3_questions.rst, runs/r29_release_1_3_1.rst).
-* Tests that release 1.3 left to its review: full-scale tones next to cycle R
-  of BIST_START and `rst_n` in every phase of a FULL_SCALE clear (the bench
-  run `full_scale_events`), and a gather mismatch forced inside the
-  testbench (`make eco-gather-mismatch`). All pass. `make
-  check-port-traces` still passes against release 1.2.
-* The clock and budgets. The least budget margins are 0.640 ns of setup and
-  0.081 ns of hold (the gather of `u_part2`, fast corner). `u_part3`'s
-  entry moved 1 ps because a reset net that the ECO routed again runs beside
-  its trunk net and adds 1.1 fF to it.
-* The floorplan and scan check runs on the ECO's routed DEF and chain list as
-  well as on release 1.2's placed DEF, with the blocks' keep-outs and the
-  routed layers.
-* The top's GDS is written without dates, so a rebuild gives the same bytes.
+* RESYNC after BIST. The bench run `bist_pause` pauses the framers across
+  BIST after tone k - 1 (k = 10, 3 and 28) and resumes with tone k. On the
+  RTL of release 1.3.1 it fails (STATUS in cycle R + 1 reads `0x00000113`,
+  and tones k to 31 give nonzero outputs); with the mend it passes, with
+  tones k to 31 dropped and zero outputs until the coefficients are loaded
+  again. Every earlier run passes unchanged (runs/r31).
+* `scan_en` in shift, at both levels and flat, with the figures in the table.
+  No path missed, so no repair beyond the flows' own was needed. The flat
+  run's new check that every scan enable pin is timed was seen to fail with
+  the old constraints.
 
-CI passed at commit c0594d7 in 9 minutes (`bash .ci/run`, empty HOME); the later commits
-change run records and documents.
+CI passed at commit b407681 (`bash .ci/run`, empty HOME).
 
-Open: nothing for release 1.3.1.
+Open: nothing for release 1.3.2.
 
 Nothing is in `signoff/pending`. Three mutants survive, none below sign-off's
-bar, the same as in releases 1.2 and 1.3 (no mutant of the new logic
-survives):
+bar, the same as in the earlier releases:
 
 * In the partition's BIST collar, mutant 16 (a mismatch flag without reset):
   it changes only a value that every start clears before anything reads it
@@ -144,8 +125,8 @@ survives):
   `coef_wr_ready` high in the first cycle of the top's reset, but the
   partition's `rst_n` pin falls at the edge that ends that cycle and clears
   its write register, so no SRAM sees a write. With the mutant, every top
-  port agrees with the ECO's RTL in every cycle of all ten sign-off runs, so
-  no port can show it (runs/r28_release_1_3_questions.rst).
+  port agrees with the RTL in every cycle of the sign-off runs of release
+  1.3.1, so no port can show it (runs/r28_release_1_3_questions.rst).
 
 ## Building
 
@@ -156,25 +137,20 @@ survives):
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: CI, which calls `make ci` (about 15 minutes) |
-| `make signoff` | both levels from RTL to GDS, release 1.2's top rebuilt and the ECO on it, the partition's and the ECO top's sign-off runs, and our own checks (one to two hours, most of it the top's DRC) |
+| `make signoff` | both levels from RTL to GDS, both sign-off runs, and our own checks (one to two hours, most of it the top's DRC) |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC and scan chains of both levels, the clock reports and a manifest, in `build/handoff` |
 | `make check-views` | after `make handoff`: the top timed from the handed views, against sign-off |
-| `make bench`, `make bench-one-lane` | the testbench on RTL, and the one-lane build's run |
-| `make check-port-traces` | every run of release 1.2's bench on the RTL of release 1.2 (`PORT_TRACE_REF`, dcbab43) and on the ECO's RTL in `build/eco/source` (`PORT_TRACE_NEW_DESIGN`, `eco/design.json`); fails unless every top-level port agrees in every clk cycle, apart from the answers to `0x02C` for as long as the slave holds them (about 20 seconds) |
+| `make bench`, `make bench-one-lane`, `make bench-gather-mismatch` | the testbench on RTL, the one-lane build's run, and the gather mismatch forced inside the testbench |
+| `make check-port-traces` | every run of release 1.2's bench on the RTL of release 1.2 (`PORT_TRACE_REF`, dcbab43) and on the current RTL; fails unless every top-level port agrees in every clk cycle, apart from the answers to `0x02C` for as long as the slave holds them (about 20 seconds) |
 | `make check-macro-power` | after `make signoff`: the SRAMs' clock-pin power counted from their reads and writes, and the whole design against the power goal |
 | `make part-route`, `make top-route` | one level's flow, stage by stage |
 | `make pictures` | the layout pictures in `doc/images` |
-| `make eco-route eco-views` | release 1.3: synthesis of the patched RTL, the function ECO on the routed top of release 1.2, its GDS, pictures and views, in `build/housefly_vce_eco` |
 
 Every stage is redone only when the contents of its inputs change. `make ci`
-runs the sign-off command's function checks (bench, coverage, mutants) of the
-partition, release 1.2's top and the ECO's top, the partition's flow through
-placement with its equivalence check and placement gate, the early sign-off
-runs of every level (the ECO's top on its synthesized netlist) and the
-floorplan checks. Release 1.3's changed RTL, testbench and model are the
-patches in `eco/`; `make eco-source` applies them to a copy in
-`build/eco/source`, and `rtl/`, `tb/` and `model/` stay those of release 1.2,
-from which the flow rebuilds the ECO's start.
+runs the sign-off command's function checks (bench, coverage, mutants) of
+both levels, the partition's flow through placement with its equivalence
+check and placement gate, the early sign-off runs of both levels and the
+floorplan checks.
 
 ### Release runs
 
