@@ -389,6 +389,12 @@ queue stops at the next word for a partition that holds a waiting word. The
 chain's third and later tones use the base words that were in the macro
 before the first tone's third cycle.
 
+A group's first tone that comes 9 cycles after a tone that came 8 cycles after
+the one before it reads its column 0 directly after that tone's ninth cycle.
+For column 0 it uses the base words that were in the macro before the third
+cycle of the first of the tones 8 cycles apart (those taken at the partition
+by that tone's T + 1). The table above holds for its columns 1 to 7.
+
 At the top's ports, take a word taken at the update port in cycle A while the
 queue is empty and not held, no other word is on its way to a partition and
 BIST is not running. It is offered at its partition's write port from cycle

@@ -133,7 +133,7 @@ ECO against release 1.2 (frozen check)                             363 cells add
 setup slack, slow corner                       +0.905 ns           +0.432 ns
 hold slack, fast corner                        +0.047 ns           +0.049 ns (flat
                                                                    +0.047 ns)
-flat timing, clock report, budgets                                 82, 58 and 56
+flat timing, clock report, budgets                                 78, 58 and 56
                                                                    passed
 least budget margins, setup and hold                               0.640, 0.081 ns
 floorplan and scan checks                      17                  13 (placed), 14
